@@ -1,0 +1,50 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD := build
+THREADS ?= 8
+export THREADS
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACRO_MODELS := models/fakeram_256x128.sv models/fakeregfile_128x64.sv
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+help:
+	@echo "targets: lint bench model test-model signoff-fast early check-floorplan ci signoff"
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module llr $(RTL_FILES) $(MACRO_MODELS)
+
+# bench runs, as sign-off builds them
+$(BUILD)/bench/Vllr_tb: $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS)
+	mkdir -p $(BUILD)/bench
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module llr_tb \
+	  --Mdir $(BUILD)/bench/obj $(BENCH_FILES) $(RTL_FILES) $(MACRO_MODELS) -o ../Vllr_tb >$(BUILD)/bench/build.log 2>&1 \
+	  || { tail -30 $(BUILD)/bench/build.log; exit 1; }
+
+bench: $(BUILD)/bench/Vllr_tb
+	@fail=0; for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  start=$$(date +%s.%N); \
+	  timeout 120 $(BUILD)/bench/Vllr_tb $$args +period_ns=0.941176 >$(BUILD)/bench/$$run.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(tail -1 $(BUILD)/bench/$$run.log); \
+	  printf "%-40s %-12s %6.1f s\n" "$$run" "$$last" "$$(echo "$$end - $$start" | bc)"; \
+	  [ "$$last" = "BENCH PASS" ] || fail=1; \
+	done; exit $$fail
+
+test-model:
+	python3 -m pytest -q tests/test_model.py
+	python3 model/gen_vectors.py --check
+
+signoff-fast:
+	signoff run signoff/llr.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/fast
+
+-include flow/flow.mk
+-include model/model.mk
+
+ci:
+	bash .ci/run
+
+.PHONY: help lint bench test-model signoff-fast ci

@@ -1,0 +1,119 @@
+Tetrahedrite-LLR Design Review
+==============================
+
+The plan was reviewed against the requirements before design work began. Concrete cases were worked through it step by step, covering normal operation, errors and mode changes, and the area, pin, timing and clock budgets were recomputed. Only faults that could be shown with a failing case were kept. The findings are DR1 to DR16. A second review of the revised plan, after the link initialization, the receive queue and the statistics had changed, found SR1 to SR5. The plan, the interface specification and the integration notes carry the fixes, and no requirement was relaxed by them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR1
+     - Credit counts of 5 bits wrap. With ``os_tx_ready`` low for 64 link cycles, 32 frames of one VC are delivered and the next ordered set repeats the old count, so 32 credits are lost until reset. Two corrupted ordered sets in a row lose them the same way.
+     - serious
+     - 7-bit cumulative counts, four VCs per ordered set with a group bit. A VC holds at most 125 credits, so a count cannot alias.
+     - errors, backpressure
+   * - DR2
+     - A NAK registered while a launched frame has beat 0 in S1 and beat 1 still in the gearbox leaves the replay slot with a stale beat 1, and the recomputed CRC passes the mixed frame.
+     - serious
+     - A launch is atomic, both beats always enter S0 and are written, and frames in S0 to S4 are withheld and replayed.
+     - nak_latency, errors, protocol models (make model)
+   * - DR3
+     - With every ``fab_rx_ready`` bit low the queue holds 128 frames and the free list is empty. A duplicate from a timer replay is written at the free-list head, which is an occupied slot, and corrupts a queued frame.
+     - serious
+     - A frame is written only when the free list is not empty.
+     - queue_full
+   * - DR4
+     - Frames N and N+1 arrive back to back. N+1's beat 0 is written before N's verdict into the same free-list head, so an accepted N is delivered with N+1's first half.
+     - serious
+     - The slot leaves the free list when beat 0 is written and returns on a drop.
+     - errors, workload
+   * - DR5
+     - ``rst_link_n`` alone restarts the dividers, so clk_fab lands on the other link edge against the router and the router inputs lose their budget. The link reset also clears the AXI4-Lite slave and hangs a read in flight.
+     - serious
+     - The dividers have no reset and take their phase from the new input ``div_sync``. A link reset leaves the fabric boundary and configuration domains running and blocks the router handshakes.
+     - resets
+   * - DR6
+     - ``rst_link_n`` at one end leaves the partner's sequence numbers and credit counts behind, so each side drops or NAKs the other's frames and the link stays dead.
+     - serious
+     - Link initialization with INIT ordered sets and an epoch, echo and done handshake.
+     - reinit, resets, protocol models (make model)
+   * - DR7
+     - One beat per link cycle is 544 Gb/s. With a 300 ns loop the 128-frame window lets only 80% of cycles carry a beat, so a 100% figure measured at 300 ns fails.
+     - serious
+     - The 100% figures are measured with a loop of at most 200 ns. A second run at 300 ns with ``mac_tx_tready`` paced to 400 Gb/s must show no window or credit stall.
+     - workload, loop300
+   * - DR8
+     - A threshold of 16 unsent returns per VC parks up to 120 credits at the receiver with 8 VCs evenly loaded, and throughput falls below half.
+     - serious
+     - An ordered set goes out whenever anything is pending and ``os_tx_ready`` is high. The block's own 21 link cycles are counted inside the 300 ns loop.
+     - evenly_loaded
+   * - DR9
+     - Delivery acts on a ``fab_rx_ready`` bit three fabric edges old, and a VC that drops ready after being picked blocks the frames of every other VC behind it.
+     - serious
+     - ``fab_rx_valid`` is not sticky, and a refused frame is presented again from its VC's oldest unaccepted slot.
+     - backpressure
+   * - DR10
+     - A 400 Gb/s MAC lowers ``mac_tx_tready`` on a quarter of the cycles. The router keeps sending on a VC with credit and overruns the two-frame gearbox, and a two-entry skid buffer cannot hold the five beats already committed.
+     - serious
+     - Admission also requires gearbox room, counting the current transfer. The skid buffer holds every committed beat.
+     - backpressure
+   * - DR11
+     - Under ``rst_fab_n`` the ready register captures 1 at the edge before the synchronous reset acts, so a transfer completes into a register that is being cleared and a frame is lost or delivered twice.
+     - serious
+     - A third synchronizer stage. Ready and valid fall one fabric cycle before the boundary registers clear.
+     - resets
+   * - DR12
+     - The standard-cell area allowed (4,500 um2) is below that of the registers the plan names (about 9,000 flip-flops at 0.36 um2). The strip above the replay macros cannot hold the transmit logic.
+     - serious
+     - The cell area is estimated from the register count and the die is set at the first synthesis.
+     - first synthesis (runs/), floorplan check
+   * - DR13
+     - Aiming clk_link at 350 ps and the divided clocks at 420 ps, with a gate only on the divided branches, uses 70 of the 80 ps crossing-skew limit before any spread within a domain.
+     - serious
+     - Three identical root gates, one skew group to one target at or below 350 ps. 420 ps is only a ceiling.
+     - clock report on the routed database
+   * - DR14
+     - Router inputs that end at link-domain registers (the scheduler reading ``fab_rx_ready``, admissions into link counters) have about -158 ps of slack, because the budget counts from clk_fab and the path is timed at the link period.
+     - serious
+     - Every router input is captured in a clk_fab register first.
+     - placed timing
+   * - DR15
+     - The router pins fill about 78% of the east half at the expected width, and M5 straps reaching the edge would take pin tracks.
+     - minor
+     - No widening, because the whole edge is about 62% full and the density rule holds. Supply straps stop short of the pin band. With ``fab_tx_pending`` the router buses take 114 um, about 77% of the east half.
+     - floorplan check
+   * - DR16
+     - The west edge was counted at 37 pins for resets and scan. It has 38.
+     - minor
+     - Count corrected.
+     - floorplan check
+   * - SR1
+     - The queue has one free slot. A duplicate from a timer replay takes it at its beat 0, and the in-order, credited frame right behind it finds the free list empty. It is dropped although it is good and credited, and the link either loses it or stalls until the replay timer fires.
+     - serious
+     - An in-order good frame that found no free slot is treated as bad. The expected number does not advance, a NAK is sent and the receiver waits for the replay. The frame is counted in ``QUEUE_FULL_DROPS``.
+     - queue_full
+   * - SR2
+     - An INIT ordered set overtakes a frame sent before initialization on the separate frame channel. The frame reaches the receiver after it has restarted at sequence 0 and is accepted as the new frame 0.
+     - serious
+     - The MAC bounds the skew between the channels to ``INIT_QUIET`` - 1 link cycles. Each side stops frames and waits ``INIT_QUIET`` cycles before its INIT and before its first frame in RUN. The receiver discards frames, including those in its check pipeline, until RUN.
+     - reinit, protocol models (make model)
+   * - SR3
+     - An INIT ordered set carries the credit counts of one group only, so one exchange sets the baseline of four VCs out of eight, and the other four return wrong credits.
+     - serious
+     - At initialization the delivered counts and the baselines are all zero at both ends once the queued frames are discarded, so no count is carried.
+     - reinit, evenly_loaded, protocol models (make model)
+   * - SR4
+     - The router offers one VC at a time, so a VC whose frame waits behind another VC's frame is invisible and a credit-starved VC is counted as idle.
+     - serious
+     - New input ``fab_tx_pending[NUM_VC-1:0]`` on clk_fab.
+     - evenly_loaded, registers
+   * - SR5
+     - ``div_sync`` sets the phase of both divided clocks within one link cycle but has no timing budget, so a late arrival at one port can put its clk_fab on the other edge from the router's.
+     - serious
+     - Input delay of 0 to 376 ps against clk_link in the SDC, the port table and the integration notes, checked at the slow and fast corners.
+     - placed timing, resets

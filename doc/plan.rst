@@ -1,0 +1,456 @@
+Tetrahedrite-LLR Plan
+=====================
+
+Tetrahedrite-LLR is the link-layer retry and credit unit of one 400G scale-up Ethernet port. The training accelerator carries 18 such ports. The block sits between the fabric router and the MAC. The router hands it 1024-bit frames on up to eight virtual channels (VCs). Each frame leaves toward the MAC as two 512-bit beats that carry a 12-bit sequence number and a CRC-32, and a copy is kept in a replay buffer until the link partner acknowledges it. Frames from the partner are checked, held in a receive queue that all VCs share, and delivered to the router. Acknowledgements (ACK), negative acknowledgements (NAK), credit returns and link initialization travel on a separate 64-bit ordered-set channel in each direction. Replay is go-back-N.
+
+The block is hardened flat in ASAP7 as one level, ``llr``, with a 1.0625 GHz link clock and 20 SRAM macros. The VC count is the top parameter ``NUM_VC``, 8 by default and accepted from 4 to 8. It changes only the per-VC vectors of the router ports, the credit state and the per-VC statistics. The VC tag is always 3 bits wide.
+
+Port names, signal timing, the frame and ordered-set formats and the register map are given in the interface specification.
+
+Units
+-----
+
+Every unit is one module in one file under ``rtl/``. SRAMs, clock gates, clock muxes and synchronizers are reached only through the wrappers at the end of the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Module
+     - Clock
+     - Function
+   * - ``llr``
+     - all
+     - top level
+   * - ``llr_clocks``
+     - clk_link
+     - test clock mux, three matched root clock gates, phase counter aligned by ``div_sync``, reset synchronizers
+   * - ``llr_tx_ingress``
+     - clk_fab, clk_link
+     - router boundary registers, per-VC ready, two-frame gearbox
+   * - ``llr_tx_credit``
+     - clk_link
+     - per-VC used counters, shared-pool count, credit part of the admission grant
+   * - ``llr_tx_launch``
+     - clk_link
+     - sequence numbers, replay window, launch grant, go-back-N replay, replay timer, link initialization
+   * - ``llr_tx_egress``
+     - clk_link
+     - beat select, CRC-32 generation, AXI4-Stream skid buffer and output register
+   * - ``llr_replay_buffer``
+     - clk_link
+     - four replay macros (256 beats of 512 bits) and the 128 x 3 VC tag file
+   * - ``llr_crc32_512``
+     - none
+     - 512-bit CRC-32 step, split for two pipeline stages
+   * - ``llr_rx_check``
+     - clk_link
+     - input registers, CRC-32 check, sequence check, accept, drop and NAK decision
+   * - ``llr_rx_queue``
+     - clk_link
+     - free list, per-VC linked lists, delivered counts, delivery scheduler
+   * - ``llr_rx_memory``
+     - clk_link write, clk_fab read
+     - sixteen receive-queue macros
+   * - ``llr_rx_egress``
+     - clk_fab
+     - router output registers
+   * - ``llr_os_tx``
+     - clk_link
+     - ordered-set builder with CRC-8
+   * - ``llr_os_rx``
+     - clk_link
+     - ordered-set parser with CRC-8 check
+   * - ``llr_stats``
+     - clk_link
+     - statistics counters and the counter read select
+   * - ``llr_regs``
+     - clk_cfg
+     - AXI4-Lite slave and control registers
+   * - ``llr_sram_256x128``
+     - as instantiated
+     - wrapper of fakeram_256x128
+   * - ``llr_regfile_128x64``
+     - as instantiated
+     - wrapper of fakeregfile_128x64, write masks tied to ones
+   * - ``llr_clock_gate``
+     - as instantiated
+     - latch and AND in RTL, mapped to the ICG cell by the flow
+   * - ``llr_clock_mux``
+     - as instantiated
+     - functional or test clock
+   * - ``llr_sync``
+     - as instantiated
+     - two flip-flops without reset
+
+All protocol state lives in the link domain. The fabric domain holds the router boundary registers, the gearbox storage, the admission ready register and the read side of the receive queue. Router inputs are captured in clk_fab registers before any link-domain logic reads them, and router outputs leave from clk_fab registers. The configuration domain holds the AXI4-Lite slave and the control registers, which link logic reads directly.
+
+Transmit path
+-------------
+
+A router transfer takes place when ``fab_tx_valid`` and ``fab_tx_ready[fab_tx_vc]`` are high at a clk_fab edge. Bit v of ``fab_tx_ready`` is the admission grant of VC v. It is high only when VC v has a credit that no admitted frame has reserved and the gearbox has room. Both conditions count a transfer at the current fabric edge, taken straight from the ports into the input of the ready register, so a last credit or a last gearbox place is never granted twice. A credit is reserved at admission and stays used until the partner returns it. An admitted frame does not wait for credit, and a VC without credit does not block another.
+
+The gearbox holds two frames. It is written at fabric edges and read a beat at a time in the link domain. At 531.25 MHz the router can offer 1024 bits per fabric cycle, which equals the beat rate of one 512-bit beat per link cycle.
+
+The launch grant starts a frame when the gearbox holds one, the replay window has room, no replay is pending, the link is running and the skid buffer has room for the beats already committed. A launch is atomic. Both beats of a launched frame enter S0 on consecutive link cycles and both are written to the replay buffer, whatever happens meanwhile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - Stage
+     - Link edge
+     - Content
+   * - S0
+     - launch
+     - beat selected from the gearbox, or replay address registered
+   * - S1
+     - +1
+     - replay macro read, or new beat written to the replay macro
+   * - S2
+     - +2
+     - read data registered beside the replay macros, or new beat registered
+   * - S3
+     - +3
+     - CRC-32 partial sums
+   * - S4
+     - +4
+     - CRC-32 final, into the skid buffer and the output register toward the MAC
+
+The egress pipeline does not stall. A low ``mac_tx_tready`` holds the launch grant, and the skid buffer, about six entries of 561 bits, absorbs the beats already in S0 to S4. The sequence number and VC tag ride on both beats and the CRC-32 on the last. The CRC covers the sequence number, the VC tag and the 1024-bit payload. The replay buffer keeps only payload. A frame's replay slot is its sequence number modulo 128, and its VC tag is kept in the tag file, so a replayed frame passes the same CRC stages as a new one.
+
+Retry
+-----
+
+The transmitter keeps two 12-bit sequence numbers, base (the oldest unacknowledged frame) and next (the next new frame). All comparisons are modulo 4096. The window holds next minus base frames and is full at 128.
+
+The receiver acknowledges cumulatively. An ACK names the last frame received in order. An ACK for s is valid when s minus base is less than next minus base, and then base becomes s + 1 and the slots up to s are freed. A NAK names the frame that the receiver expects and so acknowledges the frames before it. A NAK for s is valid when s minus base is at most next minus base. Then base becomes s, and if s differs from next a go-back-N replay of s to next - 1 starts, restarting any replay in progress. Every valid NAK restarts the replay, including a repeated one, because the receiver drops duplicates. ACKs and NAKs that fail these tests are stale and ignored.
+
+Frames in S0 to S4 when a NAK is registered are already in the replay buffer, so they are withheld from the output and sent again with the replay. A frame whose first beat has been transferred, or is presented, at ``mac_tx`` is completed first, because AXI4-Stream does not allow ``tvalid`` to fall before a transfer. From the link edge at which a NAK is sampled at ``os_rx`` to the edge at which the first replayed beat is transferred at ``mac_tx``, at most 8 link cycles pass when ``mac_tx_tready`` stays high. The block records the worst such time and the sequence number of its NAK.
+
+A replay timer counts link cycles while base differs from next. It is cleared when base advances or a replay starts, and when it reaches ``REPLAY_TIMEOUT`` a replay from base starts. The receiver repeats its NAK every ``NAK_REPEAT`` link cycles while it waits. Together the two timers keep a lost ordered set from stopping the link.
+
+Credit
+------
+
+Credits are counted in frames, one 128-byte receive slot each. There are 128 slots. VC v may hold one dedicated credit and any of the SHARED = 128 - NUM_VC shared credits. The transmitter keeps used[v], the frames of VC v admitted and not yet returned, and counts the first outstanding frame of a VC as dedicated and the rest as shared. VC v may be admitted when used[v] is 0 or when the shared use, the sum over all VCs u of max(used[u] - 1, 0), is below SHARED. The receiver needs no record of which kind of credit a frame used, because it applies the same rule to its own queue occupancy.
+
+Ordered sets return credits as cumulative counts of frames delivered to the router, modulo 128, for four VCs at a time, with a bit that selects the group. The transmitter keeps the last count seen for each VC, and the return is the difference modulo 128. A VC holds at most 1 + SHARED credits, which is 125 at four VCs, so a 7-bit count cannot alias, and a lost or corrupted ordered set delays credits but never loses them. An ordered set goes out whenever one is pending and ``os_tx_ready`` is high, so returns are never held back to fill a threshold.
+
+The returns of an ordered set registered at ``os_rx`` reach the admission and launch grants in the next link cycle. The grant logic adds them to the counters combinationally, because a return that waits one more register stalls a VC or the window that sits at its limit once per return (CXL.mem Performance Implications, section 6). The exact cycle rule is given in the interface specification, section Credit bypass.
+
+Link initialization
+-------------------
+
+Each side is in one of two modes, INIT or RUN. It keeps its own 4-bit epoch E, the partner's epoch P and a valid bit Pv. E is 0 after ``rst_link_n`` and increments at every later entry to INIT.
+
+INIT is entered after ``rst_link_n``, on a write of ``CTRL.reinit``, and when a RUN side sees that the partner has restarted. Entry flushes all protocol state in one link cycle. The transmitter stops launching, drops the frames in the gearbox and counts them, returns to sequence 0 with an empty window, and clears the used counts and the credit baselines. The receiver sets its expected sequence number to 0, leaves the waiting state, flushes its queue and counts the frames flushed, clears the delivered counts and stops delivery to the router. Pv is cleared.
+
+Because the delivered counts and the baselines are all 0 at both ends once the queues are empty, the handshake carries no credit counts. An INIT ordered set carries the sender's epoch, an echo of the last partner epoch received with its valid bit, and a done bit. Below, INIT(e, f, fv, d) is an INIT with epoch e, echo f, echo valid fv and done d.
+
+In INIT, the first INIT ordered set is sent once ``INIT_QUIET`` link cycles have passed since the last frame beat was transferred at ``mac_tx``. After it, an INIT is sent every ``INIT_REPEAT`` link cycles and at once as a reply where the table says so. An INIT sent in INIT mode is INIT(E, P, Pv, 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - Mode
+     - INIT(e, f, fv, d) received
+     - Action
+   * - INIT
+     - fv = 1 and f = E
+     - P = e and Pv = 1, enter RUN, and if d = 0 send INIT(E, P, 1, 1)
+   * - INIT
+     - otherwise
+     - P = e and Pv = 1, reply INIT(E, P, 1, 0)
+   * - RUN
+     - fv = 0, or e differs from P, or f differs from E
+     - the partner has restarted: enter INIT with E + 1, then P = e and Pv = 1
+   * - RUN
+     - d = 0
+     - send INIT(E, P, 1, 1), since the partner missed the done INIT
+   * - RUN
+     - d = 1
+     - ignore
+
+In RUN the receiver accepts only frames whose first beat arrived after RUN was entered, and frames in the check pipeline at the change of mode are discarded. The transmitter launches its first frame ``INIT_QUIET`` link cycles after entering RUN, and only after any done INIT that is due has been sent. In INIT, the ACK, NAK and credit fields of received ordered sets are ignored, and received frames are discarded and counted as initialization drops. The router may still be granted admission in INIT. Admitted frames wait in the gearbox until the transmitter may launch.
+
+Frames and ordered sets reach the partner on separate channels, so an INIT can overtake a frame sent before it. The MAC and the link partner must deliver a frame beat and an ordered set presented in the same cycle within ``INIT_QUIET`` - 1 link cycles of each other, in either order. With the quiet times above, no frame sent before an INIT reaches a receiver after it has entered RUN with the new sequence numbers.
+
+Receive path
+------------
+
+``llr_rx_check`` registers each MAC beat, computes the CRC-32 in two stages and reaches a verdict at the last beat of the frame. The receiver keeps the expected sequence number X and a waiting bit W. The verdict is the first of these that applies:
+
+1. The frame began before RUN was entered. It is discarded and counted as an initialization drop.
+2. The frame is bad (CRC-32 or framing). It is counted in ``ERR_FRAME_CRC``, and if W is 0 a NAK is sent and W is set.
+3. The frame is good and its sequence number s equals X. If it found no free slot when its first beat arrived, it is counted in ``QUEUE_FULL_DROPS`` and treated as bad. Otherwise, if VC v has no credit, it is counted in ``ERR_CREDIT`` and treated as bad. Otherwise it is accepted. Its slot joins the list of VC v, X becomes X + 1, W is cleared and an ACK is requested. Treated as bad means that X does not advance and, if W is 0, a NAK is sent and W is set.
+4. The frame is good and older than X, that is X - s is between 1 and 2047. It is a duplicate, so it is dropped and an ACK is requested.
+5. The frame is good and ahead of X. It is dropped, and if W is 0 it is counted in ``ERR_SEQUENCE``, a NAK is sent and W is set.
+
+VC v has no credit when its occupancy occ[v], the frames queued for it, is at least 1 and the shared occupancy, the sum over all VCs u of max(occ[u] - 1, 0), has reached SHARED. While W is set the NAK is repeated every ``NAK_REPEAT`` link cycles after the last one. A frame with a VC at or above NUM_VC is treated as a frame without credit.
+
+Each frame takes the slot at the head of the free list when its first beat is written, so the next frame gets the next slot before this one's verdict. Beat 0 is written into macros 0 to 7 and beat 1 into macros 8 to 15 at the same address. On acceptance the slot joins its VC's linked list, and on a drop it returns to the free list. A frame that finds the free list empty is not written. Because at most 128 credited frames can be outstanding, a credited frame finds no slot only while a duplicate or a bad frame awaiting its verdict holds one. Such a frame is treated as bad, so the transmitter sends it again once the slot is free.
+
+The delivery scheduler picks, round robin, a VC with a queued frame and a recently seen ``fab_rx_ready`` bit, and reads the frame on a fabric edge. ``fab_rx_valid`` is not sticky. A frame is taken only when ``fab_rx_valid`` and ``fab_rx_ready[fab_rx_vc]`` are high at a fabric edge. A refused frame is presented again later from its VC's oldest unaccepted slot, and later frames of that VC already in the delivery pipeline are suppressed. Order within a VC therefore holds, and a stalled VC does not block another. The slot is freed, and the VC's delivered count incremented, only when the router takes the frame.
+
+The ordered-set builder sends, in order of priority, an INIT, a NAK, an ACK, or an ACK that only returns credit. A credit group is pending when any of its counts differs from the value last sent. When both groups are pending they alternate. With NUM_VC of 4 or less only group 0 is used.
+
+Statistics and registers
+------------------------
+
+``llr_stats`` counts in link cycles. For each VC it keeps a credit-starved count (the router has a frame waiting for the VC and the VC has no credit) and an idle count (the VC has credit and the router has no frame for it). Telling the two apart is what separates a loop that lacks credit from a router with nothing to send (CXL.mem Performance Implications, section 13). The router reports waiting frames on ``fab_tx_pending``, because a valid/ready handshake shows only the VC that is offered. The block also counts replays, keeps the worst NAK-to-replay time with the NAK's sequence number, and counts frame CRC errors, sequence errors, ordered-set errors, credit violations, initialization drops and queue-full drops. All counters are 32 bits wide and saturate.
+
+``llr_regs`` serves the counters on AXI4-Lite beside the control registers. A counter read selects the counter in the configuration domain, ``llr_stats`` registers the selected counter in the link domain in each link cycle, and ``llr_regs`` captures it at a configuration edge. The register map is given in the interface specification.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 8 34 20
+
+   * - Instance
+     - Macro
+     - Count
+     - Organization
+     - Clocks
+   * - replay buffer
+     - fakeram_256x128
+     - 4
+     - 256 beats of 512 bits, address {slot, beat}
+     - clk_link
+   * - receive queue
+     - fakeregfile_128x64
+     - 16
+     - 128 slots of 1024 bits, macro k holds frame bits 64k + 63 to 64k
+     - write clk_link, read clk_fab
+
+Each memory holds 16 KB. The kit ships only typical Liberty views of both macros. Sign-off derates them by 10%, and any timing, power or IR-drop figure that rests on them is an estimate. The platform's Verilog model of fakeregfile_128x64 has the ports of a single-port macro, so the project keeps its own behavioural model of the two-clock macro for simulation.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 16 20 10
+
+   * - SDC clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+     - Modes
+   * - clk_link
+     - port ``clk_link``, north edge centre
+     - 941.176 ps
+     - 30 / 10 ps
+     - func
+   * - clk_fab
+     - fabric clock gate output
+     - 1882.353 ps
+     - 50 / 10 ps
+     - func
+   * - clk_cfg
+     - configuration clock gate output
+     - 3764.706 ps
+     - 80 / 10 ps
+     - func
+   * - scan_clk
+     - port ``scan_clk``, west edge
+     - 10 ns
+     - 200 / 10 ps
+     - shift
+
+The root clock is ``llr_clock_mux``, which selects ``scan_clk`` when ``scan_mode`` is high and ``clk_link`` otherwise. Three identical ``llr_clock_gate`` instances follow it, for the link clock (enable tied high), the fabric clock and the configuration clock. Their test enable is ``scan_en``. Because the three clocks share one root and one gate delay, their rising edges stay aligned.
+
+A two-bit phase counter drives the gate enables. It runs freely and no functional reset touches it. At each root edge it loads 0 when ``div_sync`` is high and otherwise increments. The fabric gate is enabled when the phase is 1 or 3 and the configuration gate when the phase is 3, taken combinationally from the counter and held by the latch of the gate. clk_fab therefore rises at the edges where the phase goes from 1 to 2 and from 3 to 0, and clk_cfg where it goes from 3 to 0. Link logic that must act once per slower cycle uses ``fabric_edge_next`` (phase 1 or 3) and ``config_edge_next`` (phase 3), which are high in the link cycle that ends on such an edge.
+
+clk_fab and clk_cfg are generated clocks on the gate outputs (``-edges {1 2 5}`` and ``{1 2 9}``). Their rising edges are clk_link edges, so every path between the three clocks is timed at the link period, with the larger setup uncertainty of the two clocks. No multicycle or false path is used inside or between the functional clocks.
+
+Resets
+------
+
+Each reset input is asynchronous and passes an ``llr_sync`` in its own domain, which gives an active-high synchronous reset. All flip-flops use synchronous resets, because no ASAP7 scan flip-flop has an asynchronous one. No port accepts a transfer while the logic behind it is in reset. The minimum lengths and what each port shows are listed in the interface specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 42 45
+
+   * - Reset
+     - Clears
+     - The minimum length covers
+   * - ``rst_link_n``
+     - all link-domain state (transmit, receive, queue, credits, ordered sets, epoch, statistics) and the fabric-clocked registers that follow link state (gearbox write pointer, delivery valids). The router handshakes, ``mac_rx_tready``, ``mac_tx_tvalid`` and ``os_tx_valid`` are held low. The phase counter, the fabric boundary registers and the configuration domain keep running.
+     - an assertion that misses a clock edge, two synchronizer stages, and two fabric edges with the synchronized reset high, because the fabric-clocked registers that it clears change only at a fabric edge
+   * - ``rst_fab_n``
+     - the router boundary registers. Admitted frames in the gearbox, queued frames and credits are kept.
+     - a missed edge, two synchronizer stages, the fabric edge at which ready and valid fall, and the next one, at which the boundary registers clear
+   * - ``rst_cfg_n``
+     - the AXI4-Lite slave and the control registers, which return to their reset values. Statistics are kept.
+     - a missed edge, two synchronizer stages and one configuration edge with the synchronized reset high
+
+The fabric reset passes a third flip-flop after its synchronizer. The second stage forces ``fab_tx_ready`` and ``fab_rx_valid`` low at the next fabric edge, and the third clears the boundary registers one fabric cycle later. A frame taken at the last edge before ready falls has moved into the gearbox by then, and a frame offered to the router at that edge and refused is presented again later, so no frame is lost or delivered twice.
+
+A link reset never resets the AXI4-Lite slave, so an access in flight always completes, and a read of a link counter during a link reset returns the cleared counter. After ``rst_link_n`` the link initializes with the partner as described above.
+
+When all three resets are asserted together every port is idle. They can be released in any order. ``div_sync`` must pulse at least once while all three are asserted, because the phase, and with it both divided clocks, is unknown until the first pulse. It may pulse only in a link cycle that ends on an edge where all three clocks rise, which leaves a correctly running counter unchanged.
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. In shift mode ``scan_mode`` selects ``scan_clk`` at the root mux and ``scan_en`` opens all three clock gates, so the dividers are bypassed and all flip-flops shift on scan_clk. The block has 16 scan chains, each within one clock domain, on ``scan_in[15:0]`` and ``scan_out[15:0]``. ``scan_out`` is tied low in RTL and driven by the chains after scan insertion.
+
+Floorplan
+---------
+
+The die is a 2.4:1 rectangle with the long side north. Its size is set at the first synthesis for a utilization of 53%, counted as standard-cell and macro area over core area:
+
+.. math::
+
+   W = \sqrt{2.4 \, (A_{cells} + A_{macros}) / 0.53}, \qquad H = W / 2.4
+
+The macros take A_macros = 4 x 16.72 x 84.00 + 16 x 8.36 x 33.60 = 10,112 um2. The register count gives a planning estimate of the standard-cell area. About 13,000 flip-flops (gearbox, boundary registers, pipelines, skid buffer, tag file, queue lists, statistics) make about 4,700 um2, and the two CRC-32 trees, control, hold buffers and growth at routing bring the estimate to about 9,000 um2, which gives a die near 295 x 123 um. The measured cell area, W and H are set at the first synthesis, see the run record.
+
+The four replay macros stand in the south-west corner in two facing pairs with their pins toward a shared channel, under the transmit logic and the ``mac_tx_`` pins. They are 84 um tall, so H must leave room above them for the transmit logic. The sixteen receive-queue macros form a two-row array in the south-centre and south-east, in facing pairs, ordered along x by frame bit so that read data rises to the ``fab_rx_`` pins without crossing. A full-height logic column between the two arrays holds the receive check and the queue manager. Macros use only orientations R0 and MY, so that their M4 pins stay horizontal. Channels between facing macros are at least 8 um wide, which leaves room for about five hold buffers on each macro input. Macros are placed by script from their instance names, and pins from their bus names.
+
+::
+
+   north | mac_tx | mac_rx | os | clk_link div_sync | fab_tx            | fab_rx            |
+         | MAC boundary, egress | RX check, OS  | ingress, gearbox  | delivery, egress  |
+         | TX launch, credit    | queue manager |                                       |
+         | [P][P]  [P][P]       | logic column  | [Q][Q] [Q][Q] [Q][Q] [Q][Q]           |
+         | replay macros        |               | [Q][Q] [Q][Q] [Q][Q] [Q][Q]           |
+   south | no pins (SerDes row)                                                          |
+
+The north edge carries the MAC, ordered-set and router buses. From west to east they are ``mac_tx_``, ``mac_rx_``, ``os_tx_``, ``os_rx_``, ``clk_link`` and ``div_sync`` at the centre, ``fab_tx_`` and ``fab_rx_``, each bus in ascending bit order. The west edge carries AXI4-Lite, the resets and scan. The south edge abuts the SerDes row and the east edge the next port, so neither carries pins. Pins are on M5 and M7, at most every other track. Signal routing uses M1 to M7.
+
+The power grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are the supply pins of the block. The M5 straps cross the macros and reach their M4 supply stripes. Straps stop short of the north pin band, and M7 carries no straps, so the pin tracks stay free. The strap pitches are set from the first IR-drop run against the specification's limit of 3% per rail, with 6 mW for each replay macro and 2.5 mW for each queue macro (64 mW in all). The block is one level, so the whole limit applies to it. Its IR-drop figures rest on the typical macro models and are estimates.
+
+Clock tree
+----------
+
+The clock enters at the north centre. The test mux, the root buffer and the three root clock gates are placed together there, so the three clocks share one root and one gate delay. The trees are built as one skew group to one insertion target at or below 350 ps, and 420 ps is a ceiling for the divided clocks, not a target. Skew is held to 80 ps within each domain and between clk_link and each divided clock at both ends of every crossing path. Macro clock pins are sinks of the same group. Flip-flops and clock buffers use LVT, logic uses RVT and LVT, and SLVT is limited to 25% of cells.
+
+Timing risks
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 50
+
+   * - Path
+     - Clocks
+     - Plan
+   * - 512-bit CRC-32 trees, transmit and receive
+     - link
+     - two pipeline stages each
+   * - replay read to the MAC output
+     - link
+     - read data registered beside the macros before it travels north
+   * - gearbox, 1024 to 512 bits
+     - fab to link
+     - storage read through a two-way select, placed between the router pins and the transmit logic
+   * - ordered-set returns into the admission and launch grants
+     - link to link and fab
+     - one cycle from the input register, with the CRC-8 check, 7-bit differences and compares
+   * - router inputs
+     - fab
+     - captured in clk_fab registers beside the pins, never in link-domain registers
+   * - queue read address into the two-clock macros
+     - link to fab
+     - registered in the link domain on the fabric edge
+   * - register reads of link counters
+     - link to cfg
+     - read select registered in the link domain
+   * - router transfer into the next ready
+     - fab
+     - the ready register input takes the current transfer straight from the ports
+   * - ``div_sync`` into the phase counter and gate enables
+     - link
+     - input delay of 0 to 376 ps against clk_link, checked at the slow and fast corners
+
+The macro paths in this table are timed against the typical macro models, so their slack is an estimate.
+
+Sizes and margins
+-----------------
+
+The buffers and the credit loop are sized as bandwidth times round trip (CXL.mem Performance Implications, section 14). The round trip of 300 ns is the whole credit loop, from a frame's admission to the return of its credit at the admission grant, and includes the pipelines of both blocks. Where a figure derived here differs from a target in the requirements, the target stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Item
+     - Value
+     - Derivation
+   * - Link clock
+     - 1.0625 GHz, 941.176 ps
+     - lane rate / 100
+   * - Beat rate
+     - 544 Gb/s
+     - 512 bits per link cycle
+   * - Bandwidth-delay product
+     - 15,000 bytes, 117.2 frames
+     - 400 Gb/s x 300 ns, frames of 128 bytes
+   * - Replay window
+     - 128 frames, 256 beats
+     - 16 KB of replay memory, 328 ns at 400 Gb/s
+   * - Receive credits
+     - 128 frames
+     - 16 KB of queue memory in slots of 128 bytes
+   * - Credits one VC can hold
+     - 1 + (128 - NUM_VC), 121 at 8 VCs
+     - 15,488 bytes, 310 ns at 400 Gb/s
+   * - Sequence number
+     - 12 bits
+     - more than twice the window
+   * - NUM_VC
+     - 8 planned, 4 to 8 accepted
+     - set after the first synthesis to come nearest the estimate of 52,000 cells, one VC moves about 450 cells
+
+Both memories cover 117.2 frames with room to spare at 400 Gb/s. At the beat rate, however, one frame leaves every 1.882 ns. The 121 credits of one VC then cover a loop of 121 x 1.882 = 228 ns, and the 128-frame window covers 241 ns of the shorter replay loop (launch to ACK). The credits bind first. Ordered sets return the two credit groups in turn and a return waits for a fabric edge, so one beat per link cycle on a single VC needs a loop of at most about 220 ns. The 100% beat-rate figures are therefore measured with a loop of at most 200 ns. A second run closes a 300 ns loop with ``mac_tx_tready`` paced to 400 Gb/s and must show no window or credit stall. The requirements ask for one beat per link cycle and for memories that cover 300 ns at 400 Gb/s. With the memory sizes that they fix, both cannot hold in the same loop, so one beat per link cycle is specified for a loop of up to about 220 ns and 400 Gb/s for a loop of 300 ns.
+
+The block's own share of the loop is about 21 link cycles (20 ns), counted for the planned pipeline with the router taking each frame at the first fabric edge it is offered and with the fabric-edge waits at their average. The rest of the 300 ns belongs to the MACs, the SerDes and the wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - Step
+     - Unit
+     - Link cycles
+   * - router transfer into the gearbox
+     - ``llr_tx_ingress``
+     - 2
+   * - launch grant into S0
+     - ``llr_tx_launch``
+     - 1
+   * - S1 to S4, beat 0 in the output register
+     - ``llr_tx_egress``
+     - 4
+   * - both beats transferred at ``mac_tx``
+     - ``llr_tx_egress``
+     - 2
+   * - two CRC-32 stages and the verdict at the partner
+     - ``llr_rx_check``
+     - 3
+   * - wait for a fabric edge and read address to the queue macros
+     - ``llr_rx_queue``
+     - 2
+   * - macro read into the ``fab_rx_`` registers
+     - ``llr_rx_memory``, ``llr_rx_egress``
+     - 2
+   * - router take and delivered count
+     - ``llr_rx_queue``
+     - 2
+   * - ordered set built with CRC-8 into the ``os_tx_`` register
+     - ``llr_os_tx``
+     - 2
+   * - return from the ``os_rx_`` input register into the ready register
+     - ``llr_os_rx``, ``llr_tx_credit``
+     - 1
+   * - total
+     -
+     - 21
+
+The north edge carries 3,339 pins at NUM_VC = 8: 563 each for ``mac_tx_`` and ``mac_rx_``, 66 for ``os_tx_``, 65 for ``os_rx_``, 2 for ``clk_link`` and ``div_sync``, 1,044 for ``fab_tx_`` (including the 8 ``fab_tx_pending`` pins) and 1,036 for ``fab_rx_``. Pins on alternate tracks give one pin per 0.096 um on M5 and one per 0.128 um on M7, 18.2 pins per micron together, so the pins span 183 um. The router buses need 114 um of the east half and the MAC and ordered-set buses 69 um of the west half, so the die must be at least 229 um wide. The edge is 183 / W full, about 62% at the planning estimate. The requirements expect roughly 70%. A wider die stays within the density rule and only lowers the fill.
