@@ -19,7 +19,7 @@ module llr_crc32_512 #(
 
   // data bit j of a message enters with j bits still to follow, so its
   // column is the polynomial shifted j more times
-  function automatic logic [511:0] data_mask(input int out_bit);
+  function automatic logic [511:0] data_mask(input logic [4:0] out_bit);
     logic [31:0] column;
     column = POLYNOMIAL;
     for (int j = 0; j < 512; j++) begin
@@ -28,7 +28,7 @@ module llr_crc32_512 #(
     end
   endfunction
 
-  function automatic logic [31:0] state_mask(input int out_bit, input int steps);
+  function automatic logic [31:0] state_mask(input logic [4:0] out_bit, input int steps);
     logic [31:0] column;
     for (int m = 0; m < 32; m++) begin
       column = 32'h1 << m;
