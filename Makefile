@@ -14,7 +14,7 @@ help:
 	@echo "targets: lint bench model test-model signoff-fast early check-floorplan ci signoff"
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module llr $(RTL_FILES) $(MACRO_MODELS)
+	verilator --lint-only -Wall --top-module llr rtl/lint.vlt $(RTL_FILES) $(MACRO_MODELS)
 
 # bench runs, as sign-off builds them
 $(BUILD)/bench/Vllr_tb: $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS)

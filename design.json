@@ -56,6 +56,9 @@
   "bench": {
     "top": "llr_tb",
     "files": [
+      "tb/llr_tb_pkg.sv",
+      "tb/llr_partner.sv",
+      "tb/llr_router.sv",
       "tb/llr_tb.sv"
     ],
     "inc": [],
@@ -64,7 +67,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=loop300",
+      "+test=ordered_sets",
+      "+test=nak_sweep",
+      "+test=queue_full",
+      "+test=bad_frames",
+      "+test=resets",
+      "+test=reinit",
+      "+test=backpressure",
+      "+test=bypass",
+      "+test=registers",
+      "+test=starved_idle"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,50 @@
+# scan clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 200 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# shift mode
+# The root mux selects scan_clk, and the scan enable opens every clock gate and selects the scan input of every register.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+# The link clock input is held low by the tester while it shifts.
+set_case_analysis 0 [get_ports clk_link]
+
+# ports
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+# The memories have only a typical view, so their delays and checks take 10% each way.
+set memories [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+set_timing_derate -early 1.10 -cell_check $memories
+set_timing_derate -late 1.10 -cell_check $memories
+
+source /opt/signoff/sdc.tcl
+
+# scan data
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -max 2000 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan_outside -max 2000 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
+
+# functional ports
+# The tester holds them while it shifts, and gives them the budget of the scan data.
+set held_inputs [get_ports -filter "direction == input" {mac_* os_* fab_* cfg_* div_sync}]
+set held_outputs [get_ports -filter "direction == output" {mac_* os_* fab_* cfg_*}]
+set_input_delay {*}$scan_outside -max 2000 $held_inputs
+set_input_delay {*}$scan_outside -min 0 $held_inputs
+set_output_delay {*}$scan_outside -max 2000 $held_outputs
+set_output_delay {*}$scan_outside -min 0 $held_outputs
+
+# resets
+set_input_delay {*}$scan_outside 0 [get_ports {rst_link_n rst_fab_n rst_cfg_n}]
+# Each reset is asynchronous and enters its own two-flop synchronizer, so only its route is bounded, to one link period.
+set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_link_n rst_fab_n rst_cfg_n}]
+# A synchronizer's first stage has no hold requirement on an asynchronous input.
+set_false_path -hold -from [get_ports {rst_link_n rst_fab_n rst_cfg_n}]

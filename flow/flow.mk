@@ -1,0 +1,67 @@
+FLOW_BUILD := build/flow
+FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_COMMON := flow/settings.tcl flow/lib.tcl
+FLOW_OPENROAD := openroad -exit -no_init
+FLOW_STAGE := flow/stage.sh
+NUM_VC ?=
+export NUM_VC
+export FLOW_STAMP_VARIABLES := NUM_VC=$(NUM_VC)
+
+FLOW_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+flow-libs:
+	@$(FLOW_STAGE) libs $(FLOW_BUILD)/lib "flow/libs.sh" "flow/libs.sh"
+
+synth: flow-libs
+	@FLOW_RTL_FILES="$(FLOW_RTL)" $(FLOW_STAGE) synth $(FLOW_BUILD)/synth.v \
+	  "$(FLOW_BUILD)/libs.stamp design.json $(FLOW_RTL) flow/settings.tcl flow/synth.tcl flow/abc.script flow/clock_cells.v flow/reset_enable.v flow/synth_stats.tcl" \
+	  "yosys -c flow/synth.tcl && tclsh flow/synth_stats.tcl $(FLOW_BUILD)/synth_stat.json $(FLOW_BUILD)/lib/*_SS_*.lib $(FLOW_MACRO_LIBS) > $(FLOW_BUILD)/synth_stats.txt"
+	@cat $(FLOW_BUILD)/synth_stats.txt
+
+floorplan: synth
+	@$(FLOW_STAGE) floorplan $(FLOW_BUILD)/floorplan.odb \
+	  "$(FLOW_BUILD)/synth.stamp $(FLOW_COMMON) flow/floorplan.tcl flow/check_macros.tcl constraints/func.sdc" \
+	  "$(FLOW_OPENROAD) flow/floorplan.tcl"
+
+pdn: floorplan
+	@$(FLOW_STAGE) pdn $(FLOW_BUILD)/pdn.odb \
+	  "$(FLOW_BUILD)/floorplan.stamp $(FLOW_COMMON) flow/pdn.tcl flow/check_supply.tcl" \
+	  "$(FLOW_OPENROAD) flow/pdn.tcl"
+
+scan: pdn
+	@$(FLOW_STAGE) scan $(FLOW_BUILD)/scan.odb \
+	  "$(FLOW_BUILD)/pdn.stamp $(FLOW_COMMON) flow/scan.tcl" \
+	  "$(FLOW_OPENROAD) flow/scan.tcl"
+
+place: scan
+	@$(FLOW_STAGE) place $(FLOW_BUILD)/place.odb \
+	  "$(FLOW_BUILD)/scan.stamp $(FLOW_COMMON) flow/place.tcl flow/stitch.tcl flow/scan_domains.tcl constraints/func.sdc" \
+	  "$(FLOW_OPENROAD) flow/place.tcl"
+
+place-report: place
+	@$(FLOW_STAGE) place-report $(FLOW_BUILD)/reports/place_timing.txt \
+	  "$(FLOW_BUILD)/place.stamp $(FLOW_COMMON) flow/place_report.tcl constraints/func.sdc" \
+	  "$(FLOW_OPENROAD) flow/place_report.tcl"
+	@head -7 $(FLOW_BUILD)/reports/place_timing.txt
+	@cat $(FLOW_BUILD)/reports/place_utilization.txt
+
+early: place
+	signoff run signoff/llr.toml --early $(FLOW_BUILD)/place.odb --out $(FLOW_BUILD)/early
+
+check-floorplan: place
+	$(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+# Each case damages a copy of the placed design in one way, and the check must fail on it with the text that
+# the case expects.
+check-floorplan-fails: place
+	@for case in tests/cases/floorplan/*.tcl; do \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  output=$$(FLOORPLAN_DAMAGE=$$case $(FLOW_OPENROAD) scripts/check_floorplan.tcl 2>&1); status=$$?; \
+	  if [ $$status -ne 0 ] && printf '%s' "$$output" | grep -qF "$$expected"; then \
+	    echo "$$case: check failed as expected ($$expected)"; \
+	  else \
+	    printf '%s\n' "$$output" | tail -20; echo "$$case: check did not fail with '$$expected'"; exit 1; \
+	  fi; \
+	done
+
+.PHONY: flow-libs synth floorplan pdn scan place place-report early check-floorplan check-floorplan-fails

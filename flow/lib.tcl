@@ -1,0 +1,100 @@
+source flow/settings.tcl
+
+set_thread_count $thread_count
+suppress_message STA 1212
+suppress_message ODB 0220
+
+proc fail {message} {
+  puts "FLOW FAIL: $message"
+  exit 1
+}
+
+proc read_views {{corner SS}} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib [concat [cell_libs $corner] [macro_libs]] {
+    read_liberty $lib
+  }
+}
+
+proc open_stage {stage {corner SS}} {
+  read_views $corner
+  read_db $::build/$stage.odb
+}
+
+proc save_stage {stage} {
+  write_db $::build/$stage.odb
+}
+
+proc set_parasitics {} {
+  source $::platform/setRC.tcl
+  # the kit gives the mesh layers no resistance, which stops the grid analysis
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+  set_wire_rc -clock -layer M5
+}
+
+# An object query in the constraints that finds nothing is an error here, not a warning.
+proc read_constraints {file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::flow_unchecked_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::flow_unchecked_QUERY {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        fail "QUERY $args in [info script] matches nothing"
+      }
+      return $found
+    }]
+  }
+  set status [catch {read_sdc $file} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::flow_unchecked_$query ::$query
+  }
+  if {$status} {
+    fail "$file: $message"
+  }
+}
+
+proc check_constraints {} {
+  with_output_to_variable findings {
+    check_setup -verbose
+  }
+  if {[string trim $findings] ne ""} {
+    puts $findings
+    fail "check_setup is not clean"
+  }
+}
+
+proc macros {{pattern *}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_macro_index $found]
+}
+
+# the last number in an instance name, as a generate loop or a numbered instance leaves it
+proc macro_index {inst} {
+  if {![regexp {(\d+)\D*$} [$inst getName] - index]} {
+    fail "no index in the name of [$inst getName]"
+  }
+  return $index
+}
+
+proc compare_macro_index {a b} {
+  return [expr {[macro_index $a] - [macro_index $b]}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}

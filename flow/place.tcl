@@ -1,0 +1,27 @@
+source flow/lib.tcl
+open_stage scan
+read_constraints constraints/func.sdc
+set_parasitics
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+
+# global placement
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# scan chains by location
+source flow/stitch.tcl
+
+# port buffers
+# The scan controls, which buffer_ports leaves out under case analysis, have had theirs since the floorplan.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# electrical repair and legal placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+check_constraints
+save_stage place

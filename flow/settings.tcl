@@ -1,0 +1,75 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build build/flow
+set design llr
+
+# libraries
+set vt_tags {L R}
+set corner_libs {SS TT FF}
+set library_dir $build/lib
+set macro_masters {fakeram_256x128 fakeregfile_128x64}
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach tag $vt_tags {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform/lef/$master.lef
+}
+
+proc cell_libs {corner} {
+  set files {}
+  foreach tag $::vt_tags {
+    set vt [expr {$tag eq "L" ? "LVT" : $tag eq "R" ? "RVT" : "SLVT"}]
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      lappend files $::library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib
+    }
+  }
+  return $files
+}
+
+proc macro_libs {} {
+  set files {}
+  foreach master $::macro_masters {
+    lappend files $::platform/lib/NLDM/$master.lib
+  }
+  return $files
+}
+
+# cells kept out of mapping and repair
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set port_buffer BUFx4_ASAP7_75t_L
+set clock_gate_cell ICGx2_ASAP7_75t_L
+set clock_gate_min_registers 8
+set root_clock_cells {u_clocks.u_mux u_clocks.u_mux.select_inverter u_clocks.u_gate_link u_clocks.u_gate_fabric u_clocks.u_gate_config}
+
+# floorplan
+set utilization 0.53
+set aspect 2.4
+set core_margin 2.16
+set macro_halo 2.0
+set macro_channel 10.0
+set site_width 0.054
+set row_height 0.270
+set tap_distance 25
+
+# pins
+set pin_layers {M5 M7}
+set pin_track_step 2
+set pin_depth 0.6
+set pin_edge_margin 4.0
+set north_west_groups {mac_tx_ mac_rx_ os_tx_ os_rx_}
+set north_centre_pins {clk_link div_sync}
+set north_east_groups {fab_tx_ fab_rx_}
+set west_groups {cfg_ rst_ scan_}
+
+# routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# placement
+set place_density 0.62
+set thread_count 8
+set scan_chains 16

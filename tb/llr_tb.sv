@@ -1,0 +1,2134 @@
+`timescale 1ns/1ps
+
+module llr_tb;
+
+  import llr_tb_pkg::*;
+
+  logic                clk_link = 0;
+  logic                tick = 0;
+  logic                div_sync = 0;
+  logic                rst_link_n = 0;
+  logic                rst_fab_n = 0;
+  logic                rst_cfg_n = 0;
+  logic                scan_clk = 0;
+  logic                scan_en = 0;
+  logic                scan_mode = 0;
+  logic [15:0]         scan_in = '0;
+  logic [15:0]         scan_out;
+
+  logic [511:0]        mac_tx_tdata;
+  logic [47:0]         mac_tx_tuser;
+  logic                mac_tx_tlast;
+  logic                mac_tx_tvalid;
+  logic                mac_tx_tready;
+  logic [511:0]        mac_rx_tdata;
+  logic [47:0]         mac_rx_tuser;
+  logic                mac_rx_tlast;
+  logic                mac_rx_tvalid;
+  logic                mac_rx_tready;
+  logic [63:0]         os_tx_data;
+  logic                os_tx_valid;
+  logic                os_tx_ready;
+  logic [63:0]         os_rx_data;
+  logic                os_rx_valid;
+
+  logic [1023:0]       fab_tx_data;
+  logic [2:0]          fab_tx_vc;
+  logic                fab_tx_valid;
+  logic [NUM_VC-1:0]   fab_tx_ready;
+  logic [NUM_VC-1:0]   fab_tx_pending;
+  logic [1023:0]       fab_rx_data;
+  logic [2:0]          fab_rx_vc;
+  logic                fab_rx_valid;
+  logic [NUM_VC-1:0]   fab_rx_ready;
+
+  logic [11:0]         cfg_awaddr = '0;
+  logic                cfg_awvalid = 0;
+  logic                cfg_awready;
+  logic [31:0]         cfg_wdata = '0;
+  logic [3:0]          cfg_wstrb = '0;
+  logic                cfg_wvalid = 0;
+  logic                cfg_wready;
+  logic [1:0]          cfg_bresp;
+  logic                cfg_bvalid;
+  logic                cfg_bready = 0;
+  logic [11:0]         cfg_araddr = '0;
+  logic                cfg_arvalid = 0;
+  logic                cfg_arready;
+  logic [31:0]         cfg_rdata;
+  logic [1:0]          cfg_rresp;
+  logic                cfg_rvalid;
+  logic                cfg_rready = 0;
+
+  llr dut (
+    .clk_link       (clk_link),
+    .div_sync       (div_sync),
+    .rst_link_n     (rst_link_n),
+    .rst_fab_n      (rst_fab_n),
+    .rst_cfg_n      (rst_cfg_n),
+    .scan_clk       (scan_clk),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .mac_tx_tdata   (mac_tx_tdata),
+    .mac_tx_tuser   (mac_tx_tuser),
+    .mac_tx_tlast   (mac_tx_tlast),
+    .mac_tx_tvalid  (mac_tx_tvalid),
+    .mac_tx_tready  (mac_tx_tready),
+    .mac_rx_tdata   (mac_rx_tdata),
+    .mac_rx_tuser   (mac_rx_tuser),
+    .mac_rx_tlast   (mac_rx_tlast),
+    .mac_rx_tvalid  (mac_rx_tvalid),
+    .mac_rx_tready  (mac_rx_tready),
+    .os_tx_data     (os_tx_data),
+    .os_tx_valid    (os_tx_valid),
+    .os_tx_ready    (os_tx_ready),
+    .os_rx_data     (os_rx_data),
+    .os_rx_valid    (os_rx_valid),
+    .fab_tx_data    (fab_tx_data),
+    .fab_tx_vc      (fab_tx_vc),
+    .fab_tx_valid   (fab_tx_valid),
+    .fab_tx_ready   (fab_tx_ready),
+    .fab_tx_pending (fab_tx_pending),
+    .fab_rx_data    (fab_rx_data),
+    .fab_rx_vc      (fab_rx_vc),
+    .fab_rx_valid   (fab_rx_valid),
+    .fab_rx_ready   (fab_rx_ready),
+    .cfg_awaddr     (cfg_awaddr),
+    .cfg_awvalid    (cfg_awvalid),
+    .cfg_awready    (cfg_awready),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_wstrb      (cfg_wstrb),
+    .cfg_wvalid     (cfg_wvalid),
+    .cfg_wready     (cfg_wready),
+    .cfg_bresp      (cfg_bresp),
+    .cfg_bvalid     (cfg_bvalid),
+    .cfg_bready     (cfg_bready),
+    .cfg_araddr     (cfg_araddr),
+    .cfg_arvalid    (cfg_arvalid),
+    .cfg_arready    (cfg_arready),
+    .cfg_rdata      (cfg_rdata),
+    .cfg_rresp      (cfg_rresp),
+    .cfg_rvalid     (cfg_rvalid),
+    .cfg_rready     (cfg_rready)
+  );
+
+  llr_partner partner (
+    .clk           (clk_link),
+    .tick          (tick),
+    .mac_tx_tdata  (mac_tx_tdata),
+    .mac_tx_tuser  (mac_tx_tuser),
+    .mac_tx_tlast  (mac_tx_tlast),
+    .mac_tx_tvalid (mac_tx_tvalid),
+    .mac_tx_tready (mac_tx_tready),
+    .mac_rx_tdata  (mac_rx_tdata),
+    .mac_rx_tuser  (mac_rx_tuser),
+    .mac_rx_tlast  (mac_rx_tlast),
+    .mac_rx_tvalid (mac_rx_tvalid),
+    .mac_rx_tready (mac_rx_tready),
+    .os_tx_data    (os_tx_data),
+    .os_tx_valid   (os_tx_valid),
+    .os_tx_ready   (os_tx_ready),
+    .os_rx_data    (os_rx_data),
+    .os_rx_valid   (os_rx_valid)
+  );
+
+  llr_router router (
+    .clk            (clk_link),
+    .tick           (tick),
+    .fab_tx_data    (fab_tx_data),
+    .fab_tx_vc      (fab_tx_vc),
+    .fab_tx_valid   (fab_tx_valid),
+    .fab_tx_ready   (fab_tx_ready),
+    .fab_tx_pending (fab_tx_pending),
+    .fab_rx_data    (fab_rx_data),
+    .fab_rx_vc      (fab_rx_vc),
+    .fab_rx_valid   (fab_rx_valid),
+    .fab_rx_ready   (fab_rx_ready)
+  );
+
+  string   test_name = "workload";
+  int      seed = 1;
+  real     period_ns = 0.941176;
+  real     half_period = 0.470588;
+  longint  watchdog_edges = 40000;
+  int      div_sync_period = 64;
+
+  // clock, with a sample point just before each rising edge
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      half_period = period_ns / 2.0;
+    end
+    half_period = period_ns / 2.0;
+    #(half_period);
+    forever begin
+      clk_link = 1;
+      now_edge = now_edge + 1;
+      #(half_period);
+      clk_link = 0;
+      #(half_period - 0.020);
+      tick = 1;
+      #(0.010);
+      tick = 0;
+      #(0.010);
+    end
+  end
+
+  // div_sync is pulsed only at edges where all three clocks rise
+  longint first_sync_edge = 4;
+  always @(negedge clk_link) begin
+    if (now_edge + 1 == first_sync_edge) begin
+      div_sync = 1;
+      sync_edge = first_sync_edge;
+    end else if (sync_edge >= 0 && div_sync_period > 0 && now_edge + 1 > sync_edge &&
+                 ((now_edge + 1 - sync_edge) % div_sync_period) == 0) begin
+      div_sync = 1;
+    end else begin
+      div_sync = 0;
+    end
+  end
+
+  initial begin
+    wait (now_edge >= 1);
+    forever begin
+      @(posedge tick);
+      if (now_edge >= watchdog_edges) begin
+        $display("ERROR: watchdog expired at edge %0d in test %s", now_edge, test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      if (error_count >= error_limit) begin
+        $display("ERROR: too many errors, stopping");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  // port checks while a reset is asserted
+
+  longint link_reset_from = -1;
+  longint link_reset_to = -1;
+  longint fab_reset_from = -1;
+  longint fab_reset_to = -1;
+  longint cfg_reset_from = -1;
+  longint cfg_reset_to = -1;
+
+  function automatic bit inside_window(longint edge_number, longint from_edge, int slack, longint to_edge);
+    return from_edge >= 0 && edge_number >= from_edge + slack && (to_edge < 0 || edge_number <= to_edge);
+  endfunction
+
+  always @(posedge tick) begin
+    longint edge_number;
+    edge_number = now_edge + 1;
+    if (inside_window(edge_number, link_reset_from, 6, link_reset_to)) begin
+      if (mac_tx_tvalid || os_tx_valid || mac_rx_tready) begin
+        bench_error("link reset: mac_tx_tvalid, os_tx_valid or mac_rx_tready high");
+      end
+    end
+    if (inside_window(edge_number, link_reset_from, 7, link_reset_to) ||
+        inside_window(edge_number, fab_reset_from, 7, fab_reset_to)) begin
+      if (fab_tx_ready != '0 || fab_rx_valid) begin
+        bench_error("link or fabric reset: fab_tx_ready or fab_rx_valid high");
+      end
+    end
+    if (inside_window(edge_number, cfg_reset_from, 13, cfg_reset_to)) begin
+      if (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid) begin
+        bench_error("config reset: AXI4-Lite ready or valid high");
+      end
+    end
+  end
+
+  // the MAC sees an AXI4-Stream: a beat offered stays until taken, and receive is always ready out of reset
+  logic         stream_offered = 0;
+  logic [511:0] stream_data = '0;
+  logic [48:0]  stream_user = '0;
+  bit           stream_checks = 0;
+  logic         set_offered = 0;
+  logic [63:0]  set_data = '0;
+
+  always @(posedge tick) begin
+    longint edge_number;
+    edge_number = now_edge + 1;
+    if (stream_checks && !inside_window(edge_number, link_reset_from, 0, link_reset_to < 0 ? -1 : link_reset_to + 6)) begin
+      if (stream_offered && (!mac_tx_tvalid || mac_tx_tdata != stream_data || {mac_tx_tlast, mac_tx_tuser} != stream_user)) begin
+        bench_error("mac_tx: a beat offered with tready low was changed or withdrawn");
+      end
+      if (!mac_rx_tready) begin
+        bench_error($sformatf("mac_rx_tready low outside a link reset (fabric reset %0d..%0d, config reset %0d..%0d)",
+                              fab_reset_from, fab_reset_to, cfg_reset_from, cfg_reset_to));
+      end
+    end
+    if (stream_checks && !inside_window(edge_number, link_reset_from, 0, link_reset_to < 0 ? -1 : link_reset_to + 6) &&
+        set_offered && (!os_tx_valid || os_tx_data != set_data)) begin
+      bench_error("os_tx: an ordered set offered with os_tx_ready low was changed or withdrawn");
+    end
+    set_offered = os_tx_valid && !os_tx_ready;
+    set_data = os_tx_data;
+    stream_offered = mac_tx_tvalid && !mac_tx_tready;
+    stream_data = mac_tx_tdata;
+    stream_user = {mac_tx_tlast, mac_tx_tuser};
+  end
+
+  // receiver model of the block, for the expected statistics
+
+  bit          mirror_on = 0;
+  logic [11:0] mirror_expected = '0;
+  bit          mirror_waiting = 0;
+  int          mirror_beats = 0;
+  logic [511:0] mirror_first = '0;
+  logic [47:0] mirror_user = '0;
+  logic [511:0] mirror_second = '0;
+  logic [47:0] mirror_second_user = '0;
+  int          mirror_crc_errors = 0;
+  int          mirror_sequence_errors = 0;
+  int          mirror_accepted [NUM_VC];
+  int          mirror_duplicates = 0;
+  logic [11:0] mirror_naks [$];
+
+  initial begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      mirror_accepted[v] = 0;
+    end
+  end
+
+  function automatic void mirror_reset();
+    mirror_expected = '0;
+    mirror_waiting = 0;
+    mirror_beats = 0;
+    mirror_crc_errors = 0;
+    mirror_sequence_errors = 0;
+    mirror_duplicates = 0;
+    mirror_naks.delete();
+    for (int v = 0; v < NUM_VC; v++) begin
+      mirror_accepted[v] = 0;
+    end
+  endfunction
+
+  function automatic void mirror_nak();
+    if (!mirror_waiting) begin
+      mirror_waiting = 1;
+      mirror_naks.push_back(mirror_expected);
+    end
+  endfunction
+
+  function automatic void mirror_frame();
+    logic [11:0] seq;
+    logic [2:0] vc;
+    bit bad;
+    seq = mirror_user[43:32];
+    vc = mirror_user[46:44];
+    bad = mirror_beats != 2 || mirror_second_user[46:32] != mirror_user[46:32] ||
+          mirror_second_user[31:0] != frame_crc(vc, seq, {mirror_second, mirror_first});
+    if (bad) begin
+      mirror_crc_errors++;
+      mirror_nak();
+    end else if (seq == mirror_expected) begin
+      mirror_expected++;
+      mirror_waiting = 0;
+      mirror_accepted[vc]++;
+    end else if (seq_distance(seq, mirror_expected) >= 1 && seq_distance(seq, mirror_expected) <= 2047) begin
+      mirror_duplicates++;
+    end else if (!mirror_waiting) begin
+      mirror_sequence_errors++;
+      mirror_nak();
+    end
+  endfunction
+
+  always @(posedge tick) begin
+    if (mirror_on && mac_rx_tvalid && mac_rx_tready) begin
+      if (mirror_beats == 0) begin
+        mirror_first = mac_rx_tdata;
+        mirror_user = mac_rx_tuser;
+      end else if (mirror_beats == 1) begin
+        mirror_second = mac_rx_tdata;
+        mirror_second_user = mac_rx_tuser;
+      end else if (mac_rx_tlast) begin
+        mirror_second_user[31:0] = mac_rx_tuser[31:0];
+      end
+      mirror_beats++;
+      if (mac_rx_tlast) begin
+        if (mirror_beats == 1) begin
+          mirror_second_user = mac_rx_tuser;
+        end
+        mirror_frame();
+        mirror_beats = 0;
+      end
+    end
+  end
+
+  // delivery keeps flowing on VCs that are ready
+  bit     liveness_on = 0;
+  int     ready_run [NUM_VC];
+  initial begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      ready_run[v] = 0;
+    end
+  end
+
+  always @(posedge tick) begin
+    if (liveness_on && is_fab_edge(now_edge + 1)) begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        int queued;
+        queued = mirror_accepted[v] - router.taken[v];
+        if (fab_rx_ready[v] && queued > 2) begin
+          ready_run[v]++;
+        end else begin
+          ready_run[v] = 0;
+        end
+        if (ready_run[v] > 40 && now_edge + 1 - router.last_take_edge[v] > 80) begin
+          bench_error($sformatf("router: VC %0d ready with %0d frames queued and nothing delivered", v, queued));
+          ready_run[v] = 0;
+        end
+      end
+    end
+  end
+
+  // AXI4-Lite master on the config clock
+
+  longint read_handshake_edge = -1;
+
+  task automatic cfg_wait_drive();
+    do begin
+      @(negedge clk_link);
+    end while (!is_cfg_edge(now_edge));
+  endtask
+
+  task automatic cfg_wait_sample();
+    do begin
+      @(posedge tick);
+    end while (!is_cfg_edge(now_edge + 1));
+  endtask
+
+  task automatic cfg_response_b(output logic [1:0] response);
+    int delay;
+    int waited;
+    bit seen;
+    delay = random_below(3);
+    waited = 0;
+    seen = 0;
+    cfg_bready = (delay == 0);
+    forever begin
+      cfg_wait_sample();
+      if (cfg_bvalid && cfg_bready) begin
+        response = cfg_bresp;
+        break;
+      end
+      if (seen && !cfg_bvalid) begin
+        bench_error("config: bvalid dropped before bready");
+      end
+      seen = seen || cfg_bvalid;
+      waited++;
+      if (waited > 64) begin
+        bench_error("config: no write response");
+        response = 2'bxx;
+        break;
+      end
+      cfg_wait_drive();
+      if (waited >= delay) begin
+        cfg_bready = 1;
+      end
+    end
+    cfg_wait_drive();
+    cfg_bready = 0;
+  endtask
+
+  task automatic cfg_response_r(output logic [31:0] data, output logic [1:0] response, input longint handshake);
+    int delay;
+    int waited;
+    bit seen;
+    delay = random_below(3);
+    waited = 0;
+    seen = 0;
+    cfg_rready = (delay == 0);
+    forever begin
+      cfg_wait_sample();
+      if (now_edge + 1 == handshake + 4 && cfg_rvalid) begin
+        bench_error("config: rvalid in the config cycle of the AR handshake");
+      end
+      if (now_edge + 1 == handshake + 8 && !cfg_rvalid) begin
+        bench_error("config: rvalid not high one config cycle after the AR handshake");
+      end
+      if (cfg_rvalid && cfg_rready) begin
+        data = cfg_rdata;
+        response = cfg_rresp;
+        break;
+      end
+      if (seen && !cfg_rvalid) begin
+        bench_error("config: rvalid dropped before rready");
+      end
+      seen = seen || cfg_rvalid;
+      waited++;
+      if (waited > 64) begin
+        bench_error("config: no read data");
+        data = 'x;
+        response = 2'bxx;
+        break;
+      end
+      cfg_wait_drive();
+      if (waited >= delay) begin
+        cfg_rready = 1;
+      end
+    end
+    cfg_wait_drive();
+    cfg_rready = 0;
+  endtask
+
+  // order: 0 address and data together, 1 address first, 2 data first
+  task automatic serve_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                             output logic [1:0] response, input int order);
+    bit address_done;
+    bit data_done;
+    int waited;
+    address_done = 0;
+    data_done = 0;
+    waited = 0;
+    cfg_wait_drive();
+    cfg_awaddr = address;
+    cfg_wdata = data;
+    cfg_wstrb = strobes;
+    cfg_awvalid = (order != 2);
+    cfg_wvalid = (order != 1);
+    while (!(address_done && data_done)) begin
+      cfg_wait_sample();
+      if (cfg_awvalid && cfg_awready) begin
+        address_done = 1;
+      end
+      if (cfg_wvalid && cfg_wready) begin
+        data_done = 1;
+      end
+      cfg_wait_drive();
+      cfg_awvalid = !address_done && (order != 2 || data_done || waited >= 2);
+      cfg_wvalid = !data_done && (order != 1 || address_done || waited >= 2);
+      waited++;
+      if (waited > 64) begin
+        bench_error($sformatf("config: write to %03h not accepted", address));
+        cfg_awvalid = 0;
+        cfg_wvalid = 0;
+        response = 2'bxx;
+        return;
+      end
+    end
+    cfg_response_b(response);
+  endtask
+
+  task automatic serve_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    int waited;
+    longint handshake;
+    waited = 0;
+    cfg_wait_drive();
+    cfg_araddr = address;
+    cfg_arvalid = 1;
+    forever begin
+      cfg_wait_sample();
+      if (cfg_arvalid && cfg_arready) begin
+        handshake = now_edge + 1;
+        break;
+      end
+      waited++;
+      if (waited > 64) begin
+        bench_error($sformatf("config: read of %03h not accepted", address));
+        cfg_wait_drive();
+        cfg_arvalid = 0;
+        data = 'x;
+        response = 2'bxx;
+        return;
+      end
+    end
+    read_handshake_edge = handshake;
+    cfg_wait_drive();
+    cfg_arvalid = 0;
+    cfg_araddr = 12'(next_random());
+    cfg_response_r(data, response, handshake);
+  endtask
+
+  task automatic serve_write_read(input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data);
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    longint handshake;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    cfg_wait_drive();
+    cfg_awaddr = address;
+    cfg_wdata = data;
+    cfg_wstrb = 4'hF;
+    cfg_awvalid = 1;
+    cfg_wvalid = 1;
+    cfg_araddr = address;
+    cfg_arvalid = 1;
+    address_done = 0;
+    data_done = 0;
+    read_done = 0;
+    handshake = -1;
+    for (int waited = 0; waited < 64 && !(address_done && data_done && read_done); waited++) begin
+      cfg_wait_sample();
+      if (cfg_awvalid && cfg_awready) begin
+        address_done = 1;
+      end
+      if (cfg_wvalid && cfg_wready) begin
+        data_done = 1;
+      end
+      if (cfg_arvalid && cfg_arready) begin
+        read_done = 1;
+        handshake = now_edge + 1;
+      end
+      cfg_wait_drive();
+      cfg_awvalid = !address_done;
+      cfg_wvalid = !data_done;
+      cfg_arvalid = !read_done;
+    end
+    if (!(address_done && data_done && read_done)) begin
+      bench_error("config: simultaneous write and read not accepted");
+      read_data = 'x;
+      return;
+    end
+    fork
+      cfg_response_b(response);
+      cfg_response_r(read_data, read_response, handshake);
+    join
+  endtask
+
+  // one config master serves every request, in order
+  typedef enum int {
+    ACCESS_READ,
+    ACCESS_WRITE,
+    ACCESS_WRITE_READ
+  } access_kind_t;
+
+  access_kind_t access_kind = ACCESS_READ;
+  logic [11:0]  access_address = '0;
+  logic [31:0]  access_data = '0;
+  logic [3:0]   access_strobes = '0;
+  int           access_order = 0;
+  logic [31:0]  access_result = '0;
+  logic [1:0]   access_response = '0;
+  int           access_requested = 0;
+  int           access_served = 0;
+  bit           access_busy = 0;
+
+  initial begin
+    forever begin
+      wait (access_requested != access_served);
+      case (access_kind)
+        ACCESS_READ: serve_read(access_address, access_result, access_response);
+        ACCESS_WRITE: serve_write(access_address, access_data, access_strobes, access_response, access_order);
+        default: serve_write_read(access_address, access_data, access_result);
+      endcase
+      access_served++;
+    end
+  end
+
+  task automatic cfg_access(input access_kind_t kind, input logic [11:0] address, input logic [31:0] data,
+                            input logic [3:0] strobes, input int order, output logic [31:0] result,
+                            output logic [1:0] response);
+    wait (!access_busy);
+    access_busy = 1;
+    access_kind = kind;
+    access_address = address;
+    access_data = data;
+    access_strobes = strobes;
+    access_order = order;
+    access_requested++;
+    wait (access_served == access_requested);
+    result = access_result;
+    response = access_response;
+    access_busy = 0;
+  endtask
+
+  task automatic cfg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                           output logic [1:0] response, input int order = 0);
+    logic [31:0] unused;
+    cfg_access(ACCESS_WRITE, address, data, strobes, order, unused, response);
+  endtask
+
+  task automatic cfg_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    cfg_access(ACCESS_READ, address, '0, '0, 0, data, response);
+  endtask
+
+  task automatic cfg_write_read(input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data);
+    logic [1:0] response;
+    cfg_access(ACCESS_WRITE_READ, address, data, 4'hF, 0, read_data, response);
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    cfg_write(address, data, 4'hF, response, random_below(3));
+    if (response != RESP_OKAY) begin
+      bench_error($sformatf("config: write to %03h answered %0d", address, response));
+    end
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    cfg_read(address, data, response);
+    if (response != RESP_OKAY) begin
+      bench_error($sformatf("config: read of %03h answered %0d", address, response));
+    end
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected) begin
+      bench_error($sformatf("%s: register %03h reads %08h, expected %08h", what, address, data, expected));
+    end
+  endtask
+
+  // sequencing
+
+  task automatic wait_edges(int count);
+    repeat (count) begin
+      @(posedge tick);
+    end
+  endtask
+
+  task automatic wait_fab_sample();
+    do begin
+      @(posedge tick);
+    end while (!is_fab_edge(now_edge + 1));
+  endtask
+
+  task automatic set_block_timers(int replay_timeout, int nak_repeat, int init_quiet, int init_repeat);
+    write_register(REG_REPLAY_TIMEOUT, replay_timeout);
+    write_register(REG_NAK_REPEAT, nak_repeat);
+    write_register(REG_INIT_QUIET, init_quiet);
+    write_register(REG_INIT_REPEAT, init_repeat);
+    partner.block_init_quiet = init_quiet;
+  endtask
+
+  task automatic do_wait_link_up(int limit, string what, int handshakes_before = -1);
+    longint start;
+    start = now_edge;
+    while (!(partner.mode == 1 && partner.block_run_edge >= 0 && now_edge > partner.block_run_edge &&
+             partner.handshakes > handshakes_before)) begin
+      wait_edges(1);
+      if (now_edge - start > limit) begin
+        bench_error($sformatf("%s: link did not come up within %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic power_up();
+    rst_link_n = 0;
+    rst_fab_n = 0;
+    rst_cfg_n = 0;
+    link_reset_from = 0;
+    fab_reset_from = first_sync_edge + 2;
+    cfg_reset_from = first_sync_edge + 4;
+    wait (now_edge >= first_sync_edge + 32);
+    @(negedge clk_link);
+    rst_link_n = 1;
+    rst_fab_n = 1;
+    rst_cfg_n = 1;
+    link_reset_to = now_edge + 1;
+    fab_reset_to = now_edge + 1;
+    cfg_reset_to = now_edge + 1;
+    wait_edges(8);
+    partner.active = 1;
+    router.check_stability = 1;
+    stream_checks = 1;
+  endtask
+
+  task automatic bring_up();
+    power_up();
+    wait_link_up(3000, "power-up");
+  endtask
+
+  // wait until both directions are empty, then account for every frame
+  task automatic do_drain(int limit, string what);
+    longint start;
+    int quiet;
+    int last_taken;
+    int last_accepted;
+    start = now_edge;
+    router.send_enable = 0;
+    partner.send_enable = 0;
+    partner.duplicate_percent = 0;
+    partner.hold_delivery = '0;
+    quiet = 0;
+    last_taken = router.taken_total;
+    last_accepted = partner.accepted_frames;
+    // quiet for longer than the block's replay timeout, since a lost frame waits for it
+    while (quiet < 1200) begin
+      wait_edges(1);
+      if (router.taken_total != last_taken || partner.accepted_frames != last_accepted || !partner.idle()) begin
+        quiet = 0;
+        last_taken = router.taken_total;
+        last_accepted = partner.accepted_frames;
+      end else begin
+        quiet++;
+      end
+      if (now_edge - start > limit) begin
+        bench_error($sformatf("%s: traffic did not drain within %0d cycles", what, limit));
+        break;
+      end
+    end
+    flight_forget(0);
+    flight_forget(1);
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (tx_flight[v].size() != 0) begin
+        bench_error($sformatf("%s: %0d router frames of VC %0d never reached the partner, first %08h", what,
+                              tx_flight[v].size(), v, tx_flight[v][0].tag));
+        tx_flight[v].delete();
+      end
+      if (rx_flight[v].size() != 0) begin
+        bench_error($sformatf("%s: %0d partner frames of VC %0d never reached the router, first %08h", what,
+                              rx_flight[v].size(), v, rx_flight[v][0].tag));
+        rx_flight[v].delete();
+      end
+    end
+    if (partner.total_used() != 0) begin
+      bench_error($sformatf("%s: %0d credits of the partner were never returned by the block", what,
+                            partner.total_used()));
+    end
+  endtask
+
+  // with the partner holding every frame, the block must admit exactly its credits
+  task automatic do_credit_audit(int vc, string what);
+    int admitted_before [NUM_VC];
+    int last_total;
+    int quiet;
+    partner.hold_delivery = '1;
+    partner.extra_done_percent = 2;
+    for (int v = 0; v < NUM_VC; v++) begin
+      admitted_before[v] = router.admitted[v];
+      router.send_budget[v] = 0;
+    end
+    router.send_budget[vc] = 1000;
+    router.send_enable = 1;
+    quiet = 0;
+    last_total = router.admitted_total;
+    while (quiet < 200) begin
+      wait_edges(1);
+      if (router.admitted_total != last_total) begin
+        quiet = 0;
+        last_total = router.admitted_total;
+      end else begin
+        quiet++;
+      end
+    end
+    if (router.admitted[vc] - admitted_before[vc] != 1 + SHARED) begin
+      bench_error($sformatf("%s: VC %0d alone was granted %0d credits, expected %0d", what, vc,
+                            router.admitted[vc] - admitted_before[vc], 1 + SHARED));
+    end
+    router.send_budget[vc] = 0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (v != vc) begin
+        router.send_budget[v] = 3;
+      end
+    end
+    quiet = 0;
+    while (quiet < 200) begin
+      wait_edges(1);
+      if (router.admitted_total != last_total) begin
+        quiet = 0;
+        last_total = router.admitted_total;
+      end else begin
+        quiet++;
+      end
+    end
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (v != vc && router.admitted[v] - admitted_before[v] != 1) begin
+        bench_error($sformatf("%s: VC %0d was granted %0d credits with the shared pool used up, expected 1", what, v,
+                              router.admitted[v] - admitted_before[v]));
+      end
+      router.send_budget[v] = 0;
+    end
+    router.send_enable = 0;
+    partner.hold_delivery = '0;
+    partner.extra_done_percent = 0;
+    do_drain(6000, what);
+  endtask
+
+  task automatic traffic(int router_budget, int partner_budget);
+    router.set_budget_all(router_budget);
+    partner.set_budget_all(partner_budget);
+    router.send_enable = 1;
+    partner.send_enable = 1;
+  endtask
+
+  task automatic finish_test();
+    if (partner.active) begin
+      int tx_lost_total;
+      int rx_lost_total;
+      tx_lost_total = 0;
+      rx_lost_total = 0;
+      for (int v = 0; v < NUM_VC; v++) begin
+        tx_lost_total += tx_lost[v];
+        rx_lost_total += rx_lost[v];
+      end
+      $display("summary: %0d router frames admitted, %0d partner frames delivered, %0d and %0d lost to initialization",
+               router.admitted_total, router.taken_total, tx_lost_total, rx_lost_total);
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // bench CRC functions against the reference vectors
+
+  logic [1071:0] crc32_vectors [0:63];
+  logic [79:0]   crc8_vectors [0:79];
+
+  task automatic check_vectors();
+    if (text_crc32("123456789") != 32'hFC89_1918) begin
+      bench_error("bench CRC-32 check value wrong");
+    end
+    if (text_crc8("123456789") != 8'hA1) begin
+      bench_error("bench CRC-8 check value wrong");
+    end
+    for (int i = 0; i < 64; i++) begin
+      crc32_vectors[i] = 'x;
+    end
+    for (int i = 0; i < 80; i++) begin
+      crc8_vectors[i] = 'x;
+    end
+    $readmemh("tests/cases/vectors/crc32.hex", crc32_vectors);
+    $readmemh("tests/cases/vectors/crc8.hex", crc8_vectors);
+    for (int i = 0; i < 64; i++) begin
+      logic [1071:0] entry;
+      entry = crc32_vectors[i];
+      if ($isunknown(entry) || frame_crc(entry[1038:1036], entry[1035:1024], entry[1023:0]) != entry[1071:1040]) begin
+        bench_error($sformatf("CRC-32 vector %0d does not match the bench", i));
+      end
+    end
+    for (int i = 0; i < 80; i++) begin
+      logic [79:0] entry;
+      entry = crc8_vectors[i];
+      if ($isunknown(entry) || os_crc(entry[63:0]) != entry[71:64] || (entry[7:0] == entry[71:64]) != entry[72]) begin
+        bench_error($sformatf("CRC-8 vector %0d does not match the bench", i));
+      end
+    end
+  endtask
+
+  // directed receive scenarios from the reference model
+
+  logic [1087:0] scenario_frames [0:199];
+  logic [31:0]   scenario_expect [0:63];
+
+  task automatic do_run_scenario(string name, bit router_ready);
+    int count;
+    int delivered_before [NUM_VC];
+    logic [11:0] naks_seen [$];
+    logic [31:0] value;
+    logic [63:0] last_os;
+    bit have_os;
+    for (int i = 0; i < 200; i++) begin
+      scenario_frames[i] = 'x;
+    end
+    for (int i = 0; i < 64; i++) begin
+      scenario_expect[i] = 'x;
+    end
+    $readmemh({"tests/cases/vectors/rx_frames_", name, ".hex"}, scenario_frames);
+    $readmemh({"tests/cases/vectors/rx_expect_", name, ".hex"}, scenario_expect);
+    count = int'(scenario_expect[0]);
+    if ($isunknown(scenario_expect[0]) || count <= 0 || count > 200) begin
+      bench_error($sformatf("scenario %s: vectors missing", name));
+      return;
+    end
+
+    router.vector_mode = 1;
+    router.ready_mode = router_ready ? 0 : 2;
+    router.ready_mask = '0;
+    partner.vector_mode = 1;
+    partner.send_enable = 0;
+    partner.log_block_os = 1;
+    partner.block_os_log.delete();
+    for (int v = 0; v < NUM_VC; v++) begin
+      router.vector_expect[v].delete();
+      delivered_before[v] = router.taken[v];
+    end
+
+    for (int i = 0; i < count; i++) begin
+      logic [1087:0] entry;
+      vector_beat_t beat;
+      int defect;
+      int outcome;
+      int gap;
+      logic [47:0] user;
+      entry = scenario_frames[i];
+      defect = int'(entry[1075:1072]);
+      outcome = int'(entry[1079:1076]);
+      gap = int'(entry[1087:1080]);
+      user = {1'b0, entry[1038:1036], entry[1035:1024], 32'h0};
+      for (int g = 0; g < gap; g++) begin
+        beat.valid = 0;
+        beat.data = '0;
+        beat.user = '0;
+        beat.last = 0;
+        partner.vector_beats.push_back(beat);
+      end
+      beat.valid = 1;
+      beat.data = entry[511:0];
+      beat.user = user;
+      beat.last = (defect == 4);
+      if (defect == 4) begin
+        beat.user[31:0] = entry[1071:1040];
+      end
+      partner.vector_beats.push_back(beat);
+      if (defect != 4) begin
+        beat.data = entry[1023:512];
+        beat.user = user;
+        beat.user[31:0] = entry[1071:1040];
+        if (defect == 3) begin
+          beat.user[43:32] = user[43:32] ^ 12'h001;
+        end
+        beat.last = 1;
+        partner.vector_beats.push_back(beat);
+      end
+      if (outcome == 0) begin
+        router.vector_expect[int'(entry[1038:1036])].push_back(entry[1023:0]);
+      end
+    end
+
+    while (partner.vector_beats.size() > 0) begin
+      wait_edges(1);
+    end
+    wait_edges(200);
+
+    expect_register(REG_ERR_FRAME_CRC, scenario_expect[1], {"scenario ", name, " ERR_FRAME_CRC"});
+    expect_register(REG_ERR_SEQUENCE, scenario_expect[2], {"scenario ", name, " ERR_SEQUENCE"});
+    expect_register(REG_ERR_CREDIT, scenario_expect[3], {"scenario ", name, " ERR_CREDIT"});
+    expect_register(REG_QUEUE_FULL_DROPS, scenario_expect[4], {"scenario ", name, " QUEUE_FULL_DROPS"});
+    expect_register(REG_INIT_DROPS, scenario_expect[5], {"scenario ", name, " INIT_DROPS"});
+    read_register(REG_STATUS, value);
+    if (value[1] != scenario_expect[8][0]) begin
+      bench_error($sformatf("scenario %s: STATUS waiting %0d, expected %0d", name, value[1], scenario_expect[8][0]));
+    end
+
+    // ordered sets sent by the block
+    have_os = 0;
+    last_os = '0;
+    foreach (partner.block_os_log[i]) begin
+      logic [63:0] word;
+      word = partner.block_os_log[i];
+      if (word[63:62] == KIND_NAK) begin
+        bit known;
+        bit fresh;
+        known = 0;
+        foreach (scenario_expect[j]) begin
+          if (j >= 32 && j < 32 + int'(scenario_expect[9]) && scenario_expect[j][11:0] == word[61:50]) begin
+            known = 1;
+          end
+        end
+        if (!known) begin
+          bench_error($sformatf("scenario %s: NAK %0d was not expected", name, word[61:50]));
+        end
+        fresh = 1;
+        foreach (naks_seen[j]) begin
+          if (naks_seen[j] == word[61:50]) begin
+            fresh = 0;
+          end
+        end
+        if (fresh) begin
+          naks_seen.push_back(word[61:50]);
+        end
+      end
+      if (word[63:62] == KIND_ACK) begin
+        last_os = word;
+        have_os = 1;
+      end
+    end
+    if (naks_seen.size() != int'(scenario_expect[9])) begin
+      bench_error($sformatf("scenario %s: %0d distinct NAKs, expected %0d", name, naks_seen.size(), scenario_expect[9]));
+    end else begin
+      foreach (naks_seen[j]) begin
+        if (naks_seen[j] != scenario_expect[32 + j][11:0]) begin
+          bench_error($sformatf("scenario %s: NAK %0d is %0d, expected %0d", name, j, naks_seen[j],
+                                scenario_expect[32 + j][11:0]));
+        end
+      end
+    end
+    router.ready_mode = 0;
+    wait_edges(600);
+    foreach (partner.block_os_log[i]) begin
+      if (partner.block_os_log[i][63:62] == KIND_ACK) begin
+        last_os = partner.block_os_log[i];
+        have_os = 1;
+      end
+    end
+    if (!have_os || last_os[61:50] != scenario_expect[7][11:0]) begin
+      bench_error($sformatf("scenario %s: last ACK %0d, expected %0d", name, last_os[61:50], scenario_expect[7][11:0]));
+    end
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (router.taken[v] - delivered_before[v] != int'(scenario_expect[10 + v])) begin
+        bench_error($sformatf("scenario %s: VC %0d delivered %0d frames, expected %0d", name, v,
+                              router.taken[v] - delivered_before[v], scenario_expect[10 + v]));
+      end
+      if (router.vector_expect[v].size() != 0) begin
+        bench_error($sformatf("scenario %s: VC %0d has %0d accepted frames not delivered", name, v,
+                              router.vector_expect[v].size()));
+      end
+    end
+    if (partner.block_counts[0 +: 7] != 7'(scenario_expect[10])) begin
+      bench_error($sformatf("scenario %s: VC 0 delivered count %0d in the ordered sets, expected %0d", name,
+                            partner.block_counts[0 +: 7], scenario_expect[10][6:0]));
+    end
+    router.vector_mode = 0;
+    partner.vector_mode = 0;
+    partner.log_block_os = 0;
+
+    // start again from a fresh link, since the partner did not send these frames
+    begin
+      int handshakes;
+      handshakes = partner.handshakes;
+      write_register(REG_CTRL, 32'h1);
+      do_wait_link_up(3000, {"scenario ", name, " reinit"}, handshakes);
+    end
+  endtask
+
+  // tests
+
+  task automatic measure_rates(int warm, int window, bit print_figures);
+    wait_edges(warm);
+    partner.measure_from = now_edge + 2;
+    partner.measure_to = partner.measure_from + window;
+    partner.measured_cycles = 0;
+    partner.measured_tx_beats = 0;
+    partner.measured_rx_beats = 0;
+    partner.loop_sum = 0;
+    partner.loop_count = 0;
+    partner.loop_max = 0;
+    wait_edges(window + 4);
+    if (partner.loop_count > 0) begin
+      $display("credit loop from admission to return: mean %0.1f ns, longest %0.1f ns, %0d frames",
+               period_ns * partner.loop_sum / partner.loop_count, period_ns * partner.loop_max, partner.loop_count);
+    end
+    if (print_figures) begin
+      $display("FIGURE tx_beat_rate_pct %0.2f", 100.0 * partner.measured_tx_beats / partner.measured_cycles);
+      $display("FIGURE rx_beat_rate_pct %0.2f", 100.0 * partner.measured_rx_beats / partner.measured_cycles);
+    end
+  endtask
+
+  task automatic read_starved_total(output int total);
+    logic [31:0] value;
+    total = 0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      read_register(REG_STARVED + 12'(8 * v), value);
+      total += int'(value);
+    end
+  endtask
+
+  // full rate both ways, every VC, loop under 200 ns
+  task automatic test_workload();
+    int starved;
+    partner.delay_in = 95;
+    partner.delay_out = 95;
+    bring_up();
+    traffic(-1, -1);
+    measure_rates(800, 3000, 1);
+    if (partner.loop_count == 0 || period_ns * partner.loop_max > 200.0) begin
+      bench_error($sformatf("workload: credit loop up to %0.1f ns, the run needs at most 200", period_ns * partner.loop_max));
+    end
+    if (partner.measured_tx_beats != partner.measured_cycles || partner.measured_rx_beats != partner.measured_cycles) begin
+      bench_error($sformatf("workload: %0d and %0d beats in %0d cycles", partner.measured_tx_beats,
+                            partner.measured_rx_beats, partner.measured_cycles));
+    end
+    read_starved_total(starved);
+    if (starved != 0) begin
+      bench_error($sformatf("workload: %0d credit-starved cycles with 8 VCs evenly loaded", starved));
+    end
+    drain(6000, "workload");
+  endtask
+
+  // 300 ns loop, MAC paced to 400 Gb/s, no stall after warm-up
+  task automatic test_loop300();
+    partner.delay_in = 153;
+    partner.delay_out = 153;
+    partner.ready_mode = 1;
+    bring_up();
+    traffic(-1, -1);
+    wait_edges(1200);
+    partner.stall_cycles = 0;
+    partner.check_no_stall = 1;
+    measure_rates(0, 3000, 0);
+    partner.check_no_stall = 0;
+    if (partner.loop_count == 0 || period_ns * partner.loop_sum / partner.loop_count < 300.0) begin
+      bench_error("loop300: the credit loop is shorter than 300 ns");
+    end
+    $display("loop300: %0d tready cycles without a beat, %0d beats in %0d cycles", partner.stall_cycles,
+             partner.measured_tx_beats, partner.measured_cycles);
+    drain(8000, "loop300");
+  endtask
+
+  // lost and corrupted ordered sets both ways, os_tx_ready held low
+  task automatic test_ordered_sets();
+    logic [31:0] value;
+    partner.delay_in = 12;
+    partner.delay_out = 12;
+    bring_up();
+    traffic(-1, -1);
+    wait_edges(500);
+    partner.os_ready_low_from = now_edge + 2;
+    partner.os_ready_low_until = now_edge + 302;
+    wait_edges(700);
+    partner.os_corrupt_run = 6;
+    wait_edges(300);
+    partner.os_corrupt_run = 12;
+    partner.in_os_loss_percent = 30;
+    wait_edges(400);
+    partner.in_os_loss_percent = 0;
+    partner.os_loss_percent = 20;
+    partner.os_corrupt_percent = 10;
+    partner.os_ready_percent = 60;
+    wait_edges(1500);
+    partner.os_loss_percent = 0;
+    partner.os_corrupt_percent = 0;
+    partner.os_ready_percent = 100;
+    partner.extra_done_percent = 5;
+    wait_edges(1000);
+    partner.extra_done_percent = 0;
+
+    // credit-limited: the partner delivers slowly, so every grant waits for a return
+    partner.delivery_percent = 20;
+    wait_edges(1500);
+    partner.delivery_percent = 100;
+    partner.os_reserved_count = 3;
+    drain(8000, "ordered sets");
+    expect_register(REG_ERR_ORDERED_SET, partner.sent_os_errors, "ordered sets ERR_ORDERED_SET");
+    credit_audit(2, "ordered sets audit");
+    credit_audit(6, "ordered sets audit");
+  endtask
+
+  // NAK at every offset from the router transfer, replay within 8 cycles
+  task automatic test_nak_sweep();
+    logic [31:0] replays_before;
+    logic [31:0] replays_after;
+    logic [31:0] worst;
+    logic [31:0] worst_seq;
+    int bench_worst;
+    logic [11:0] bench_worst_seq;
+    int replays_seen;
+    partner.delay_in = 1;
+    partner.delay_out = 1;
+    partner.nak_repeat = 100000;
+    partner.replay_timeout = 100000;
+    bring_up();
+    bench_worst = 0;
+    bench_worst_seq = '0;
+    replays_seen = 0;
+    for (int offset = 0; offset < 30; offset++) begin
+      for (int pair = 1; pair <= 2; pair++) begin
+        longint transfer_edge;
+        logic [11:0] seq;
+        int vc;
+        read_register(REG_REPLAY_COUNT, replays_before);
+        vc = (offset + pair) % NUM_VC;
+        seq = partner.expected_seq;
+        partner.ack_enable = 0;
+        @(posedge tick);
+        while (!is_fab_edge(now_edge + 1)) begin
+          @(posedge tick);
+        end
+        transfer_edge = now_edge + 3;
+        router.send_budget[vc] = pair;
+        router.send_enable = 1;
+        partner.force_nak_explicit = 1;
+        partner.force_nak_seq = seq;
+        partner.force_nak_edge = transfer_edge + offset;
+        partner.nak_check_edge = transfer_edge + offset;
+        partner.nak_check_seq = seq;
+        partner.nak_check_hard = 0;
+        partner.nak_latency_last = -1;
+        wait_edges(offset + 40);
+        if (router.last_admit_edge != transfer_edge + 2 * (pair - 1)) begin
+          bench_error($sformatf("nak sweep: frame admitted at edge %0d, expected %0d", router.last_admit_edge,
+                                transfer_edge + 2 * (pair - 1)));
+        end
+        partner.ack_enable = 1;
+        partner.ack_pending = 1;
+        wait_edges(40);
+        read_register(REG_REPLAY_COUNT, replays_after);
+        if (replays_after == replays_before + 1) begin
+          replays_seen++;
+          if (partner.nak_latency_last < 0 || partner.nak_latency_last > 8) begin
+            bench_error($sformatf("nak sweep: offset %0d, replay of %0d came %0d cycles after the NAK", offset, seq,
+                                  partner.nak_latency_last));
+          end
+          if (partner.nak_latency_last > bench_worst) begin
+            bench_worst = partner.nak_latency_last;
+            bench_worst_seq = seq;
+          end
+        end else if (replays_after == replays_before) begin
+          if (partner.first_seen_edge[seq] >= 0 && partner.first_seen_edge[seq] <= transfer_edge + offset) begin
+            bench_error($sformatf("nak sweep: offset %0d, NAK %0d after the frame was sent started no replay", offset,
+                                  seq));
+          end
+        end else begin
+          bench_error($sformatf("nak sweep: REPLAY_COUNT went from %0d to %0d on one NAK", replays_before,
+                                replays_after));
+        end
+        partner.nak_check_edge = -1;
+        read_register(REG_NAK_REPLAY_MAX, worst);
+        read_register(REG_NAK_REPLAY_SEQ, worst_seq);
+        if (int'(worst) != bench_worst) begin
+          bench_error($sformatf("nak sweep: NAK_REPLAY_MAX %0d, bench measured %0d", worst, bench_worst));
+        end else if (bench_worst > 0 && worst_seq[11:0] != bench_worst_seq) begin
+          bench_error($sformatf("nak sweep: NAK_REPLAY_SEQ %0d, expected %0d", worst_seq, bench_worst_seq));
+        end
+      end
+    end
+    partner.force_nak_explicit = 0;
+    if (replays_seen < 20) begin
+      bench_error($sformatf("nak sweep: only %0d NAKs started a replay", replays_seen));
+    end
+    $display("nak sweep: %0d replays, worst NAK to replay %0d cycles", replays_seen, bench_worst);
+
+    // NAKs at random points of full-rate traffic
+    partner.delay_in = 1;
+    partner.delay_out = 1;
+    traffic(-1, -1);
+    for (int i = 0; i < 40; i++) begin
+      wait_edges(30 + random_below(40));
+      partner.force_nak_edge = now_edge + 3;
+    end
+    drain(6000, "nak traffic");
+  endtask
+
+  // queue full with replays and duplicates, and a duplicate in the last free slot
+  task automatic test_queue_full();
+    logic [31:0] full_before;
+    logic [31:0] full_after;
+    partner.delay_in = 10;
+    partner.delay_out = 10;
+    bring_up();
+    run_scenario("b", 0);
+
+    // queue full, then duplicates and timer replays while full
+    partner.replay_timeout = 300;
+    router.ready_mode = 2;
+    router.ready_mask = '0;
+    partner.set_budget_all(1);
+    partner.send_budget[1] = 200;
+    partner.send_budget[6] = 200;
+    partner.in_os_loss_percent = 100;
+    partner.send_enable = 1;
+    wait_edges(800);
+    if (partner.total_used() != QUEUE_SLOTS) begin
+      bench_error($sformatf("queue full: partner holds %0d credits, expected %0d", partner.total_used(), QUEUE_SLOTS));
+    end
+    partner.in_os_loss_percent = 0;
+    partner.ack_pending = 1;
+    wait_edges(100);
+    partner.duplicate_percent = 30;
+    wait_edges(600);
+    partner.duplicate_percent = 0;
+    if (partner.replays == 0) begin
+      bench_error("queue full: the partner never replayed");
+    end
+    router.ready_mode = 0;
+    drain(8000, "queue full");
+
+    // a duplicate takes the last free slot just ahead of a credited frame
+    read_register(REG_QUEUE_FULL_DROPS, full_before);
+    router.ready_mode = 2;
+    router.ready_mask = '0;
+    partner.set_budget_all(1);
+    partner.send_budget[4] = SHARED;
+    partner.send_enable = 1;
+    while (partner.frames_waiting() > 0 || partner.out_beats_left > 0) begin
+      wait_edges(1);
+    end
+    wait_edges(100);
+    partner.send_enable = 0;
+    partner.send_budget[4] = 1;
+    partner.duplicate_percent = 100;
+    while (partner.out_beats_left == 0) begin
+      wait_edges(1);
+    end
+    partner.duplicate_percent = 0;
+    partner.send_enable = 1;
+    wait_edges(300);
+    read_register(REG_QUEUE_FULL_DROPS, full_after);
+    if (full_after != full_before + 1) begin
+      bench_error($sformatf("last slot: QUEUE_FULL_DROPS went from %0d to %0d, expected one drop", full_before,
+                            full_after));
+    end
+    router.ready_mode = 0;
+    drain(8000, "last slot");
+    credit_audit(7, "queue full audit");
+  endtask
+
+  // back-to-back good and bad frames, statistics against the receiver model
+  task automatic test_bad_frames();
+    logic [31:0] value;
+    partner.delay_in = 8;
+    partner.delay_out = 8;
+    partner.nak_repeat = 64;
+    bring_up();
+    run_scenario("a", 1);
+    write_register(REG_CTRL, 32'h2);
+    wait_edges(20);
+    expect_register(REG_ERR_FRAME_CRC, 0, "stats_clear");
+    mirror_reset();
+    mirror_expected = partner.next_seq;
+    mirror_on = 1;
+    partner.corrupt_percent = 12;
+    partner.framing_percent = 6;
+    partner.loss_percent = 4;
+    partner.duplicate_percent = 5;
+    partner.send_gap_percent = 5;
+    traffic(-1, -1);
+    wait_edges(5000);
+    partner.corrupt_percent = 0;
+    partner.framing_percent = 0;
+    partner.loss_percent = 0;
+    partner.send_gap_percent = 0;
+    drain(8000, "bad frames");
+    mirror_on = 0;
+    expect_register(REG_ERR_FRAME_CRC, mirror_crc_errors, "bad frames ERR_FRAME_CRC");
+    expect_register(REG_ERR_SEQUENCE, mirror_sequence_errors, "bad frames ERR_SEQUENCE");
+    expect_register(REG_ERR_CREDIT, 0, "bad frames ERR_CREDIT");
+    expect_register(REG_QUEUE_FULL_DROPS, 0, "bad frames QUEUE_FULL_DROPS");
+    if (mirror_crc_errors != partner.sent_bad_frames) begin
+      bench_error($sformatf("bad frames: %0d bad frames sent, %0d seen by the receiver model", partner.sent_bad_frames,
+                            mirror_crc_errors));
+    end
+    $display("bad frames: %0d bad, %0d sequence errors, %0d duplicates", mirror_crc_errors, mirror_sequence_errors,
+             mirror_duplicates);
+  endtask
+
+  // each reset alone and all together, at every phase of the divided clocks
+  task automatic do_pulse_reset(int kind, int phase, bit with_access);
+    longint assert_edge;
+    longint link_release;
+    longint fab_release;
+    longint cfg_release;
+    logic [31:0] value;
+    logic [1:0] response;
+
+    // align the first sampling edge to the requested phase
+    do begin
+      @(negedge clk_link);
+    end while (((now_edge + 1 - sync_edge) % 4) != phase);
+    assert_edge = now_edge + 1;
+    link_release = assert_edge + 8;
+    fab_release = assert_edge + 8;
+    cfg_release = assert_edge + 16;
+    if (kind == 0 || kind == 3) begin
+      rst_link_n = 0;
+      link_reset_from = assert_edge;
+      link_reset_to = -1;
+      allow_tx_loss(assert_edge + 8);
+    end
+    if (kind == 1 || kind == 3) begin
+      rst_fab_n = 0;
+      fab_reset_from = assert_edge;
+      fab_reset_to = -1;
+    end
+    if (kind == 2 || kind == 3) begin
+      rst_cfg_n = 0;
+      cfg_reset_from = assert_edge;
+      cfg_reset_to = -1;
+    end
+    while (now_edge + 1 < cfg_release) begin
+      @(negedge clk_link);
+      if (now_edge + 1 == assert_edge + 7 && (kind == 0 || kind == 3)) begin
+        partner.block_reset();
+      end
+      if (now_edge + 1 == link_release && rst_link_n == 0) begin
+        rst_link_n = 1;
+        link_reset_to = link_release;
+      end
+      if (now_edge + 1 == fab_release && rst_fab_n == 0) begin
+        rst_fab_n = 1;
+        fab_reset_to = fab_release;
+      end
+      if (now_edge + 1 == cfg_release && rst_cfg_n == 0) begin
+        rst_cfg_n = 1;
+        cfg_reset_to = cfg_release;
+      end
+    end
+    // an access in the first config cycle after the reset
+    if (with_access) begin
+      cfg_read(REG_ID, value, response);
+      if (value != ID_VALUE || response != RESP_OKAY) begin
+        bench_error($sformatf("reset %0d: first read after release returned %08h, response %0d", kind, value, response));
+      end
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [1:0] response;
+    int handshakes;
+    partner.delay_in = 6;
+    partner.delay_out = 6;
+    partner.init_repeat = 150;
+    bring_up();
+    set_block_timers(1024, 512, 32, 150);
+    partner.os_reserved_count = 3;
+    traffic(-1, -1);
+    wait_edges(300);
+    expect_register(REG_ERR_ORDERED_SET, 3, "resets before");
+
+    // config reset alone: registers to reset values, statistics kept
+    pulse_reset(2, random_below(4), 1);
+    expect_register(REG_INIT_REPEAT, 1024, "config reset INIT_REPEAT");
+    expect_register(REG_ERR_ORDERED_SET, 3, "config reset keeps statistics");
+    set_block_timers(1024, 512, 32, 150);
+
+    // fabric reset alone: nothing lost or repeated
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_edges(50 + random_below(60));
+      pulse_reset(1, phase, phase == 0);
+    end
+    wait_edges(200);
+
+    // link reset alone, with a read in flight and credit returns still arriving while the block initializes
+    partner.delivery_delay = 60;
+    partner.ack_repeat = 3;
+    wait_edges(100 + random_below(50));
+    handshakes = partner.handshakes;
+    fork
+      pulse_reset(0, random_below(4), 0);
+      cfg_read(REG_ERR_ORDERED_SET, value, response);
+    join
+    if (response != RESP_OKAY) begin
+      bench_error("link reset: read in flight did not complete");
+    end
+    wait_link_up(3000, "link reset", handshakes);
+    partner.delivery_delay = 4;
+    partner.ack_repeat = 0;
+    expect_register(REG_ERR_ORDERED_SET, 0, "link reset clears statistics");
+    wait_edges(300);
+
+    // a counter read during a link reset returns the cleared value
+    partner.os_reserved_count = 2;
+    wait_edges(100);
+    handshakes = partner.handshakes;
+    fork
+      pulse_reset(0, random_below(4), 0);
+      begin
+        wait_edges(5);
+        cfg_read(REG_ERR_ORDERED_SET, value, response);
+        if (value != 0) begin
+          bench_error($sformatf("link reset: counter read during the reset returned %0d", value));
+        end
+      end
+    join
+    wait_link_up(3000, "link reset", handshakes);
+
+    // every reset at its minimum length, at each phase
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        wait_edges(80 + random_below(150));
+        handshakes = partner.handshakes;
+        pulse_reset(kind, phase, kind >= 2);
+        if (kind == 2 || kind == 3) begin
+          set_block_timers(1024, 512, 32, 150);
+        end
+        if (kind == 0 || kind == 3) begin
+          wait_link_up(3000, "reset", handshakes);
+        end
+      end
+    end
+    wait_edges(300);
+    drain(8000, "resets");
+
+    // after a link reset alone, no phantom credits on VCs 4 to 7
+    traffic(-1, -1);
+    partner.delivery_delay = 60;
+    partner.ack_repeat = 3;
+    wait_edges(400);
+    handshakes = partner.handshakes;
+    pulse_reset(0, random_below(4), 0);
+    wait_link_up(3000, "link reset alone", handshakes);
+    partner.delivery_delay = 4;
+    partner.ack_repeat = 0;
+    wait_edges(300);
+    drain(8000, "link reset alone");
+    credit_audit(5, "link reset audit");
+    credit_audit(0, "link reset audit");
+  endtask
+
+  // link re-initialization from either end, at any time
+  task automatic test_reinit();
+    int handshakes;
+    partner.delay_in = 10;
+    partner.delay_out = 10;
+    partner.init_repeat = 200;
+    bring_up();
+    set_block_timers(1024, 512, 32, 200);
+    traffic(-1, -1);
+    for (int round = 0; round < 8; round++) begin
+      wait_edges(150 + random_below(300));
+      handshakes = partner.handshakes;
+      case (round % 4)
+        0: begin
+          logic [31:0] status;
+          write_register(REG_CTRL, 32'h1);
+          allow_tx_loss(now_edge + 8);
+          read_register(REG_STATUS, status);
+          if (status[0]) begin
+            bench_error("reinit: STATUS still shows the link running just after CTRL.reinit");
+          end
+        end
+        1: partner.restart_request = 1;
+        2: begin
+          write_register(REG_CTRL, 32'h1);
+          allow_tx_loss(now_edge + 8);
+          wait_edges(random_below(40));
+          partner.restart_request = 1;
+        end
+        default: begin
+          // lost INITs during the handshake, and a reinit while initializing
+          partner.os_loss_percent = 40;
+          partner.in_os_loss_percent = 40;
+          write_register(REG_CTRL, 32'h1);
+          allow_tx_loss(now_edge + 8);
+          wait_edges(30);
+          write_register(REG_CTRL, 32'h1);
+          allow_tx_loss(now_edge + 8);
+          wait_edges(600);
+          partner.os_loss_percent = 0;
+          partner.in_os_loss_percent = 0;
+        end
+      endcase
+      wait_link_up(4000, "reinit", handshakes);
+      wait_edges(200);
+    end
+    drain(8000, "reinit");
+    begin
+      logic [31:0] drops;
+      read_register(REG_INIT_DROPS, drops);
+      if (drops == 0) begin
+        bench_error("reinit: INIT_DROPS stayed 0 through eight initializations in mid-traffic");
+      end
+    end
+
+    // an old frame 0 arriving just before the partner's INIT
+    partner.mac_skew = 31;
+    traffic(-1, -1);
+    wait_edges(300);
+    partner.send_enable = 0;
+    wait_edges(200);
+    partner.stale_armed = 1;
+    handshakes = partner.handshakes;
+    write_register(REG_CTRL, 32'h1);
+    allow_tx_loss(now_edge + 8);
+    wait_link_up(4000, "old frame", handshakes);
+    if (partner.stale_armed) begin
+      bench_error("old frame: the old frame was never sent");
+    end
+    partner.send_enable = 1;
+    wait_edges(500);
+    drain(8000, "old frame");
+    partner.mac_skew = 0;
+    credit_audit(3, "reinit audit");
+  endtask
+
+  // random router back-pressure per VC, random MAC ready with the router at full rate
+  task automatic test_backpressure();
+    partner.delay_in = 20;
+    partner.delay_out = 20;
+    bring_up();
+    mirror_reset();
+    mirror_on = 1;
+    router.ready_mode = 1;
+    router.ready_percent = 50;
+    traffic(-1, -1);
+    wait_edges(3000);
+    router.ready_mode = 2;
+    router.ready_mask = 8'b1010_0101;
+    liveness_on = 1;
+    wait_edges(1500);
+    liveness_on = 0;
+    router.ready_mode = 0;
+    partner.ready_mode = 2;
+    partner.ready_percent = 60;
+    wait_edges(2500);
+    partner.ready_percent = 90;
+    router.offer_blocked_percent = 50;
+    wait_edges(1500);
+    partner.ready_mode = 0;
+    router.offer_blocked_percent = 0;
+
+    // one VC at a time, so its list runs empty and refills in the same cycles
+    for (int v = 0; v < NUM_VC; v++) begin
+      partner.set_budget_all(0);
+      partner.send_budget[v] = 40 + random_below(40);
+      partner.send_gap_percent = 10 * (v % 3);
+      router.ready_mode = v % 2;
+      router.ready_percent = 70;
+      wait_edges(250);
+    end
+    partner.send_gap_percent = 0;
+    router.ready_mode = 0;
+    drain(8000, "back-pressure");
+    mirror_on = 0;
+  endtask
+
+  // credit return to fab_tx_ready, exactly one cycle after the ordered set is registered
+  task automatic test_bypass();
+    logic [31:0] status;
+    int pool_vc;
+    int single_vc;
+    longint release_at;
+    int ack_latency;
+    int nak_latency;
+    partner.delay_in = 1;
+    partner.delay_out = 1;
+    bring_up();
+
+    // one VC of each group: pool_vc holds the whole shared pool, single_vc its dedicated credit
+    pool_vc = random_below(NUM_VC);
+    single_vc = (pool_vc + 4 + random_below(4)) % NUM_VC;
+    if ((pool_vc < 4) == (single_vc < 4)) begin
+      single_vc = (pool_vc + 4) % NUM_VC;
+    end
+    partner.hold_delivery = '1;
+    router.send_budget[pool_vc] = 1 + SHARED;
+    router.send_budget[single_vc] = 1;
+    router.send_enable = 1;
+    wait_edges(800);
+    if (fab_tx_ready[pool_vc] || fab_tx_ready[single_vc]) begin
+      bench_error("bypass: credits not exhausted");
+    end
+    router.offer_blocked_percent = 100;
+
+    // a credit sampled at os_rx at edge t is granted at the first fabric edge at or after t + 1
+    for (int step = 0; step < 24; step++) begin
+      longint sample_edge;
+      longint fabric_edge;
+      int vc;
+      vc = (step % 3 == 2) ? single_vc : pool_vc;
+      wait_edges(20 + random_below(4));
+      sample_edge = now_edge + 4 + step % 4;
+      fabric_edge = sample_edge + 1;
+      if (!is_fab_edge(fabric_edge)) begin
+        fabric_edge++;
+      end
+      router.send_budget[pool_vc] = 0;
+      router.send_budget[single_vc] = 0;
+      router.send_budget[vc] = 1;
+      partner.release_vc = vc;
+      partner.release_edge = sample_edge;
+      while (now_edge + 1 < fabric_edge) begin
+        @(posedge tick);
+      end
+      if (fab_tx_ready[vc]) begin
+        bench_error($sformatf("bypass: VC %0d credit sampled at edge %0d granted before fabric edge %0d", vc,
+                              sample_edge, fabric_edge));
+      end
+      wait_edges(2);
+      if (!fab_tx_ready[vc]) begin
+        bench_error($sformatf("bypass: VC %0d credit sampled at edge %0d not granted at fabric edge %0d", vc,
+                              sample_edge, fabric_edge));
+      end
+      wait_edges(2);
+      if (fab_tx_ready[vc]) begin
+        bench_error($sformatf("bypass: VC %0d grant stayed high after the transfer used the credit", vc));
+      end
+    end
+    router.offer_blocked_percent = 0;
+    router.set_budget_all(0);
+    router.send_enable = 0;
+    partner.hold_delivery = '0;
+    drain(6000, "bypass");
+
+    // window full, credits returned, frames waiting, then one ACK
+    partner.ack_enable = 0;
+    router.set_budget_all(16);
+    router.send_enable = 1;
+    wait_edges(500);
+    partner.ack_hold_seq = partner.expected_seq - 12'd129;
+    partner.ack_hold = 1;
+    partner.ack_enable = 1;
+    partner.ack_pending = 1;
+    wait_edges(200);
+    router.set_budget_all(1);
+    wait_edges(200);
+    release_at = now_edge + 4;
+    partner.watch_from = release_at;
+    partner.watch_result = -1;
+    partner.release_vc = 0;
+    partner.ack_hold_seq = partner.expected_seq - 12'd128;
+    partner.release_edge = release_at;
+    wait_edges(40);
+    ack_latency = partner.watch_result < 0 ? -1 : int'(partner.watch_result - release_at);
+    partner.ack_hold = 0;
+    partner.ack_pending = 1;
+    drain(6000, "ack bypass");
+
+    // the same measurement for a NAK on a full window
+    partner.ack_enable = 0;
+    router.set_budget_all(17);
+    router.send_enable = 1;
+    wait_edges(500);
+    release_at = now_edge + 4;
+    partner.watch_from = release_at;
+    partner.watch_result = -1;
+    partner.force_nak_explicit = 1;
+    partner.force_nak_seq = partner.expected_seq - 12'd128;
+    partner.force_nak_edge = release_at;
+    wait_edges(12);
+    read_register(REG_STATUS, status);
+    if (status[2:0] != 3'b101) begin
+      bench_error($sformatf("bypass: STATUS %03b during a replay of the whole window, expected 101", status[2:0]));
+    end
+    wait_edges(10);
+    nak_latency = partner.watch_result < 0 ? -1 : int'(partner.watch_result - release_at);
+    partner.force_nak_explicit = 0;
+    partner.ack_enable = 1;
+    partner.ack_pending = 1;
+    $display("bypass: first new beat %0d cycles after a window-freeing ACK, first replayed beat %0d after a NAK",
+             ack_latency, nak_latency);
+    if (ack_latency < 0 || nak_latency < 0 || nak_latency > 8 || ack_latency > nak_latency) begin
+      bench_error("bypass: launch after an ACK slower than a replay after a NAK");
+    end
+    drain(6000, "nak bypass");
+    expect_register(REG_STATUS, 32'h1, "bypass STATUS after the replay");
+  endtask
+
+  // registers: reset values, access types, SLVERR, wstrb and collisions
+  task automatic do_check_register(input logic [11:0] address, input logic [31:0] expected, input bit writable,
+                                input logic [31:0] mask);
+    logic [31:0] value;
+    logic [1:0] response;
+    cfg_read(address, value, response);
+    if (response != RESP_OKAY || value != expected) begin
+      bench_error($sformatf("registers: %03h reads %08h response %0d, reset value %08h", address, value, response,
+                            expected));
+    end
+    cfg_write(address, 32'hFFFF_FFFF, 4'hF, response, random_below(3));
+    if (writable) begin
+      if (response != RESP_OKAY) begin
+        bench_error($sformatf("registers: write to %03h answered %0d", address, response));
+      end
+      expect_register(address, mask, "registers all ones");
+      cfg_write(address, 32'hA5C3_5A3C, 4'b0001, response, 0);
+      expect_register(address, mask & 32'hFFFF_FF3C, "registers wstrb 0001");
+      cfg_write(address, 32'hA5C3_5A3C, 4'b0010, response, 1);
+      expect_register(address, mask & 32'hFFFF_5A3C, "registers wstrb 0010");
+      cfg_write(address, 32'h0000_0000, 4'b1100, response, 2);
+      expect_register(address, mask & 32'h0000_5A3C, "registers wstrb 1100");
+      cfg_write(address, expected, 4'hF, response, 0);
+      expect_register(address, expected, "registers restore");
+    end else begin
+      if (response != RESP_SLVERR) begin
+        bench_error($sformatf("registers: write to read-only %03h answered %0d", address, response));
+      end
+      expect_register(address, expected, "registers read-only after a write");
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] read_value;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    partner.delay_in = 4;
+    partner.delay_out = 4;
+    power_up();
+    check_register(REG_ID, ID_VALUE, 0, '0);
+    check_register(REG_CONFIG, NUM_VC, 0, '0);
+    check_register(REG_REPLAY_TIMEOUT, 1024, 1, 32'h0000_FFFF);
+    check_register(REG_NAK_REPEAT, 512, 1, 32'h0000_FFFF);
+    check_register(REG_INIT_QUIET, 32, 1, 32'h0000_00FF);
+    check_register(REG_INIT_REPEAT, 1024, 1, 32'h0000_FFFF);
+    check_register(REG_REPLAY_COUNT, 0, 0, '0);
+    check_register(REG_NAK_REPLAY_MAX, 0, 0, '0);
+    check_register(REG_NAK_REPLAY_SEQ, 0, 0, '0);
+    check_register(REG_ERR_FRAME_CRC, 0, 0, '0);
+    check_register(REG_ERR_SEQUENCE, 0, 0, '0);
+    check_register(REG_ERR_CREDIT, 0, 0, '0);
+    check_register(REG_QUEUE_FULL_DROPS, 0, 0, '0);
+    wait_link_up(3000, "registers");
+    check_register(REG_ERR_ORDERED_SET, 0, 0, '0);
+    check_register(REG_INIT_DROPS, 0, 0, '0);
+    expect_register(REG_STATUS, 32'h1, "registers STATUS");
+    begin
+      logic [31:0] idle_first;
+      longint first_edge;
+      for (int v = 0; v < NUM_VC; v++) begin
+        read_register(REG_IDLE + 12'(8 * v), value);
+        if (v == 0) begin
+          idle_first = value;
+          first_edge = read_handshake_edge;
+        end else if (int'(value - idle_first) != int'(read_handshake_edge - first_edge)) begin
+          bench_error($sformatf("registers: IDLE[%0d] is %0d, IDLE[0] was %0d %0d cycles earlier", v, value, idle_first,
+                                read_handshake_edge - first_edge));
+        end
+      end
+    end
+    for (int v = 0; v < NUM_VC; v++) begin
+      cfg_read(REG_STARVED + 12'(8 * v), value, response);
+      if (response != RESP_OKAY || value != 0) begin
+        bench_error($sformatf("registers: STARVED[%0d] reads %0d response %0d", v, value, response));
+      end
+      cfg_write(REG_IDLE + 12'(8 * v), 0, 4'hF, response, 0);
+      if (response != RESP_SLVERR) begin
+        bench_error($sformatf("registers: write to IDLE[%0d] answered %0d", v, response));
+      end
+    end
+
+    // CTRL bits read as zero
+    expect_register(REG_CTRL, 0, "registers CTRL");
+    cfg_write(REG_CTRL, 32'hFFFF_FFFC, 4'hF, response, 0);
+    if (response != RESP_OKAY) begin
+      bench_error("registers: write to CTRL answered an error");
+    end
+    expect_register(REG_CTRL, 0, "registers CTRL");
+
+    // unmapped addresses
+    for (int i = 0; i < 6; i++) begin
+      logic [11:0] address;
+      logic [11:0] unmapped [6];
+      unmapped = '{12'h044, 12'h0FC, 12'h140, 12'h144, 12'h800, 12'hFFC};
+      address = unmapped[i];
+      cfg_read(address, value, response);
+      if (response != RESP_SLVERR || value != 0) begin
+        bench_error($sformatf("registers: unmapped %03h reads %08h response %0d", address, value, response));
+      end
+      cfg_write(address, 32'h1234_5678, 4'hF, response, i % 3);
+      if (response != RESP_SLVERR) begin
+        bench_error($sformatf("registers: write to unmapped %03h answered %0d", address, response));
+      end
+    end
+
+    // low address bits are ignored
+    write_register(REG_NAK_REPEAT, 32'h0000_0123);
+    expect_register(REG_NAK_REPEAT + 12'h3, 32'h0000_0123, "registers byte address");
+    write_register(REG_NAK_REPEAT + 12'h2, 32'h0000_0200);
+    expect_register(REG_NAK_REPEAT, 32'h0000_0200, "registers byte address");
+
+    // a write and a read in the same cycle: the read returns the new value
+    for (int i = 0; i < 3; i++) begin
+      logic [31:0] data;
+      data = 32'h0000_1000 + i * 32'h111;
+      cfg_write_read(REG_REPLAY_TIMEOUT, data, read_value);
+      if (read_value != data) begin
+        bench_error($sformatf("registers: read beside a write returned %08h, expected the new value %08h", read_value,
+                              data));
+      end
+    end
+    write_register(REG_REPLAY_TIMEOUT, 1024);
+
+    // stats_clear while a counter counts every cycle
+    partner.os_corrupt_percent = 100;
+    partner.os_gap = 0;
+    traffic(-1, -1);
+    wait_edges(200);
+    read_register(REG_ERR_ORDERED_SET, value);
+    if (value < 20) begin
+      bench_error($sformatf("registers: ERR_ORDERED_SET only %0d under corrupted ordered sets", value));
+    end
+    write_register(REG_CTRL, 32'h2);
+    read_register(REG_ERR_ORDERED_SET, read_value);
+    if (read_value >= value) begin
+      bench_error($sformatf("registers: stats_clear left ERR_ORDERED_SET at %0d", read_value));
+    end
+    partner.os_corrupt_percent = 0;
+    drain(10000, "registers");
+    wait_edges(1200);
+    write_register(REG_CTRL, 32'h2);
+    wait_edges(20);
+    expect_register(REG_ERR_ORDERED_SET, 0, "registers stats_clear");
+    expect_register(REG_REPLAY_COUNT, 0, "registers stats_clear");
+  endtask
+
+  // STARVED and IDLE, exact counts from fab_tx_pending
+  task automatic test_starved_idle();
+    int open_vc;
+    int heavy_vc;
+    int pulse [NUM_VC];
+    logic [31:0] starved_before [NUM_VC];
+    logic [31:0] idle_before [NUM_VC];
+    longint edge_before [NUM_VC];
+    logic [31:0] starved_after;
+    logic [31:0] idle_after;
+    int expected;
+    partner.delay_in = 4;
+    partner.delay_out = 4;
+    bring_up();
+    open_vc = random_below(NUM_VC);
+    heavy_vc = (open_vc + 1 + random_below(NUM_VC - 1)) % NUM_VC;
+
+    // every VC but one holds a frame and one VC holds the whole shared pool, so only open_vc has a credit
+    partner.hold_delivery = '1;
+    router.pending_override = 1;
+    router.pending_value = '0;
+    router.set_budget_all(1);
+    router.send_budget[open_vc] = 0;
+    router.send_budget[heavy_vc] = 1 + SHARED;
+    router.send_enable = 1;
+    wait_edges(900);
+    router.send_enable = 0;
+    if (router.admitted_total != NUM_VC - 1 + SHARED) begin
+      bench_error($sformatf("pending counts: %0d frames admitted, expected %0d", router.admitted_total, NUM_VC - 1 + SHARED));
+    end
+    wait_edges(50);
+
+    for (int round = 0; round < 2; round++) begin
+      int longest;
+      longest = 0;
+      for (int v = 0; v < NUM_VC; v++) begin
+        pulse[v] = 3 + random_below(20);
+        longest = pulse[v] > longest ? pulse[v] : longest;
+        read_register(REG_STARVED + 12'(8 * v), starved_before[v]);
+        read_register(REG_IDLE + 12'(8 * v), idle_before[v]);
+        edge_before[v] = read_handshake_edge;
+      end
+      wait_edges(24);
+      for (int cycle = 0; cycle <= longest; cycle++) begin
+        wait_fab_sample();
+        for (int v = 0; v < NUM_VC; v++) begin
+          router.pending_value[v] = cycle < pulse[v];
+        end
+      end
+      wait_edges(24);
+      for (int v = 0; v < NUM_VC; v++) begin
+        read_register(REG_STARVED + 12'(8 * v), starved_after);
+        expected = (v == open_vc) ? 0 : 2 * pulse[v];
+        if (int'(starved_after - starved_before[v]) != expected) begin
+          bench_error($sformatf("pending counts: STARVED[%0d] rose by %0d, expected %0d (pending for %0d fabric cycles)", v,
+                                starved_after - starved_before[v], expected, pulse[v]));
+        end
+        read_register(REG_IDLE + 12'(8 * v), idle_after);
+        expected = (v == open_vc) ? int'(read_handshake_edge - edge_before[v]) - 2 * pulse[v] : 0;
+        if (int'(idle_after - idle_before[v]) != expected) begin
+          bench_error($sformatf("pending counts: IDLE[%0d] rose by %0d, expected %0d", v, idle_after - idle_before[v],
+                                expected));
+        end
+      end
+    end
+
+    // credits back: every VC idle again
+    partner.hold_delivery = '0;
+    wait_edges(600);
+    for (int v = 0; v < NUM_VC; v++) begin
+      read_register(REG_STARVED + 12'(8 * v), starved_before[v]);
+      read_register(REG_IDLE + 12'(8 * v), idle_before[v]);
+      edge_before[v] = read_handshake_edge;
+    end
+    wait_edges(60);
+    for (int v = 0; v < NUM_VC; v++) begin
+      read_register(REG_STARVED + 12'(8 * v), starved_after);
+      if (starved_after != starved_before[v]) begin
+        bench_error($sformatf("pending counts: STARVED[%0d] rose with credit and nothing pending", v));
+      end
+      read_register(REG_IDLE + 12'(8 * v), idle_after);
+      if (int'(idle_after - idle_before[v]) != int'(read_handshake_edge - edge_before[v])) begin
+        bench_error($sformatf("pending counts: IDLE[%0d] rose by %0d over %0d cycles with credit", v, idle_after - idle_before[v],
+                              read_handshake_edge - edge_before[v]));
+      end
+    end
+    router.pending_override = 0;
+    drain(6000, "pending counts");
+  endtask
+
+  // long sequences run in one process, so that each exists once in the compiled bench
+  typedef enum int {
+    SERVICE_DRAIN,
+    SERVICE_AUDIT,
+    SERVICE_RESET,
+    SERVICE_SCENARIO,
+    SERVICE_CHECK_REGISTER,
+    SERVICE_LINK_UP
+  } service_kind_t;
+
+  service_kind_t service_kind = SERVICE_DRAIN;
+  int         service_argument [4];
+  string      service_text = "";
+  int         service_requested = 0;
+  int         service_served = 0;
+  bit         service_busy = 0;
+
+  initial begin
+    forever begin
+      wait (service_requested != service_served);
+      case (service_kind)
+        SERVICE_DRAIN: do_drain(service_argument[0], service_text);
+        SERVICE_AUDIT: do_credit_audit(service_argument[0], service_text);
+        SERVICE_RESET: do_pulse_reset(service_argument[0], service_argument[1], service_argument[2] != 0);
+        SERVICE_SCENARIO: do_run_scenario(service_text, service_argument[0] != 0);
+        SERVICE_CHECK_REGISTER: do_check_register(12'(service_argument[0]), service_argument[1], service_argument[2] != 0,
+                                               service_argument[3]);
+        default: do_wait_link_up(service_argument[0], service_text, service_argument[1]);
+      endcase
+      service_served++;
+    end
+  end
+
+  task automatic run_service(input service_kind_t kind, input int first, input int second, input int third, input int fourth,
+                        input string text);
+    wait (!service_busy);
+    service_busy = 1;
+    service_kind = kind;
+    service_argument[0] = first;
+    service_argument[1] = second;
+    service_argument[2] = third;
+    service_argument[3] = fourth;
+    service_text = text;
+    service_requested++;
+    wait (service_served == service_requested);
+    service_busy = 0;
+  endtask
+
+  task automatic drain(int limit, string what);
+    run_service(SERVICE_DRAIN, limit, 0, 0, 0, what);
+  endtask
+
+  task automatic credit_audit(int vc, string what);
+    run_service(SERVICE_AUDIT, vc, 0, 0, 0, what);
+  endtask
+
+  task automatic pulse_reset(int kind, int phase, bit with_access);
+    run_service(SERVICE_RESET, kind, phase, with_access, 0, "");
+  endtask
+
+  task automatic run_scenario(string name, bit router_ready);
+    run_service(SERVICE_SCENARIO, router_ready, 0, 0, 0, name);
+  endtask
+
+  task automatic check_register(input logic [11:0] address, input logic [31:0] expected, input bit writable,
+                                input logic [31:0] mask);
+    run_service(SERVICE_CHECK_REGISTER, address, expected, writable, mask, "");
+  endtask
+
+  task automatic wait_link_up(int limit, string what, int handshakes_before = -1);
+    run_service(SERVICE_LINK_UP, limit, handshakes_before, 0, 0, what);
+  endtask
+
+
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0100_0193);
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+    flight_reset();
+    check_vectors();
+    $display("test %s, seed %0d, clk_link period %0.6f ns", test_name, seed, period_ns);
+    watchdog_edges = 30000;
+    partner.verbose = $test$plusargs("verbose");
+    void'($value$plusargs("watchdog=%d", watchdog_edges));
+    case (test_name)
+      "workload": test_workload();
+      "loop300": test_loop300();
+      "ordered_sets": test_ordered_sets();
+      "nak_sweep": test_nak_sweep();
+      "queue_full": test_queue_full();
+      "bad_frames": test_bad_frames();
+      "resets": test_resets();
+      "reinit": test_reinit();
+      "backpressure": test_backpressure();
+      "bypass": test_bypass();
+      "registers": test_registers();
+      "starved_idle": test_starved_idle();
+      default: bench_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule
