@@ -29,7 +29,7 @@ bench: $(BUILD)/bench/Vllr_tb
 	  start=$$(date +%s.%N); \
 	  timeout 120 $(BUILD)/bench/Vllr_tb $$args +period_ns=0.941176 >$(BUILD)/bench/$$run.log 2>&1; \
 	  end=$$(date +%s.%N); \
-	  last=$$(tail -1 $(BUILD)/bench/$$run.log); \
+	  last=$$(grep -E "^BENCH (PASS|FAIL)" $(BUILD)/bench/$$run.log | tail -1); \
 	  printf "%-40s %-12s %6.1f s\n" "$$run" "$$last" "$$(echo "$$end - $$start" | bc)"; \
 	  [ "$$last" = "BENCH PASS" ] || fail=1; \
 	done; exit $$fail

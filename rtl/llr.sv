@@ -231,6 +231,7 @@ module llr #(
   logic        replay_first_sent;
   logic        init_busy;
   logic        init_sent;
+  logic        epoch_sent;
   logic        init_request;
   logic        init_allowed;
   logic [3:0]  local_epoch;
@@ -246,6 +247,7 @@ module llr #(
   llr_tx_launch u_tx_launch (
     .link_clock          (link_clock),
     .link_reset          (link_reset),
+    .config_reset        (config_reset),
     .config_edge_next    (config_edge_next),
     .reinit              (reinit),
     .replay_timeout      (replay_timeout),
@@ -265,6 +267,7 @@ module llr #(
     .replay_first_sent   (replay_first_sent),
     .init_busy           (init_busy),
     .init_sent           (init_sent),
+    .epoch_sent          (epoch_sent),
     .link_running        (link_running),
     .link_flush          (link_flush),
     .replay_active       (replay_active),
@@ -364,7 +367,8 @@ module llr #(
     .os_tx_valid         (os_tx_valid),
     .os_tx_ready         (os_tx_ready),
     .init_busy           (init_busy),
-    .init_sent           (init_sent)
+    .init_sent           (init_sent),
+    .epoch_sent          (epoch_sent)
   );
 
   // receive check and queue
@@ -556,7 +560,6 @@ module llr #(
     .ordered_set_error   (ordered_set_error),
     .credit_error        (credit_error),
     .queue_full_drop     (queue_full_drop),
-    .link_flush          (link_flush),
     .tx_init_drops       (tx_init_drops),
     .rx_init_drops       (rx_init_drops),
     .vc_starved          (vc_starved),

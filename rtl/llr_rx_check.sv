@@ -252,7 +252,7 @@ module llr_rx_check #(
   assign refuse_now = judge_running && !accept_now && !duplicate_now;
   assign nak_now = refuse_now && !receiver_waiting;
   assign waiting_next = !link_flush && !accept_now && (receiver_waiting || refuse_now);
-  assign repeat_due = nak_timer + 16'd1 == nak_repeat;
+  assign repeat_due = 17'(nak_timer) + 17'd1 >= 17'(nak_repeat);
   assign nak_request_next = waiting_next && (nak_now || repeat_due);
 
   always_ff @(posedge link_clock) begin

@@ -19,7 +19,6 @@ module llr_stats #(
   input  logic                ordered_set_error,
   input  logic                credit_error,
   input  logic                queue_full_drop,
-  input  logic                link_flush,
   input  logic [1:0]          tx_init_drops,
   input  logic [7:0]          rx_init_drops,
   input  logic [NUM_VC-1:0]   vc_starved,
@@ -91,12 +90,15 @@ module llr_stats #(
     end
   end
 
-  // frames dropped at initialization
+  // frames dropped at initialization, added a cycle late to keep the sum short
   logic [31:0] init_drops;
   logic [8:0]  init_drops_added;
   logic [32:0] init_drops_sum;
 
-  assign init_drops_added = {1'b0, rx_init_drops} + (link_flush ? {7'd0, tx_init_drops} : 9'd0);
+  always_ff @(posedge link_clock) begin
+    init_drops_added <= {1'b0, rx_init_drops} + {7'd0, tx_init_drops};
+  end
+
   assign init_drops_sum = {1'b0, init_drops} + {24'd0, init_drops_added};
 
   always_ff @(posedge link_clock) begin
@@ -145,12 +147,18 @@ module llr_stats #(
     end
   end
 
-  // read select
+  // read select, registered twice in the link domain: the config domain samples
+  // read_data four link cycles after it moves read_address
+  logic [9:0]  address;
   logic [31:0] selected;
+
+  always_ff @(posedge link_clock) begin
+    address <= read_address;
+  end
 
   always_comb begin
     selected = '0;
-    case (read_address)
+    case (address)
       10'd3:   selected = {29'd0, replay_active, receiver_waiting, link_running};
       10'd8:   selected = replay_count;
       10'd9:   selected = nak_replay_max;
@@ -164,10 +172,10 @@ module llr_stats #(
       default: selected = '0;
     endcase
     for (int v = 0; v < NUM_VC; v++) begin
-      if (read_address == 10'(64 + 2 * v)) begin
+      if (address == 10'(64 + 2 * v)) begin
         selected = starved_cycles[v];
       end
-      if (read_address == 10'(65 + 2 * v)) begin
+      if (address == 10'(65 + 2 * v)) begin
         selected = idle_cycles[v];
       end
     end
@@ -175,7 +183,7 @@ module llr_stats #(
 
   // a counter read in the config cycle of a clear returns the cleared value, so the write goes first
   always_ff @(posedge link_clock) begin
-    if (stats_clear && read_address != 10'd3) begin
+    if (stats_clear && address != 10'd3) begin
       read_data <= '0;
     end else begin
       read_data <= selected;

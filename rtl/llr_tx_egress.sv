@@ -34,7 +34,7 @@ module llr_tx_egress (
   output logic         replay_first_sent
 );
 
-  localparam int SKID = 5;
+  localparam int SKID = 6;
 
   // S0: beat from the gearbox, or replay address
   logic         s0_write;
@@ -72,6 +72,7 @@ module llr_tx_egress (
   logic [511:0] s3_data;
   logic [127:0] s3_partials;
   logic [31:0]  crc_carry;
+  logic [31:0]  s3_header_state;
 
   logic [127:0] data_partials;
   logic [31:0]  header_state;
@@ -182,13 +183,14 @@ module llr_tx_egress (
   end
 
   // S3
+  // the header part of the CRC is computed from the S2 fields and registered with the partial sums
   llr_crc32_512 u_crc (
-    .header        ({1'b0, s3_vc, s3_sequence}),
+    .header        ({1'b0, s2_vc, s2_sequence}),
     .header_state  (header_state),
     .data          (s2_data),
     .data_partials (data_partials),
     .partials      (s3_partials),
-    .state         (s3_beat ? crc_carry : header_state),
+    .state         (s3_beat ? crc_carry : s3_header_state),
     .next_state    (next_state)
   );
 
@@ -207,6 +209,7 @@ module llr_tx_egress (
     s3_vc <= s2_vc;
     s3_data <= s2_data;
     s3_partials <= data_partials;
+    s3_header_state <= header_state;
     crc_carry <= next_state;
   end
 
@@ -225,7 +228,7 @@ module llr_tx_egress (
   assign direct = take && (kept_count == 3'd0) && incoming;
   assign push = incoming && !direct;
 
-  assign tail_sum = 4'(skid_head) + 4'(kept_count);
+  assign tail_sum = 4'(skid_head) + 4'(skid_count);
   assign skid_tail = (tail_sum >= 4'(SKID)) ? 3'(tail_sum - 4'(SKID)) : tail_sum[2:0];
   assign head_sum = 4'(skid_head) + 4'(pop);
   assign skid_head_next = (head_sum >= 4'(SKID)) ? 3'(head_sum - 4'(SKID)) : head_sum[2:0];
@@ -240,8 +243,13 @@ module llr_tx_egress (
     end
   end
 
+  // wide registers
+  // Only the valid, count and head registers follow the squash. Every S3 beat is written behind the
+  // counted skid entries and the output register loads whenever it may change, so a dropped beat lands
+  // only where nothing is counted. This keeps the replay decision and all but one gate of mac_tx_tready
+  // off the enables of the 512-bit datapath.
   always_ff @(posedge link_clock) begin
-    if (push) begin
+    if (s3_output) begin
       skid_data[skid_tail] <= s3_data;
       skid_user[skid_tail] <= beat_user;
       skid_last[skid_tail] <= s3_beat;
@@ -259,15 +267,23 @@ module llr_tx_egress (
   end
 
   always_ff @(posedge link_clock) begin
+    if (take) begin
+      if (skid_count != 3'd0) begin
+        out_data <= skid_data[skid_head];
+        out_user <= skid_user[skid_head];
+        out_last <= skid_last[skid_head];
+      end else begin
+        out_data <= s3_data;
+        out_user <= beat_user;
+        out_last <= s3_beat;
+      end
+    end
+  end
+
+  always_ff @(posedge link_clock) begin
     if (pop) begin
-      out_data <= skid_data[skid_head];
-      out_user <= skid_user[skid_head];
-      out_last <= skid_last[skid_head];
       out_first <= skid_first[skid_head];
     end else if (direct) begin
-      out_data <= s3_data;
-      out_user <= beat_user;
-      out_last <= s3_beat;
       out_first <= s3_first;
     end else if (launch_squash) begin
       out_first <= 1'b0;
@@ -280,9 +296,11 @@ module llr_tx_egress (
   assign mac_tx_tvalid = out_valid;
 
   // room for both beats of a new launch behind every committed beat
+  // The skid holds one entry more than a full pipeline needs, so that the grant does not have to count the
+  // beat leaving in this cycle and mac_tx_tready stays out of the launch decision.
   assign in_flight = 3'(s0_output) + 3'(s1_output) + 3'(s2_output) + 3'(s3_output);
   assign committed = 4'(in_flight) + 4'(skid_count) + 4'(out_valid);
-  assign egress_room = leaving ? (committed <= 4'd5) : (committed <= 4'd4);
+  assign egress_room = (committed <= 4'd5);
 
   assign frame_beat_sent = leaving;
   assign replay_first_sent = leaving && out_first;

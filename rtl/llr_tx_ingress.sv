@@ -49,6 +49,7 @@ module llr_tx_ingress #(
   logic [2:0]        frame_vc [2];
   logic [1:0]        write_pointer;
   logic [1:0]        read_pointer;
+  logic [1:0]        dropped;
 
   // router transfer at this fabric edge
   for (genvar v = 0; v < NUM_VC; v++) begin : per_vc
@@ -127,7 +128,16 @@ module llr_tx_ingress #(
   // a frame admitted at a fabric edge is counted once, in the following link cycle
   assign admitted = admit && !fabric_edge_next;
 
-  assign tx_init_drops = occupancy;
+  // frames dropped by a flush, reported in the cycle after it
+  always_ff @(posedge link_clock) begin
+    if (link_reset) begin
+      dropped <= 2'd0;
+    end else begin
+      dropped <= link_flush ? occupancy : 2'd0;
+    end
+  end
+
+  assign tx_init_drops = dropped;
   assign vc_starved = pending & ~credit;
   assign vc_idle = credit & ~pending;
 

@@ -1,6 +1,7 @@
 module llr_tx_launch (
   input  logic        link_clock,
   input  logic        link_reset,
+  input  logic        config_reset,
   input  logic        config_edge_next,
 
   input  logic        reinit,
@@ -23,6 +24,7 @@ module llr_tx_launch (
   input  logic        replay_first_sent,
   input  logic        init_busy,
   input  logic        init_sent,
+  input  logic        epoch_sent,
 
   output logic        link_running,
   output logic        link_flush,
@@ -49,18 +51,26 @@ module llr_tx_launch (
 
   logic        running;
   logic [7:0]  quiet_count;
+  logic        quiet_done;
   logic [15:0] repeat_count;
   logic [11:0] next_sequence;
   logic [11:0] base_sequence;
-  logic [7:0]  outstanding;
   logic [11:0] replay_pointer;
   logic        first_replay;
   logic [15:0] timer_count;
+  logic        timer_expired;
+  logic        reset_last;
+  logic        epoch_announced;
   logic        measuring;
   logic [15:0] measure_count;
   logic [11:0] measure_sequence;
 
-  logic [11:0] distance;
+  logic [11:0] from_base;
+  logic [11:0] from_next;
+  logic        in_window;
+  logic        at_next;
+  logic        window_empty;
+  logic        window_full;
   logic        ack_valid;
   logic        nak_valid;
   logic        nak_replay;
@@ -70,37 +80,40 @@ module llr_tx_launch (
   logic        enter_init;
   logic        enter_run;
   logic        repeat_fire;
-  logic        quiet_done;
+  logic        quiet_clear;
   logic        window_open;
   logic        launch_hold;
-  logic [7:0]  acknowledged;
+  logic        timer_clear;
 
   // acknowledgements against the window
-  assign distance = received_sequence - base_sequence;
-  assign ack_valid = received_ack && (distance[11:8] == 4'd0) && (distance[7:0] < outstanding);
-  assign nak_valid = received_nak && (distance[11:8] == 4'd0) && (distance[7:0] <= outstanding);
-  assign nak_replay = nak_valid && (distance[7:0] != outstanding);
-  assign timer_fire = running && (outstanding != 8'd0) && (timer_count >= replay_timeout) && !ack_valid && !nak_valid;
+  // The window holds at most 128 frames, so a sequence number lies in [base, next) exactly when it is
+  // less than 2048 ahead of base and behind next. Two subtractions side by side replace a subtraction
+  // followed by a compare.
+  assign from_base = received_sequence - base_sequence;
+  assign from_next = received_sequence - next_sequence;
+  assign in_window = ($signed(from_base) >= 0) && ($signed(from_next) < 0);
+  assign at_next = (received_sequence == next_sequence);
+
+  assign ack_valid = received_ack && in_window;
+  assign nak_valid = received_nak && (in_window || at_next);
+  assign nak_replay = received_nak && in_window;
+  assign timer_fire = running && !window_empty && timer_expired && !ack_valid && !nak_valid;
 
   assign replay_start = nak_replay || timer_fire;
 
-  always_comb begin
-    acknowledged = 8'd0;
-    if (ack_valid) begin
-      acknowledged = distance[7:0] + 8'd1;
-    end
-    if (nak_valid) begin
-      acknowledged = distance[7:0];
-    end
-  end
+  // window occupancy, next - base, is 0 to 128
+  assign window_empty = (next_sequence == base_sequence);
+  assign window_full = (next_sequence[6:0] == base_sequence[6:0]) && (next_sequence[7] != base_sequence[7]);
 
   // link initialization
   assign reinit_now = reinit && config_edge_next;
   assign partner_restart = received_init && running && (!received_echo_valid || (received_epoch != partner_epoch) || (received_echo != local_epoch));
   assign enter_init = reinit_now || partner_restart;
-  assign enter_run = received_init && !running && received_echo_valid && (received_echo == local_epoch) && !reinit_now;
-  assign repeat_fire = !running && (repeat_count >= init_repeat);
-  assign quiet_done = (quiet_count >= init_quiet);
+  assign enter_run = received_init && !running && epoch_announced && received_echo_valid && (received_echo == local_epoch) && !reinit_now;
+  // An INIT leaves os_tx three cycles after its request, so the repeat is requested three cycles early to
+  // keep INIT_REPEAT between transfers. It is held off while an INIT is on its way, so that one expiry asks
+  // for one INIT.
+  assign repeat_fire = !running && !init_busy && (17'(repeat_count) + 17'd3 >= 17'(init_repeat));
 
   assign init_request = enter_init || repeat_fire || (received_init && !(received_done && (running || enter_run)));
   assign init_allowed = quiet_done;
@@ -108,7 +121,6 @@ module llr_tx_launch (
   always_ff @(posedge link_clock) begin
     if (link_reset) begin
       running <= 1'b0;
-      local_epoch <= 4'd0;
       partner_epoch <= 4'd0;
       partner_epoch_valid <= 1'b0;
       link_flush <= 1'b0;
@@ -116,7 +128,6 @@ module llr_tx_launch (
       link_flush <= enter_init;
       if (enter_init) begin
         running <= 1'b0;
-        local_epoch <= local_epoch + 4'd1;
       end else if (enter_run) begin
         running <= 1'b1;
       end
@@ -131,14 +142,43 @@ module llr_tx_launch (
 
   assign link_running = running;
 
-  // quiet and repeat timers
+  // own epoch
+  // A link reset keeps the epoch and steps it once, as it starts, so that a partner INIT still echoing the
+  // previous epoch can never complete the new handshake.
   always_ff @(posedge link_clock) begin
-    if (link_reset || enter_init || enter_run) begin
+    reset_last <= link_reset;
+  end
+
+  always_ff @(posedge link_clock) begin
+    if (config_reset) begin
+      local_epoch <= 4'd0;
+    end else if (enter_init || (link_reset && !reset_last)) begin
+      local_epoch <= local_epoch + 4'd1;
+    end
+  end
+
+  // an echo counts only once an INIT of this epoch has gone out
+  always_ff @(posedge link_clock) begin
+    if (link_reset || enter_init) begin
+      epoch_announced <= 1'b0;
+    end else if (epoch_sent) begin
+      epoch_announced <= 1'b1;
+    end
+  end
+
+  // quiet and repeat timers
+  // quiet_done is quiet_count >= init_quiet, compared a cycle ahead like the replay timer
+  assign quiet_clear = link_reset || enter_init || enter_run || (running ? init_sent : frame_beat_sent);
+
+  always_ff @(posedge link_clock) begin
+    if (quiet_clear) begin
       quiet_count <= 8'd0;
-    end else if (running ? init_sent : frame_beat_sent) begin
-      quiet_count <= 8'd0;
-    end else if (quiet_count != 8'hFF) begin
-      quiet_count <= quiet_count + 8'd1;
+      quiet_done <= (init_quiet == 8'd0);
+    end else begin
+      if (quiet_count != 8'hFF) begin
+        quiet_count <= quiet_count + 8'd1;
+      end
+      quiet_done <= (9'(quiet_count) + 9'd1 >= 9'(init_quiet));
     end
   end
 
@@ -151,7 +191,7 @@ module llr_tx_launch (
   end
 
   // launch grant
-  assign window_open = !outstanding[7] || ack_valid || nak_valid;
+  assign window_open = !window_full || ack_valid || nak_valid;
   assign launch_hold = !running || launch_second || replay_start || !egress_room;
 
   assign launch_replay = !launch_hold && replay_active;
@@ -175,10 +215,10 @@ module llr_tx_launch (
     if (link_reset || link_flush) begin
       next_sequence <= 12'd0;
       base_sequence <= 12'd0;
-      outstanding <= 8'd0;
     end else begin
-      next_sequence <= next_sequence + 12'(launch_new);
-      outstanding <= outstanding - acknowledged + 8'(launch_new);
+      if (launch_new) begin
+        next_sequence <= next_sequence + 12'd1;
+      end
       if (ack_valid) begin
         base_sequence <= received_sequence + 12'd1;
       end else if (nak_valid) begin
@@ -210,11 +250,18 @@ module llr_tx_launch (
     end
   end
 
+  // replay timer
+  // The compare with the setting is registered a cycle ahead, so a new REPLAY_TIMEOUT takes effect one
+  // cycle late.
+  assign timer_clear = link_reset || link_flush || window_empty || ack_valid || nak_valid || timer_fire;
+
   always_ff @(posedge link_clock) begin
-    if (link_reset || link_flush || (outstanding == 8'd0) || ack_valid || nak_valid || timer_fire) begin
+    if (timer_clear) begin
       timer_count <= 16'd0;
+      timer_expired <= (replay_timeout == 16'd0);
     end else begin
       timer_count <= timer_count + 16'd1;
+      timer_expired <= (timer_count + 16'd1 >= replay_timeout);
     end
   end
 

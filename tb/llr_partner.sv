@@ -84,11 +84,11 @@ module llr_partner
   bit      force_nak_explicit = 0;
   bit      ack_hold = 0;
   logic [11:0] ack_hold_seq = '0;
-  longint  release_edge = -1;
-  int      release_vc = 0;
+  credit_release_t releases [$];
   longint  watch_from = -1;
   longint  watch_result = -1;
   logic [63:0] block_os_log [$];
+  longint  block_os_edges [$];
   bit      log_block_os = 0;
   longint  first_seen_edge [4096];
 
@@ -578,6 +578,7 @@ module llr_partner
   function automatic void monitor_os_in(logic [63:0] word, longint edge_number);
     if (log_block_os) begin
       block_os_log.push_back(word);
+      block_os_edges.push_back(edge_number);
     end
     if (verbose && word[63:62] != KIND_ACK) begin
       $display("monitor @%0d: block sends %016h kind %0d seq %0d init %04h", edge_number, word, word[63:62], word[61:50],
@@ -815,16 +816,30 @@ module llr_partner
       os_since_last = 0;
       return;
     end
-    if (release_edge == target && mode == MODE_RUN) begin
-      for (int i = 0; i < queue.size(); i++) begin
-        if (queue[i].vc == release_vc) begin
-          queue.delete(i);
-          occupancy[release_vc]--;
-          delivered[release_vc] = delivered[release_vc] + 7'd1;
-          break;
+    // frames released on request, all reported in one ordered set of one group
+    if (releases.size() > 0 && releases[0].edge_number == target && mode == MODE_RUN) begin
+      credit_release_t request;
+      request = releases.pop_front();
+      group = 0;
+      for (int v = 0; v < NUM_VC; v++) begin
+        int count;
+        count = int'(request.counts[8*v +: 8]);
+        if (count > 0) begin
+          group = v >= 4;
+        end
+        for (int i = 0; i < queue.size() && count > 0; i++) begin
+          if (queue[i].vc == v) begin
+            queue.delete(i);
+            i--;
+            occupancy[v]--;
+            delivered[v] = delivered[v] + 7'd1;
+            count--;
+          end
+        end
+        if (count != 0) begin
+          bench_error($sformatf("partner: too few frames of VC %0d held to release", v));
         end
       end
-      group = release_vc >= 4;
       emit_os(make_os(KIND_ACK, ack_hold ? ack_hold_seq : expected_seq - 12'd1, group, group_counts(group), '0),
               edge_number);
       note_group_sent(group);

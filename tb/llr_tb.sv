@@ -151,15 +151,13 @@ module llr_tb;
   string   test_name = "workload";
   int      seed = 1;
   real     period_ns = 0.941176;
-  real     half_period = 0.470588;
+  real     half_period = 0.0;
   longint  watchdog_edges = 40000;
   int      div_sync_period = 64;
 
   // clock, with a sample point just before each rising edge
   initial begin
-    if ($value$plusargs("period_ns=%f", period_ns)) begin
-      half_period = period_ns / 2.0;
-    end
+    void'($value$plusargs("period_ns=%f", period_ns));
     half_period = period_ns / 2.0;
     #(half_period);
     forever begin
@@ -219,21 +217,35 @@ module llr_tb;
     return from_edge >= 0 && edge_number >= from_edge + slack && (to_edge < 0 || edge_number <= to_edge);
   endfunction
 
+  // last edge at which the logic behind a port is still in reset: the second synchronizer stage
+  // releases one edge of its clock after the first stage samples the release
+  function automatic longint held_until(longint release_edge, int divide);
+    longint first;
+    if (release_edge < 0) begin
+      return -1;
+    end
+    first = release_edge;
+    while ((divide == 2 && !is_fab_edge(first)) || (divide == 4 && !is_cfg_edge(first))) begin
+      first++;
+    end
+    return first + divide;
+  endfunction
+
   always @(posedge tick) begin
     longint edge_number;
     edge_number = now_edge + 1;
-    if (inside_window(edge_number, link_reset_from, 6, link_reset_to)) begin
+    if (inside_window(edge_number, link_reset_from, 6, held_until(link_reset_to, 1))) begin
       if (mac_tx_tvalid || os_tx_valid || mac_rx_tready) begin
         bench_error("link reset: mac_tx_tvalid, os_tx_valid or mac_rx_tready high");
       end
     end
-    if (inside_window(edge_number, link_reset_from, 7, link_reset_to) ||
-        inside_window(edge_number, fab_reset_from, 7, fab_reset_to)) begin
+    if (is_fab_edge(edge_number) && (inside_window(edge_number, link_reset_from, 7, held_until(link_reset_to, 2)) ||
+                                     inside_window(edge_number, fab_reset_from, 7, held_until(fab_reset_to, 2)))) begin
       if (fab_tx_ready != '0 || fab_rx_valid) begin
         bench_error("link or fabric reset: fab_tx_ready or fab_rx_valid high");
       end
     end
-    if (inside_window(edge_number, cfg_reset_from, 13, cfg_reset_to)) begin
+    if (is_cfg_edge(edge_number) && inside_window(edge_number, cfg_reset_from, 13, held_until(cfg_reset_to, 4))) begin
       if (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid) begin
         bench_error("config reset: AXI4-Lite ready or valid high");
       end
@@ -1160,7 +1172,6 @@ module llr_tb;
 
   // lost and corrupted ordered sets both ways, os_tx_ready held low
   task automatic test_ordered_sets();
-    logic [31:0] value;
     partner.delay_in = 12;
     partner.delay_out = 12;
     bring_up();
@@ -1326,6 +1337,41 @@ module llr_tb;
     router.ready_mode = 0;
     drain(8000, "queue full");
 
+    // one VC fills the shared pool, then each other VC still has its dedicated slot
+    begin
+      logic [31:0] credit_before;
+      logic [31:0] credit_after;
+      int pool_vc;
+      pool_vc = random_below(NUM_VC);
+      read_register(REG_ERR_CREDIT, credit_before);
+      read_register(REG_QUEUE_FULL_DROPS, full_before);
+      router.ready_mode = 2;
+      router.ready_mask = '0;
+      partner.set_budget_all(0);
+      partner.send_budget[pool_vc] = 1 + SHARED;
+      partner.send_enable = 1;
+      while (partner.frames_waiting() > 0 || partner.out_beats_left > 0) begin
+        wait_edges(1);
+      end
+      partner.set_budget_all(1);
+      partner.send_budget[pool_vc] = 0;
+      wait_edges(300);
+      if (partner.total_used() != QUEUE_SLOTS) begin
+        bench_error($sformatf("dedicated slots: partner holds %0d credits, expected %0d", partner.total_used(),
+                              QUEUE_SLOTS));
+      end
+      read_register(REG_ERR_CREDIT, credit_after);
+      if (credit_after != credit_before) begin
+        bench_error($sformatf("dedicated slots: ERR_CREDIT went from %0d to %0d", credit_before, credit_after));
+      end
+      read_register(REG_QUEUE_FULL_DROPS, full_after);
+      if (full_after != full_before) begin
+        bench_error($sformatf("dedicated slots: QUEUE_FULL_DROPS went from %0d to %0d", full_before, full_after));
+      end
+      router.ready_mode = 0;
+      drain(8000, "dedicated slots");
+    end
+
     // a duplicate takes the last free slot just ahead of a credited frame
     read_register(REG_QUEUE_FULL_DROPS, full_before);
     router.ready_mode = 2;
@@ -1358,7 +1404,6 @@ module llr_tb;
 
   // back-to-back good and bad frames, statistics against the receiver model
   task automatic test_bad_frames();
-    logic [31:0] value;
     partner.delay_in = 8;
     partner.delay_out = 8;
     partner.nak_repeat = 64;
@@ -1385,6 +1430,7 @@ module llr_tb;
     mirror_on = 0;
     expect_register(REG_ERR_FRAME_CRC, mirror_crc_errors, "bad frames ERR_FRAME_CRC");
     expect_register(REG_ERR_SEQUENCE, mirror_sequence_errors, "bad frames ERR_SEQUENCE");
+
     expect_register(REG_ERR_CREDIT, 0, "bad frames ERR_CREDIT");
     expect_register(REG_QUEUE_FULL_DROPS, 0, "bad frames QUEUE_FULL_DROPS");
     if (mirror_crc_errors != partner.sent_bad_frames) begin
@@ -1393,6 +1439,50 @@ module llr_tb;
     end
     $display("bad frames: %0d bad, %0d sequence errors, %0d duplicates", mirror_crc_errors, mirror_sequence_errors,
              mirror_duplicates);
+
+    // a NAK left unanswered is repeated every NAK_REPEAT cycles
+    begin
+      longint previous;
+      int repeats;
+      partner.replay_enable = 0;
+      partner.log_block_os = 1;
+      partner.block_os_log.delete();
+      partner.block_os_edges.delete();
+      write_register(REG_NAK_REPEAT, 100);
+      partner.corrupt_percent = 100;
+      partner.set_budget_all(0);
+      partner.send_budget[2] = 1;
+      partner.send_enable = 1;
+      wait_edges(40);
+      partner.corrupt_percent = 0;
+      wait_edges(120);
+      wait_edges(150);
+      partner.block_os_log.delete();
+      partner.block_os_edges.delete();
+      wait_edges(500);
+      previous = -1;
+      repeats = 0;
+      foreach (partner.block_os_log[i]) begin
+        if (partner.block_os_log[i][63:62] == KIND_NAK) begin
+          if (previous >= 0) begin
+            repeats++;
+            if (partner.block_os_edges[i] - previous != 100) begin
+              bench_error($sformatf("bad frames: NAK repeated after %0d cycles, NAK_REPEAT is 100",
+                                    partner.block_os_edges[i] - previous));
+            end
+          end
+          previous = partner.block_os_edges[i];
+        end
+      end
+      if (repeats < 3) begin
+        bench_error($sformatf("bad frames: %0d NAK repeats in 500 cycles, NAK_REPEAT is 100", repeats));
+      end
+      partner.log_block_os = 0;
+      partner.replay_enable = 1;
+      write_register(REG_NAK_REPEAT, 512);
+      drain(8000, "nak repeat");
+    end
+
   endtask
 
   // each reset alone and all together, at every phase of the divided clocks
@@ -1516,6 +1606,31 @@ module llr_tb;
     join
     wait_link_up(3000, "link reset", handshakes);
 
+    // returns of the old link arriving while the block initializes must leave every VC its credits,
+    // so with the router idle all IDLE counters advance together
+    router.send_enable = 0;
+    wait_edges(300);
+    partner.ack_repeat = 3;
+    handshakes = partner.handshakes;
+    pulse_reset(0, random_below(4), 0);
+    wait_link_up(3000, "idle link reset", handshakes);
+    partner.ack_repeat = 0;
+    begin
+      logic [31:0] idle_first;
+      longint first_edge;
+      for (int v = 0; v < NUM_VC; v++) begin
+        read_register(REG_IDLE + 12'(8 * v), value);
+        if (v == 0) begin
+          idle_first = value;
+          first_edge = read_handshake_edge;
+        end else if (int'(value - idle_first) != int'(read_handshake_edge - first_edge)) begin
+          bench_error($sformatf("idle link reset: IDLE[%0d] is %0d, IDLE[0] was %0d %0d cycles earlier", v, value,
+                                idle_first, read_handshake_edge - first_edge));
+        end
+      end
+    end
+    router.send_enable = 1;
+
     // every reset at its minimum length, at each phase
     for (int phase = 0; phase < 4; phase++) begin
       for (int kind = 0; kind < 4; kind++) begin
@@ -1604,6 +1719,42 @@ module llr_tb;
       end
     end
 
+    // with the partner silent, the block repeats its INIT every INIT_REPEAT cycles
+    begin
+      longint previous;
+      int repeats;
+      partner.os_loss_percent = 100;
+      partner.in_os_loss_percent = 100;
+      partner.log_block_os = 1;
+      partner.block_os_log.delete();
+      partner.block_os_edges.delete();
+      handshakes = partner.handshakes;
+      write_register(REG_CTRL, 32'h1);
+      allow_tx_loss(now_edge + 8);
+      wait_edges(700);
+      previous = -1;
+      repeats = 0;
+      foreach (partner.block_os_log[i]) begin
+        if (partner.block_os_log[i][63:62] == KIND_INIT) begin
+          if (previous >= 0) begin
+            repeats++;
+            if (partner.block_os_edges[i] - previous != 200) begin
+              bench_error($sformatf("reinit: INIT repeated after %0d cycles, INIT_REPEAT is 200",
+                                    partner.block_os_edges[i] - previous));
+            end
+          end
+          previous = partner.block_os_edges[i];
+        end
+      end
+      if (repeats < 2) begin
+        bench_error($sformatf("reinit: %0d INIT repeats in 700 cycles, INIT_REPEAT is 200", repeats));
+      end
+      partner.log_block_os = 0;
+      partner.os_loss_percent = 0;
+      partner.in_os_loss_percent = 0;
+      wait_link_up(4000, "silent partner", handshakes);
+    end
+
     // an old frame 0 arriving just before the partner's INIT
     partner.mac_skew = 31;
     traffic(-1, -1);
@@ -1669,8 +1820,9 @@ module llr_tb;
   // credit return to fab_tx_ready, exactly one cycle after the ordered set is registered
   task automatic test_bypass();
     logic [31:0] status;
-    int pool_vc;
+    int group_base;
     int single_vc;
+    int held [NUM_VC];
     longint release_at;
     int ack_latency;
     int nak_latency;
@@ -1678,54 +1830,106 @@ module llr_tb;
     partner.delay_out = 1;
     bring_up();
 
-    // one VC of each group: pool_vc holds the whole shared pool, single_vc its dedicated credit
-    pool_vc = random_below(NUM_VC);
-    single_vc = (pool_vc + 4 + random_below(4)) % NUM_VC;
-    if ((pool_vc < 4) == (single_vc < 4)) begin
-      single_vc = (pool_vc + 4) % NUM_VC;
-    end
+    // the four VCs of one group share the pool, a VC of the other group holds its dedicated credit
+    group_base = 4 * random_below(2);
+    single_vc = 4 - group_base + random_below(4);
     partner.hold_delivery = '1;
-    router.send_budget[pool_vc] = 1 + SHARED;
+    for (int v = group_base; v < group_base + 4; v++) begin
+      router.send_budget[v] = 1 + SHARED / 4;
+    end
     router.send_budget[single_vc] = 1;
     router.send_enable = 1;
     wait_edges(800);
-    if (fab_tx_ready[pool_vc] || fab_tx_ready[single_vc]) begin
-      bench_error("bypass: credits not exhausted");
+    if (fab_tx_ready[group_base +: 4] != '0 || fab_tx_ready[single_vc]) begin
+      bench_error($sformatf("bypass: credits not exhausted (ready %02h, %0d admitted)", fab_tx_ready,
+                            router.admitted_total));
     end
     router.offer_blocked_percent = 100;
 
-    // a credit sampled at os_rx at edge t is granted at the first fabric edge at or after t + 1
+    // a return sampled at os_rx at edge t is granted at the first fabric edge at or after t + 1, and
+    // returns that free k credits at once allow exactly k transfers back to back
+    for (int v = 0; v < NUM_VC; v++) begin
+      held[v] = router.admitted[v];
+    end
     for (int step = 0; step < 24; step++) begin
       longint sample_edge;
       longint fabric_edge;
+      longint second_edge;
       int vc;
-      vc = (step % 3 == 2) ? single_vc : pool_vc;
+      int grants;
+      int pair;
+      logic [8*NUM_VC-1:0] counts;
+      logic [8*NUM_VC-1:0] second_counts;
+      counts = '0;
+      second_counts = '0;
+      if (step < 6) begin
+        // two VCs of the group return one shared credit each
+        pair = 0;
+        for (int i = 0; i < 4; i++) begin
+          for (int j = i + 1; j < 4; j++) begin
+            if (pair == step) begin
+              vc = group_base + i;
+              counts[8*(group_base + i) +: 8] = 1;
+              counts[8*(group_base + j) +: 8] = 1;
+            end
+            pair++;
+          end
+        end
+        grants = 2;
+      end else if (step < 18) begin
+        // one VC returns one, two or three
+        vc = group_base + (step - 6) % 4;
+        grants = 1 + (step - 6) / 4;
+        counts[8*vc +: 8] = 8'(grants);
+      end else if (step < 22) begin
+        // a second return counted at the fabric edge of a transfer
+        vc = group_base + step - 18;
+        grants = 1 + step % 2;
+        counts[8*vc +: 8] = 8'(grants);
+        second_counts[8*(group_base + (step + 1) % 4) +: 8] = 1;
+      end else begin
+        vc = single_vc;
+        grants = 1;
+        counts[8*single_vc +: 8] = 1;
+      end
       wait_edges(20 + random_below(4));
       sample_edge = now_edge + 4 + step % 4;
       fabric_edge = sample_edge + 1;
       if (!is_fab_edge(fabric_edge)) begin
         fabric_edge++;
       end
-      router.send_budget[pool_vc] = 0;
-      router.send_budget[single_vc] = 0;
-      router.send_budget[vc] = 1;
-      partner.release_vc = vc;
-      partner.release_edge = sample_edge;
+      begin
+        credit_release_t request;
+        request.edge_number = sample_edge;
+        request.counts = counts;
+        partner.releases.push_back(request);
+        if (second_counts != '0) begin
+          second_edge = fabric_edge + step % 2;
+          request.edge_number = second_edge;
+          request.counts = second_counts;
+          partner.releases.push_back(request);
+          grants++;
+        end
+      end
+      for (int v = 0; v < NUM_VC; v++) begin
+        held[v] -= int'(counts[8*v +: 8]) + int'(second_counts[8*v +: 8]);
+      end
+      held[vc] += grants;
+      router.set_budget_all(0);
+      router.send_budget[vc] = grants;
       while (now_edge + 1 < fabric_edge) begin
         @(posedge tick);
       end
       if (fab_tx_ready[vc]) begin
-        bench_error($sformatf("bypass: VC %0d credit sampled at edge %0d granted before fabric edge %0d", vc,
+        bench_error($sformatf("bypass: VC %0d return sampled at edge %0d granted before fabric edge %0d", vc,
                               sample_edge, fabric_edge));
       end
-      wait_edges(2);
-      if (!fab_tx_ready[vc]) begin
-        bench_error($sformatf("bypass: VC %0d credit sampled at edge %0d not granted at fabric edge %0d", vc,
-                              sample_edge, fabric_edge));
-      end
-      wait_edges(2);
-      if (fab_tx_ready[vc]) begin
-        bench_error($sformatf("bypass: VC %0d grant stayed high after the transfer used the credit", vc));
+      for (int grant = 0; grant <= grants; grant++) begin
+        wait_edges(2);
+        if (fab_tx_ready[vc] != (grant < grants)) begin
+          bench_error($sformatf("bypass: VC %0d grant %0d of %0d after the return sampled at edge %0d is %0d", vc,
+                                grant + 1, grants, sample_edge, fab_tx_ready[vc]));
+        end
       end
     end
     router.offer_blocked_percent = 0;
@@ -1749,9 +1953,13 @@ module llr_tb;
     release_at = now_edge + 4;
     partner.watch_from = release_at;
     partner.watch_result = -1;
-    partner.release_vc = 0;
     partner.ack_hold_seq = partner.expected_seq - 12'd128;
-    partner.release_edge = release_at;
+    begin
+      credit_release_t request;
+      request.edge_number = release_at;
+      request.counts = '0;
+      partner.releases.push_back(request);
+    end
     wait_edges(40);
     ack_latency = partner.watch_result < 0 ? -1 : int'(partner.watch_result - release_at);
     partner.ack_hold = 0;
@@ -1781,8 +1989,13 @@ module llr_tb;
     partner.ack_pending = 1;
     $display("bypass: first new beat %0d cycles after a window-freeing ACK, first replayed beat %0d after a NAK",
              ack_latency, nak_latency);
-    if (ack_latency < 0 || nak_latency < 0 || nak_latency > 8 || ack_latency > nak_latency) begin
-      bench_error("bypass: launch after an ACK slower than a replay after a NAK");
+    // the ACK frees the window for a launch into S0 at t + 1, S4 loads the output register at t + 5, and the
+    // beat is transferred at t + 6
+    if (ack_latency != 6) begin
+      bench_error($sformatf("bypass: first beat %0d cycles after the window-freeing ACK, expected 6", ack_latency));
+    end
+    if (nak_latency < 0 || nak_latency > 8) begin
+      bench_error($sformatf("bypass: replay %0d cycles after the NAK", nak_latency));
     end
     drain(6000, "nak bypass");
     expect_register(REG_STATUS, 32'h1, "bypass STATUS after the replay");

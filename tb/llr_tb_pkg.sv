@@ -341,6 +341,12 @@ package llr_tb_pkg;
     return total;
   endfunction
 
+  // frames the partner delivers on request, reported in one ordered set
+  typedef struct {
+    longint              edge_number;
+    logic [8*NUM_VC-1:0] counts;
+  } credit_release_t;
+
   // one beat of a directed receive scenario, or an idle cycle
   typedef struct {
     logic         valid;
