@@ -48,3 +48,12 @@ ci:
 	bash .ci/run
 
 .PHONY: help lint bench test-model signoff-fast ci
+
+# layout picture of the placed design for the README
+picture: place
+	mkdir -p $(BUILD)/picture
+	echo "read_db $(FLOW_BUILD)/place.odb; write_def $(BUILD)/picture/place.def" > $(BUILD)/picture/def.tcl
+	openroad -exit -no_init $(BUILD)/picture/def.tcl > $(BUILD)/picture/def.log
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture/place.def doc/layout_placed.png 900
+
+.PHONY: picture

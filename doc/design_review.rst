@@ -1,7 +1,9 @@
 Tetrahedrite-LLR Design Review
 ==============================
 
-The plan was reviewed against the requirements before design work began. Concrete cases were worked through it step by step, covering normal operation, errors and mode changes, and the area, pin, timing and clock budgets were recomputed. Only faults that could be shown with a failing case were kept. The findings are DR1 to DR16. A second review of the revised plan, after the link initialization, the receive queue and the statistics had changed, found SR1 to SR5. The plan, the interface specification and the integration notes carry the fixes, and no requirement was relaxed by them.
+The plan was reviewed against the requirements before design work began. Concrete cases were worked through it step by step, covering normal operation, errors and mode changes, and the area, pin, timing and clock budgets were recomputed. Only faults that could be shown with a failing case were kept. The findings are DR1 to DR16. A second review of the revised plan, after the link initialization, the receive queue and the statistics had changed, found SR1 to SR5. Writing the reference model and the specification then found RM1 and RM2. The plan, the interface specification and the integration notes carry the fixes, and no requirement was relaxed by them.
+
+The last column names the bench run (``test=`` name), the flow step or the model check that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -16,12 +18,12 @@ The plan was reviewed against the requirements before design work began. Concret
      - Credit counts of 5 bits wrap. With ``os_tx_ready`` low for 64 link cycles, 32 frames of one VC are delivered and the next ordered set repeats the old count, so 32 credits are lost until reset. Two corrupted ordered sets in a row lose them the same way.
      - serious
      - 7-bit cumulative counts, four VCs per ordered set with a group bit. A VC holds at most 125 credits, so a count cannot alias.
-     - errors, backpressure
+     - ordered_sets, backpressure
    * - DR2
      - A NAK registered while a launched frame has beat 0 in S1 and beat 1 still in the gearbox leaves the replay slot with a stale beat 1, and the recomputed CRC passes the mixed frame.
      - serious
-     - A launch is atomic, both beats always enter S0 and are written, and frames in S0 to S4 are withheld and replayed.
-     - nak_latency, errors, protocol models (make model)
+     - A launch is atomic, both beats always enter S0 and are written, and frames not yet presented at ``mac_tx`` are withheld and replayed.
+     - nak_sweep, bad_frames, protocol models (make model)
    * - DR3
      - With every ``fab_rx_ready`` bit low the queue holds 128 frames and the free list is empty. A duplicate from a timer replay is written at the free-list head, which is an occupied slot, and corrupts a queued frame.
      - serious
@@ -31,7 +33,7 @@ The plan was reviewed against the requirements before design work began. Concret
      - Frames N and N+1 arrive back to back. N+1's beat 0 is written before N's verdict into the same free-list head, so an accepted N is delivered with N+1's first half.
      - serious
      - The slot leaves the free list when beat 0 is written and returns on a drop.
-     - errors, workload
+     - bad_frames, workload
    * - DR5
      - ``rst_link_n`` alone restarts the dividers, so clk_fab lands on the other link edge against the router and the router inputs lose their budget. The link reset also clears the AXI4-Lite slave and hangs a read in flight.
      - serious
@@ -50,8 +52,8 @@ The plan was reviewed against the requirements before design work began. Concret
    * - DR8
      - A threshold of 16 unsent returns per VC parks up to 120 credits at the receiver with 8 VCs evenly loaded, and throughput falls below half.
      - serious
-     - An ordered set goes out whenever anything is pending and ``os_tx_ready`` is high. The block's own 21 link cycles are counted inside the 300 ns loop.
-     - evenly_loaded
+     - An ordered set goes out whenever anything is pending and ``os_tx_ready`` is high. The block's own 24 link cycles are counted inside the 300 ns loop.
+     - workload
    * - DR9
      - Delivery acts on a ``fab_rx_ready`` bit three fabric edges old, and a VC that drops ready after being picked blocks the frames of every other VC behind it.
      - serious
@@ -70,28 +72,28 @@ The plan was reviewed against the requirements before design work began. Concret
    * - DR12
      - The standard-cell area allowed (4,500 um2) is below that of the registers the plan names (about 9,000 flip-flops at 0.36 um2). The strip above the replay macros cannot hold the transmit logic.
      - serious
-     - The cell area is estimated from the register count and the die is set at the first synthesis.
-     - first synthesis (runs/), floorplan check
+     - The die is derived from the synthesized area at 53% utilization.
+     - first synthesis (runs/), floorplan check (make check-floorplan)
    * - DR13
      - Aiming clk_link at 350 ps and the divided clocks at 420 ps, with a gate only on the divided branches, uses 70 of the 80 ps crossing-skew limit before any spread within a domain.
      - serious
      - Three identical root gates, one skew group to one target at or below 350 ps. 420 ps is only a ceiling.
-     - clock report on the routed database
+     - clock report on the routed database (not built yet)
    * - DR14
      - Router inputs that end at link-domain registers (the scheduler reading ``fab_rx_ready``, admissions into link counters) have about -158 ps of slack, because the budget counts from clk_fab and the path is timed at the link period.
      - serious
      - Every router input is captured in a clk_fab register first.
-     - placed timing
+     - placed timing (runs/)
    * - DR15
      - The router pins fill about 78% of the east half at the expected width, and M5 straps reaching the edge would take pin tracks.
      - minor
      - No widening, because the whole edge is about 62% full and the density rule holds. Supply straps stop short of the pin band. With ``fab_tx_pending`` the router buses take 114 um, about 77% of the east half.
-     - floorplan check
+     - floorplan check (make check-floorplan)
    * - DR16
      - The west edge was counted at 37 pins for resets and scan. It has 38.
      - minor
      - Count corrected.
-     - floorplan check
+     - floorplan check (make check-floorplan)
    * - SR1
      - The queue has one free slot. A duplicate from a timer replay takes it at its beat 0, and the in-order, credited frame right behind it finds the free list empty. It is dropped although it is good and credited, and the link either loses it or stalls until the replay timer fires.
      - serious
@@ -106,14 +108,24 @@ The plan was reviewed against the requirements before design work began. Concret
      - An INIT ordered set carries the credit counts of one group only, so one exchange sets the baseline of four VCs out of eight, and the other four return wrong credits.
      - serious
      - At initialization the delivered counts and the baselines are all zero at both ends once the queued frames are discarded, so no count is carried.
-     - reinit, evenly_loaded, protocol models (make model)
+     - reinit, resets, protocol models (make model)
    * - SR4
      - The router offers one VC at a time, so a VC whose frame waits behind another VC's frame is invisible and a credit-starved VC is counted as idle.
      - serious
      - New input ``fab_tx_pending[NUM_VC-1:0]`` on clk_fab.
-     - evenly_loaded, registers
+     - starved_idle, workload
    * - SR5
      - ``div_sync`` sets the phase of both divided clocks within one link cycle but has no timing budget, so a late arrival at one port can put its clk_fab on the other edge from the router's.
      - serious
      - Input delay of 0 to 376 ps against clk_link in the SDC, the port table and the integration notes, checked at the slow and fast corners.
-     - placed timing, resets
+     - placed timing (runs/), resets
+   * - RM1
+     - The only ordered set that carries a burst of credit returns is lost. Nothing sends those counts again, and a VC that has used all its credits stays blocked.
+     - serious
+     - A credit group is also pending when it has not been sent for 256 link cycles while the link runs, so every group is resent at least that often.
+     - ordered_sets, protocol models (make model)
+   * - RM2
+     - ``rst_link_n`` clears the epoch to 0. A stale partner INIT that echoes the previous epoch 0 arrives in the quiet time and takes the side to RUN before the partner has flushed, and a stale frame with sequence 0 is then accepted.
+     - serious
+     - The epoch is kept through a link reset and cleared only by ``rst_cfg_n``. RUN needs an echo received after an INIT of the current epoch was sent. A reset of both ``rst_cfg_n`` and ``rst_link_n`` still restarts the epoch.
+     - reinit, protocol models (make model)

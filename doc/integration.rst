@@ -28,10 +28,12 @@ The resets are asynchronous inputs, synchronized inside the tile, and all flip-f
 
 After ``rst_link_n`` is released the tile initializes the link with its partner by itself. Any one reset may later be asserted alone during traffic, with the same minimum length. The interface specification lists what each port shows during and after each reset.
 
+The tile's link epoch is kept through ``rst_link_n`` and cleared only by ``rst_cfg_n``, so that a stale INIT from the partner cannot complete a new handshake after a link reset. A reset of both ``rst_cfg_n`` and ``rst_link_n``, as in the power-on sequence above, restarts the epoch, and this protection does not cover that case.
+
 MAC and link partner
 --------------------
 
-The MAC carries frames as two-beat AXI4-Stream packets and ordered sets on a separate 64-bit channel. ``mac_tx_tready`` may be low in any cycle, and a MAC running at 400 Gb/s lowers it on about a quarter of the cycles. ``os_rx`` has no ready, and the MAC may present one ordered set in each cycle. The partner at the far end of the link must be another Tetrahedrite-LLR.
+The MAC carries frames as two-beat AXI4-Stream packets and ordered sets on a separate 64-bit channel. ``mac_tx_tready`` may be low in any cycle, and a MAC running at 400 Gb/s lowers it on about a quarter of the cycles. ``os_tx`` is a valid/ready channel, and an ordered set presented on it is held until ``os_tx_ready`` takes it. ``os_rx`` has no ready, and the MAC may present one ordered set in each cycle. The partner at the far end of the link must be another Tetrahedrite-LLR.
 
 Because frames and ordered sets travel on separate channels, the MAC and the link partner must bound their skew. A frame beat and an ordered set presented in the same cycle at the partner's transmit ports must reach this tile's receive ports within ``INIT_QUIET`` - 1 link cycles of each other, in either order. ``INIT_QUIET`` resets to 32 link cycles. Where the path skews more, a larger ``INIT_QUIET`` must be written at both ends and the link re-initialized with ``CTRL.reinit``.
 
@@ -40,7 +42,7 @@ One beat per link cycle is sustained in each direction when the whole credit loo
 Router
 ------
 
-The router offers one frame at a time on ``fab_tx`` and may pick any VC whose ``fab_tx_ready`` bit is high. It must drive ``fab_tx_pending[v]`` high in every fabric cycle in which it holds a frame for VC v that has not been transferred, because the credit-starved and idle counters rely on it. On ``fab_rx`` the router must accept that ``fab_rx_valid`` is not sticky, and it signals per VC on ``fab_rx_ready`` whether it can take a frame. The router ports are timed against clk_fab with a budget of 941 ps.
+The router offers one frame at a time on ``fab_tx`` and may pick any VC whose ``fab_tx_ready`` bit is high. It must drive ``fab_tx_pending[v]`` high in every fabric cycle in which it holds a frame for VC v that has not been transferred, because the credit-starved and idle counters rely on it. On ``fab_rx`` the router must accept that ``fab_rx_valid`` is not sticky, and it signals per VC on ``fab_rx_ready`` whether it can take a frame. ``fab_rx_data`` and ``fab_rx_vc`` are meaningful only while ``fab_rx_valid`` is high, and no reset clears them. Both router handshakes close before the logic behind them is reset. The router ports are timed against clk_fab with a budget of 941 ps.
 
 Configuration bus
 -----------------

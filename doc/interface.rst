@@ -433,7 +433,9 @@ The CRC-8 is CRC-8/I-432-1: polynomial 0x07, initial value 0x00, not reflected, 
    * - NAK 0x005, group 1, count 127 for VC 7, others 0
      - 0x4017_FC00_0000_00CE
 
-On ``os_tx`` an ordered set is transferred when ``os_tx_valid`` and ``os_tx_ready`` are high at a link edge. ``os_tx_valid`` is high whenever an ordered set is pending. While ``os_tx_ready`` is low, the ordered set presented may be replaced by a newer one. The priority is INIT, then NAK, then ACK, then an ACK that only returns credit. An ACK or NAK carries one credit group. A group is pending when any of its counts differs from the value last sent, and when both groups are pending they alternate. With NUM_VC of 4 or less only group 0 is sent, and counts of VCs at or above NUM_VC are sent as 0. In INIT mode only INIT ordered sets are sent.
+On ``os_tx`` an ordered set is transferred when ``os_tx_valid`` and ``os_tx_ready`` are high at a link edge. Once ``os_tx_valid`` is high, ``os_tx_data`` is held unchanged until the transfer, and a newer ordered set waits. The priority is INIT, then NAK, then ACK, then an ACK that only returns credit. A NAK also clears a pending ACK. In INIT mode only INIT ordered sets are built, but an ACK or NAK presented before INIT was entered is still transferred.
+
+An ACK or NAK carries one credit group. A group is pending when any of its counts differs from the value last sent, or when the group has not been sent for 256 link cycles while the link is running. When both groups are pending, or neither, the group after the one sent last is carried. With NUM_VC of 4 or less only group 0 is sent, and counts of VCs at or above NUM_VC are sent as 0. How ACKs are coalesced is not specified, and only their sequence numbers and their order can be relied on.
 
 On ``os_rx`` an ordered set is taken in every link cycle in which ``os_rx_valid`` is high. An ordered set with a bad CRC-8 or the reserved kind is discarded and counted in ``ERR_ORDERED_SET``. Reserved INIT bits and the INIT fields of an ACK or NAK are ignored. With NUM_VC of 4 or less the fields of group 1 are ignored, and so are the counts of VCs at or above NUM_VC. In INIT mode the sequence number and credit fields of an ACK or NAK are ignored.
 
@@ -451,7 +453,9 @@ On ``fab_rx`` a frame is taken only when ``fab_rx_valid`` and ``fab_rx_ready[fab
 Credit bypass
 -------------
 
-An ordered set sampled at ``os_rx`` at link edge t is counted in the state that sets ``fab_tx_ready`` at every fabric edge at or after link edge t + 1, and at no fabric edge before. An ACK sampled at link edge t frees replay slots for a launch whose first beat enters S0 at edge t + 1. A credit return and an admission of the same VC at the same fabric edge are both counted, so used[v] after the edge is used[v] plus the transfer less the return.
+An ordered set sampled at ``os_rx`` at link edge t is counted in the state that sets ``fab_tx_ready`` at every fabric edge at or after link edge t + 1, and at no fabric edge before. A credit return and an admission of the same VC at the same fabric edge are both counted, so used[v] after the edge is used[v] plus the transfer less the return.
+
+An ACK sampled at link edge t frees replay slots for a launch whose first beat enters S0 at edge t + 1. When the window was the only limit and ``mac_tx_tready`` is high, the first new beat is transferred at ``mac_tx`` at edge t + 6. A NAK sampled at link edge t that starts a replay has its first replayed beat transferred at ``mac_tx`` no later than edge t + 8 while ``mac_tx_tready`` is high, and the block takes 7 link cycles.
 
 Registers
 ---------
@@ -565,13 +569,15 @@ Addresses are byte addresses with word access, and ``addr[1:0]`` is ignored. RW 
 
 ``STARVED[v]`` and ``IDLE[v]`` exist for v below NUM_VC, and the addresses of higher VCs are unmapped. Credit for VC v has the meaning given under Router channels, without the gearbox condition. The pending bit is the value registered at the last fabric edge, and a link cycle with pending high and credit available counts in neither.
 
-Every statistic is a 32-bit counter that saturates at 0xFFFFFFFF and stays there until it is cleared. Statistics are cleared by ``rst_link_n`` and by ``stats_clear``, never by ``rst_cfg_n``. Counters of events increment once for each event, and ``INIT_DROPS`` by the number of frames dropped in the cycle.
+Every statistic is a 32-bit counter that saturates at 0xFFFFFFFF and stays there until it is cleared. Statistics are cleared by ``rst_link_n`` and by ``stats_clear``, never by ``rst_cfg_n``. Counters of events increment once for each event, and ``INIT_DROPS`` by the number of frames dropped, two link cycles after the drop.
 
 ``NAK_REPLAY_MAX`` measures from the link edge at which a NAK is sampled at ``os_rx`` to the edge at which the first replayed beat is transferred at ``mac_tx``, with any cycles of low ``mac_tx_tready`` included. Only a NAK that starts a replay is measured. A replay restarted before its first beat is sent is measured from the later NAK, and a timer replay is not measured. Both registers change only when a new time exceeds the stored one, and the time saturates at 65,535.
 
-The control registers are read directly by the link logic, which uses a new value from the link cycle after the write takes effect. A timer fires when its count reaches the register value. Values shorter than the round trip cause needless replays or NAKs but lose no frame.
+The control registers are read directly by the link logic, which uses a new value from the link cycle after the write takes effect. ``REPLAY_TIMEOUT`` and ``INIT_QUIET`` are compared one cycle ahead, so a new value of either takes effect one link cycle later. A timer fires when its count reaches or passes the register value, so a value written below the running count fires it at once. While the partner stays silent, INIT ordered sets are transferred exactly ``INIT_REPEAT`` link cycles apart when ``os_tx_ready`` is high, and NAKs are requested every ``NAK_REPEAT`` link cycles while the receiver waits. Values shorter than the round trip cause needless replays or NAKs but lose no frame.
 
-The slave handles one write and one read at a time. It takes a new write address or write data only after the response to the previous write has been taken, and a new read address only after the previous read data has been taken. The write address and data may come in either order or together. A write takes effect at the configuration edge at which the later of its two handshakes completes, and ``cfg_bvalid`` then rises and stays high until ``cfg_bready``. ``cfg_rvalid`` rises one configuration cycle after the read address handshake and stays high, with its data, until ``cfg_rready``. A statistic is sampled at a link edge between the read address handshake and the rise of ``cfg_rvalid``.
+The slave handles one write and one read at a time. Its ready outputs depend only on registers. When it is idle, ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are all high, so a write address, write data and a read address can be taken at the same edge. The write address and data may come in either order or together. A write takes effect at the configuration edge at which the later of its two handshakes completes, and ``cfg_bvalid`` then rises and stays high until ``cfg_bready``. ``cfg_rvalid`` rises one configuration cycle after the read address handshake and stays high, with its data, until ``cfg_rready``.
+
+A read address taken at the same edge as part of a write waits until that write has taken effect and then returns the new value. Its ``cfg_rvalid`` rises one configuration cycle after the write completes, which is one cycle after the read address handshake when both write parts came at that edge. No new write address or data is taken while a read is pending or ``cfg_rvalid`` is high, or while ``cfg_bvalid`` is high. No read address is taken while part of a write is held or ``cfg_bvalid`` is high. A statistic is sampled in the link domain between the read address handshake and the rise of ``cfg_rvalid``, through a read select that is registered twice in the link domain.
 
 A ``reinit`` or ``stats_clear`` acts once in the link domain, in the last link cycle of the configuration cycle that follows the write. A read whose address handshake is at or after the configuration edge that ends that cycle sees the cleared counters, plus any later events.
 
@@ -586,14 +592,14 @@ Collisions and ordering
      - Outcome
    * - AXI write and read of one register in the same cycle
      - the write is served first and the read returns the new value
-   * - AXI read of a statistic in the configuration cycle in which ``stats_clear`` is written
-     - the value before or after the clear may be returned (order free)
+   * - AXI read of a statistic whose address is taken at the same edge as the write of ``stats_clear``
+     - the clear goes first and the read returns 0
    * - ``stats_clear`` in the same link cycle as an increment
      - the counter becomes 0 and the event of that cycle is not counted
    * - ``reinit`` and ``stats_clear`` written together
-     - both act in the same link cycle, and the frames dropped by that INIT entry are not counted
+     - both act in the same link cycle. ``INIT_DROPS`` adds its frames two link cycles late, so the frames dropped by that INIT entry are counted after the clear
    * - ACK and NAK requested in the same cycle
-     - the NAK is sent first. The pending ACK may be sent later or dropped (order free), since the NAK acknowledges the same frames
+     - the NAK is sent and clears the pending ACK, since it acknowledges the same frames
    * - ACK or NAK that fails the window test
      - stale and ignored, nothing counted
    * - NAK while a replay is in progress
@@ -601,36 +607,40 @@ Collisions and ordering
    * - NAK and replay timeout in the same cycle
      - one replay, from the NAK's sequence number, counted once
    * - ACK during a replay
-     - the slots it covers are freed. Frames that it covers and that have not yet been replayed may be sent or skipped (order free), and the partner drops them as duplicates
+     - the slots it covers are freed. Frames that it covers and that have not yet been replayed are still sent, and the partner drops them as duplicates
    * - NAK sampled at link edge t while frames are launched
-     - no new frame enters S0 after edge t. A frame whose first beat has been transferred, or is presented, at ``mac_tx`` is completed, and the other frames that entered S0 at or before t are withheld and replayed
+     - no new frame enters S0 after edge t. A frame whose first beat is presented (``mac_tx_tvalid`` high) or already transferred at ``mac_tx`` is completed, and every frame not yet presented is withheld and replayed. A timer replay withholds in the same way
    * - credit return and admission of one VC at one fabric edge
      - both counted, as given under Credit bypass
    * - ACK sampled at link edge t and a launch that needs its slot
      - the launch may enter S0 at edge t + 1
    * - INIT from a restarted partner during traffic
-     - INIT entry as in the plan. A frame whose first beat has been transferred, or is presented, at ``mac_tx`` is completed, other frames already launched may be sent or withheld (order free), and the partner discards them either way. Every frame in the block is either delivered to the router or counted in ``INIT_DROPS``, never both
-   * - frame whose first beat arrives in the link cycle that RUN is entered
-     - discarded. A frame is accepted only when its first beat is taken at a link edge after the one at which RUN is entered
+     - INIT entry as described in the plan, section Link initialization. A frame whose first beat is presented or already transferred at ``mac_tx`` is completed, and the other launched frames are withheld. The partner discards frames from before the handshake either way. Every received frame held by the block is either delivered to the router or counted in ``INIT_DROPS``, never both
+   * - frame whose first beat is taken at ``mac_rx`` at the link edge at which the INIT that completes the handshake is sampled at ``os_rx``
+     - discarded. A frame is accepted only when its first beat is taken at a later link edge
    * - ``reinit`` during INIT
      - the handshake restarts with a new epoch, and the state is flushed again
    * - ``reinit`` and a received INIT in the same cycle
-     - INIT is entered first, and the received INIT is then handled as in INIT mode
+     - one INIT entry with a new epoch. The received INIT sets P and Pv, and a reply INIT follows after the quiet time
    * - INIT received in INIT mode before the quiet time has passed
      - the reply waits until ``INIT_QUIET`` link cycles have passed since the last frame beat
    * - duplicate or bad frame holding the last free slot when an in-order credited frame arrives
      - the in-order frame is not written, is counted in ``QUEUE_FULL_DROPS`` and is treated as bad, so it is replayed
    * - write of a timer register while the timer counts
-     - the count is kept and compared with the new value from the next link cycle
+     - the count is kept and compared with the new value from the next link cycle, or the one after for ``REPLAY_TIMEOUT`` and ``INIT_QUIET``. A value at or below the count fires the timer at once
    * - ``rst_cfg_n`` during an AXI transaction
      - the transaction is abandoned without a response
    * - ``rst_link_n`` during an AXI read of a statistic
      - the read completes and may return the cleared value
+   * - newer ordered set pending while one is presented at ``os_tx`` with ``os_tx_ready`` low
+     - the presented one is held until it is taken, and the newer one follows
+   * - INIT received in INIT mode with echo valid and the own epoch, before an INIT of that epoch was transferred
+     - P and Pv are set and a reply is sent, but RUN is not entered
 
 Resets
 ------
 
-Each reset input is asynchronous and active low. A port shows the state in the table no later than the fourth edge of its own clock after the reset input falls. It follows its normal rules again no later than the fifth edge of its own clock after the input rises. A transfer may be presented from the first cycle after a reset input rises, and it completes once the port's handshake allows it.
+Each reset input is asynchronous and active low. A transfer may be presented from the first cycle after a reset input rises, and it completes once the port's handshake allows it.
 
 .. list-table::
    :header-rows: 1
@@ -643,14 +653,54 @@ Each reset input is asynchronous and active low. A port shows the state in the t
    * - ``rst_link_n``
      - 8 link cycles
      - ``mac_tx_tvalid``, ``os_tx_valid``, ``mac_rx_tready``, ``fab_tx_ready`` and ``fab_rx_valid`` low. Ordered sets at ``os_rx`` are ignored. Statistics read 0 and STATUS reads 0. The AXI4-Lite slave and the control registers work normally.
-     - the link initializes with epoch 0. Frames flow after the handshake, and ``fab_tx_ready`` follows the credit rule with every credit free
+     - the link initializes with the next epoch. Frames flow after the handshake, and ``fab_tx_ready`` follows the credit rule with every credit free
    * - ``rst_fab_n``
      - 4 fabric cycles (8 link cycles)
-     - ``fab_tx_ready`` and ``fab_rx_valid`` low. The MAC channels, the ordered sets and the registers work normally. ``fab_tx_pending`` reads as low for the ``STARVED`` and ``IDLE`` counters.
+     - ``fab_tx_ready`` and ``fab_rx_valid`` low. The MAC channels, the ordered sets and the registers work normally. ``fab_tx_pending`` reads as low and no VC counts as having credit, so ``STARVED`` and ``IDLE`` do not count.
      - admitted and queued frames and all credits are kept, so transmit and delivery continue where they stopped
    * - ``rst_cfg_n``
      - 4 configuration cycles (16 link cycles)
      - ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and ``cfg_rvalid`` low. Every other port works normally.
-     - the control registers hold their reset values, and the statistics are unchanged
+     - the control registers hold their reset values, the own epoch is 0 and the statistics are unchanged
+
+The edges below are counted from the first edge of the reset's own clock that samples the input low, which is edge 1. An input that falls too close to an edge may be sampled one edge later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Reset
+     - Port change
+     - After edge
+   * - ``rst_link_n``
+     - ``fab_tx_ready`` and ``fab_rx_valid`` low
+     - the first fabric edge from link edge 3 on
+   * - ``rst_link_n``
+     - ``mac_rx_tready`` low
+     - link edge 4
+   * - ``rst_link_n``
+     - link state cleared, ``mac_tx_tvalid`` and ``os_tx_valid`` low
+     - link edge 5
+   * - ``rst_fab_n``
+     - ``fab_tx_ready`` and ``fab_rx_valid`` low
+     - fabric edge 3
+   * - ``rst_fab_n``
+     - fabric boundary registers cleared
+     - fabric edge 4
+   * - ``rst_cfg_n``
+     - AXI4-Lite readies and valids low
+     - configuration edge 2
+   * - ``rst_cfg_n``
+     - control registers cleared
+     - configuration edge 3
+   * - ``rst_cfg_n``
+     - own epoch cleared
+     - the link edge after configuration edge 2
+
+Every port named for ``rst_link_n`` is therefore in the state of the table from link edge 6 on. The router handshakes are closed two link cycles before the link reset takes effect, and at least one fabric edge before any fabric-clocked link state clears, so no router transfer completes into logic that is being reset. A frame transferred on ``fab_tx`` at the fabric edge at which ``fab_tx_ready`` falls enters the gearbox and is then lost with the rest of the link state, like every frame that the block holds at a link reset. In a fabric reset the handshakes close one fabric cycle before the boundary registers clear, and no frame is lost or delivered twice. ``fab_rx_data`` and ``fab_rx_vc`` carry no meaning while ``fab_rx_valid`` is low, and neither reset clears them.
+
+A port follows its normal rules again no later than the fifth edge of its own clock after the input rises. After ``rst_link_n`` rises, ``mac_rx_tready`` is high again after link edge 4, counting the first edge that samples the input high as edge 1.
+
+The own epoch is kept through ``rst_link_n`` and steps by one as the link reset starts, and only ``rst_cfg_n`` clears it. A reset of both ``rst_cfg_n`` and ``rst_link_n`` therefore restarts the epoch from 0, as the plan describes in section Link initialization.
 
 When the resets are asserted together, every port named in the table is in its reset state, and the resets can be released in any order. ``div_sync`` must pulse at least once while all three are asserted, as given in the integration notes.

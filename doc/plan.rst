@@ -24,7 +24,7 @@ Every unit is one module in one file under ``rtl/``. SRAMs, clock gates, clock m
      - top level
    * - ``llr_clocks``
      - clk_link
-     - test clock mux, three matched root clock gates, phase counter aligned by ``div_sync``, reset synchronizers
+     - test clock mux, three matched root clock gates, phase counter aligned by ``div_sync``, reset synchronizers and reset delay stages
    * - ``llr_tx_ingress``
      - clk_fab, clk_link
      - router boundary registers, per-VC ready, two-frame gearbox
@@ -92,7 +92,7 @@ A router transfer takes place when ``fab_tx_valid`` and ``fab_tx_ready[fab_tx_vc
 
 The gearbox holds two frames. It is written at fabric edges and read a beat at a time in the link domain. At 531.25 MHz the router can offer 1024 bits per fabric cycle, which equals the beat rate of one 512-bit beat per link cycle.
 
-The launch grant starts a frame when the gearbox holds one, the replay window has room, no replay is pending, the link is running and the skid buffer has room for the beats already committed. A launch is atomic. Both beats of a launched frame enter S0 on consecutive link cycles and both are written to the replay buffer, whatever happens meanwhile.
+The launch grant starts a new frame when the gearbox holds one, the replay window has room, no replay is in progress or starting, the link is running, no INIT is pending and the egress has room. A launch is atomic. Both beats of a launched frame enter S0 on consecutive link cycles and both are written to the replay buffer, whatever happens meanwhile. A frame that a router transfer places in the gearbox at a fabric edge can enter S0 at the next link edge.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +117,7 @@ The launch grant starts a frame when the gearbox holds one, the replay window ha
      - +4
      - CRC-32 final, into the skid buffer and the output register toward the MAC
 
-The egress pipeline does not stall. A low ``mac_tx_tready`` holds the launch grant, and the skid buffer, about six entries of 561 bits, absorbs the beats already in S0 to S4. The sequence number and VC tag ride on both beats and the CRC-32 on the last. The CRC covers the sequence number, the VC tag and the 1024-bit payload. The replay buffer keeps only payload. A frame's replay slot is its sequence number modulo 128, and its VC tag is kept in the tag file, so a replayed frame passes the same CRC stages as a new one.
+The egress pipeline does not stall. The egress has room when at most five beats are committed in S0 to S3, the skid buffer and the output register. The count leaves out the beat that may be transferred in the current cycle, so ``mac_tx_tready`` does not reach the launch grant. The skid buffer holds six beats of 561 bits, one more than the count needs, to make up for the beat left out. The sequence number and VC tag ride on both beats and the CRC-32 on the last. The CRC covers the sequence number, the VC tag and the 1024-bit payload. The replay buffer keeps only payload. A frame's replay slot is its sequence number modulo 128, and its VC tag is kept in the tag file, so a replayed frame passes the same CRC stages as a new one.
 
 Retry
 -----
@@ -126,9 +126,9 @@ The transmitter keeps two 12-bit sequence numbers, base (the oldest unacknowledg
 
 The receiver acknowledges cumulatively. An ACK names the last frame received in order. An ACK for s is valid when s minus base is less than next minus base, and then base becomes s + 1 and the slots up to s are freed. A NAK names the frame that the receiver expects and so acknowledges the frames before it. A NAK for s is valid when s minus base is at most next minus base. Then base becomes s, and if s differs from next a go-back-N replay of s to next - 1 starts, restarting any replay in progress. Every valid NAK restarts the replay, including a repeated one, because the receiver drops duplicates. ACKs and NAKs that fail these tests are stale and ignored.
 
-Frames in S0 to S4 when a NAK is registered are already in the replay buffer, so they are withheld from the output and sent again with the replay. A frame whose first beat has been transferred, or is presented, at ``mac_tx`` is completed first, because AXI4-Stream does not allow ``tvalid`` to fall before a transfer. From the link edge at which a NAK is sampled at ``os_rx`` to the edge at which the first replayed beat is transferred at ``mac_tx``, at most 8 link cycles pass when ``mac_tx_tready`` stays high. The block records the worst such time and the sequence number of its NAK.
+Every replay start, by NAK or by timer, withholds the frames that are in S0 to S3 or the skid buffer and not yet presented at ``mac_tx``. They are already in the replay buffer and are sent again with the replay. A frame whose first beat is presented at ``mac_tx`` (``tvalid`` high) or already transferred is completed first, because AXI4-Stream never withdraws a presented beat. The squash acts in the link cycle after the edge at which the NAK is sampled at ``os_rx``, and the first replayed beat enters S0 at the edge after that. With ``mac_tx_tready`` high it is transferred at ``mac_tx`` 7 link cycles after the NAK was sampled, and the specified bound is 8. The block records the worst such time and the sequence number of its NAK.
 
-A replay timer counts link cycles while base differs from next. It is cleared when base advances or a replay starts, and when it reaches ``REPLAY_TIMEOUT`` a replay from base starts. The receiver repeats its NAK every ``NAK_REPEAT`` link cycles while it waits. Together the two timers keep a lost ordered set from stopping the link.
+A replay timer counts link cycles while base differs from next. It is cleared when base advances or a replay starts, and when it reaches ``REPLAY_TIMEOUT`` a replay from base starts. A NAK and a timer expiry in the same cycle start one replay, from the NAK. The compare with ``REPLAY_TIMEOUT`` is registered one cycle ahead to keep it off the launch path, so a new value takes effect one link cycle late. The receiver repeats its NAK every ``NAK_REPEAT`` link cycles while it waits. Together the two timers keep a lost ordered set from stopping the link.
 
 Credit
 ------
@@ -137,18 +137,22 @@ Credits are counted in frames, one 128-byte receive slot each. There are 128 slo
 
 Ordered sets return credits as cumulative counts of frames delivered to the router, modulo 128, for four VCs at a time, with a bit that selects the group. The transmitter keeps the last count seen for each VC, and the return is the difference modulo 128. A VC holds at most 1 + SHARED credits, which is 125 at four VCs, so a 7-bit count cannot alias, and a lost or corrupted ordered set delays credits but never loses them. An ordered set goes out whenever one is pending and ``os_tx_ready`` is high, so returns are never held back to fill a threshold.
 
-The returns of an ordered set registered at ``os_rx`` reach the admission and launch grants in the next link cycle. The grant logic adds them to the counters combinationally, because a return that waits one more register stalls a VC or the window that sits at its limit once per return (CXL.mem Performance Implications, section 6). The exact cycle rule is given in the interface specification, section Credit bypass.
+A credit group is pending when any of its counts differs from the value last sent, and also when the group has not been sent for 256 link cycles while the link is running. The second rule is needed because a lost ordered set may be the only one that carries a burst of returns. Without it nothing would send those counts again, and a VC that has used all its credits would stay blocked. Every group is therefore sent at least every 256 link cycles, and a lost ordered set only delays its returns.
+
+The returns of an ordered set registered at ``os_rx`` reach the admission and launch grants in the next link cycle. The grant logic adds them to the counters combinationally, because a return that waits one more register stalls a VC or the window that sits at its limit once per return (CXL.mem Performance Implications, section 6). The CRC-8 check is made between the ``os_rx`` port and its input register, which holds the ordered set with a good bit and its decoded kind, so the window, credit and handshake logic start from registers. An ACK sampled at ``os_rx`` at edge t lets a new frame enter S0 at edge t + 1, and when the window was the only limit its first beat is transferred at ``mac_tx`` at edge t + 6. The exact cycle rule is given in the interface specification, section Credit bypass.
 
 Link initialization
 -------------------
 
-Each side is in one of two modes, INIT or RUN. It keeps its own 4-bit epoch E, the partner's epoch P and a valid bit Pv. E is 0 after ``rst_link_n`` and increments at every later entry to INIT.
+Each side is in one of two modes, INIT or RUN. It keeps its own 4-bit epoch E, the partner's epoch P and a valid bit Pv. E is cleared only by ``rst_cfg_n`` and increments at every entry to INIT, including the one that ``rst_link_n`` causes. A side enters RUN only on an echo that it receives after it has transferred at least one INIT of its current epoch.
 
-INIT is entered after ``rst_link_n``, on a write of ``CTRL.reinit``, and when a RUN side sees that the partner has restarted. Entry flushes all protocol state in one link cycle. The transmitter stops launching, drops the frames in the gearbox and counts them, returns to sequence 0 with an empty window, and clears the used counts and the credit baselines. The receiver sets its expected sequence number to 0, leaves the waiting state, flushes its queue and counts the frames flushed, clears the delivered counts and stops delivery to the router. Pv is cleared.
+The epoch is kept through a link reset to guard against stale INIT ordered sets. If E returned to 0 at ``rst_link_n``, an INIT from the partner that still echoed the previous epoch 0 could arrive during the quiet time and take the side to RUN although the partner never flushed. A stale frame from the partner with sequence number 0 could then be accepted. A reset that asserts both ``rst_cfg_n`` and ``rst_link_n``, such as the power-on reset, restarts the epoch from 0, and this protection does not cover that case. A configuration reset alone also clears E, and the link keeps running.
+
+INIT is entered after ``rst_link_n``, on a write of ``CTRL.reinit``, and when a RUN side sees that the partner has restarted. A ``CTRL.reinit`` in INIT restarts the handshake with a new epoch, and a ``CTRL.reinit`` together with a received INIT makes one INIT entry. Entry flushes all protocol state in one link cycle. The transmitter stops launching, drops the frames in the gearbox and counts them, returns to sequence 0 with an empty window, and clears the used counts and the credit baselines. The receiver sets its expected sequence number to 0, leaves the waiting state, flushes its queue and counts the frames flushed, clears the delivered counts and stops delivery to the router. Pv is cleared.
 
 Because the delivered counts and the baselines are all 0 at both ends once the queues are empty, the handshake carries no credit counts. An INIT ordered set carries the sender's epoch, an echo of the last partner epoch received with its valid bit, and a done bit. Below, INIT(e, f, fv, d) is an INIT with epoch e, echo f, echo valid fv and done d.
 
-In INIT, the first INIT ordered set is sent once ``INIT_QUIET`` link cycles have passed since the last frame beat was transferred at ``mac_tx``. After it, an INIT is sent every ``INIT_REPEAT`` link cycles and at once as a reply where the table says so. An INIT sent in INIT mode is INIT(E, P, Pv, 0).
+In INIT, every INIT ordered set waits until ``INIT_QUIET`` link cycles have passed since the last frame beat was transferred at ``mac_tx`` and since INIT was entered. The first one is sent as soon as the quiet time has passed. Until RUN is entered, the next one is transferred exactly ``INIT_REPEAT`` link cycles after the previous one when ``os_tx_ready`` is high, and a reply is sent where the table says so. An INIT sent in INIT mode is INIT(E, P, Pv, 0), and one sent in RUN is INIT(E, P, 1, 1).
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +177,7 @@ In INIT, the first INIT ordered set is sent once ``INIT_QUIET`` link cycles have
      - d = 1
      - ignore
 
-In RUN the receiver accepts only frames whose first beat arrived after RUN was entered, and frames in the check pipeline at the change of mode are discarded. The transmitter launches its first frame ``INIT_QUIET`` link cycles after entering RUN, and only after any done INIT that is due has been sent. In INIT, the ACK, NAK and credit fields of received ordered sets are ignored, and received frames are discarded and counted as initialization drops. The router may still be granted admission in INIT. Admitted frames wait in the gearbox until the transmitter may launch.
+In RUN the receiver accepts only frames whose first beat arrived after RUN was entered, and frames in the check pipeline at the change of mode are discarded. A done INIT in RUN does not wait for the quiet time. New frames start only once ``INIT_QUIET`` link cycles have passed since RUN was entered and since the last INIT was transferred at ``os_tx``, and while no INIT is pending. Replays are not held by the quiet time. In INIT, the ACK, NAK and credit fields of received ordered sets are ignored, and received frames are discarded and counted as initialization drops. The router may still be granted admission in INIT. Admitted frames wait in the gearbox until the transmitter may launch.
 
 Frames and ordered sets reach the partner on separate channels, so an INIT can overtake a frame sent before it. The MAC and the link partner must deliver a frame beat and an ordered set presented in the same cycle within ``INIT_QUIET`` - 1 link cycles of each other, in either order. With the quiet times above, no frame sent before an INIT reaches a receiver after it has entered RUN with the new sequence numbers.
 
@@ -188,20 +192,24 @@ Receive path
 4. The frame is good and older than X, that is X - s is between 1 and 2047. It is a duplicate, so it is dropped and an ACK is requested.
 5. The frame is good and ahead of X. It is dropped, and if W is 0 it is counted in ``ERR_SEQUENCE``, a NAK is sent and W is set.
 
-VC v has no credit when its occupancy occ[v], the frames queued for it, is at least 1 and the shared occupancy, the sum over all VCs u of max(occ[u] - 1, 0), has reached SHARED. While W is set the NAK is repeated every ``NAK_REPEAT`` link cycles after the last one. A frame with a VC at or above NUM_VC is treated as a frame without credit.
+VC v has no credit when its occupancy occ[v], the frames queued for it, is at least 1 and the shared occupancy, the sum over all VCs u of max(occ[u] - 1, 0), has reached SHARED. A frame with a VC at or above NUM_VC is treated as a frame without credit.
+
+While W is set the NAK is repeated every ``NAK_REPEAT`` link cycles after the last one. The repeat fires when the count since the last NAK is at least ``NAK_REPEAT``, so a value lowered below the running count fires at once. The NAK repeat is the recovery from a lost NAK, and an equality compare would miss such a change until the 16-bit count wrapped.
 
 Each frame takes the slot at the head of the free list when its first beat is written, so the next frame gets the next slot before this one's verdict. Beat 0 is written into macros 0 to 7 and beat 1 into macros 8 to 15 at the same address. On acceptance the slot joins its VC's linked list, and on a drop it returns to the free list. A frame that finds the free list empty is not written. Because at most 128 credited frames can be outstanding, a credited frame finds no slot only while a duplicate or a bad frame awaiting its verdict holds one. Such a frame is treated as bad, so the transmitter sends it again once the slot is free.
 
 The delivery scheduler picks, round robin, a VC with a queued frame and a recently seen ``fab_rx_ready`` bit, and reads the frame on a fabric edge. ``fab_rx_valid`` is not sticky. A frame is taken only when ``fab_rx_valid`` and ``fab_rx_ready[fab_rx_vc]`` are high at a fabric edge. A refused frame is presented again later from its VC's oldest unaccepted slot, and later frames of that VC already in the delivery pipeline are suppressed. Order within a VC therefore holds, and a stalled VC does not block another. The slot is freed, and the VC's delivered count incremented, only when the router takes the frame.
 
-The ordered-set builder sends, in order of priority, an INIT, a NAK, an ACK, or an ACK that only returns credit. A credit group is pending when any of its counts differs from the value last sent. When both groups are pending they alternate. With NUM_VC of 4 or less only group 0 is used.
+The ordered-set builder sends, in order of priority, an INIT, a NAK, an ACK, or an ACK that only returns credit. In INIT mode it sends only INITs. Every ACK or NAK carries one credit group, pending as described under Credit. When both groups are pending, or neither, the group after the one sent last is carried, so the groups alternate. With NUM_VC of 4 or less only group 0 is used. A NAK also clears a pending ACK, since it acknowledges the same frames, and a NAK still waiting when the receiver stops waiting is dropped. How ACKs are coalesced is otherwise free, because only their sequence numbers and their order matter.
+
+The ordered set is built with its CRC-8 into the ``os_tx`` output register. Once ``os_tx_valid`` is high the register holds until the transfer, and a newer ordered set waits. An ACK or NAK already presented when INIT is entered is therefore still transferred.
 
 Statistics and registers
 ------------------------
 
 ``llr_stats`` counts in link cycles. For each VC it keeps a credit-starved count (the router has a frame waiting for the VC and the VC has no credit) and an idle count (the VC has credit and the router has no frame for it). Telling the two apart is what separates a loop that lacks credit from a router with nothing to send (CXL.mem Performance Implications, section 13). The router reports waiting frames on ``fab_tx_pending``, because a valid/ready handshake shows only the VC that is offered. The block also counts replays, keeps the worst NAK-to-replay time with the NAK's sequence number, and counts frame CRC errors, sequence errors, ordered-set errors, credit violations, initialization drops and queue-full drops. All counters are 32 bits wide and saturate.
 
-``llr_regs`` serves the counters on AXI4-Lite beside the control registers. A counter read selects the counter in the configuration domain, ``llr_stats`` registers the selected counter in the link domain in each link cycle, and ``llr_regs`` captures it at a configuration edge. The register map is given in the interface specification.
+``llr_regs`` serves the counters on AXI4-Lite beside the control registers. A counter read sets the word address in the configuration domain. ``llr_stats`` registers that address in the link domain and then the selected counter, and ``llr_regs`` captures the counter at the next configuration edge, four link cycles after the address moved, so ``cfg_rvalid`` still rises one configuration cycle after the address handshake. Frames dropped at initialization reach ``INIT_DROPS`` through two pipeline registers, so they are added two link cycles after the drop, which keeps the 32-bit sum short. The register map is given in the interface specification.
 
 Memories
 --------
@@ -280,16 +288,18 @@ Each reset input is asynchronous and passes an ``llr_sync`` in its own domain, w
      - Clears
      - The minimum length covers
    * - ``rst_link_n``
-     - all link-domain state (transmit, receive, queue, credits, ordered sets, epoch, statistics) and the fabric-clocked registers that follow link state (gearbox write pointer, delivery valids). The router handshakes, ``mac_rx_tready``, ``mac_tx_tvalid`` and ``os_tx_valid`` are held low. The phase counter, the fabric boundary registers and the configuration domain keep running.
-     - an assertion that misses a clock edge, two synchronizer stages, and two fabric edges with the synchronized reset high, because the fabric-clocked registers that it clears change only at a fabric edge
+     - all link-domain state (transmit, receive, queue, credits, ordered sets, statistics) and the fabric-clocked registers that follow link state (gearbox write pointer, delivery valids). The own epoch is kept and steps by one. The router handshakes, ``mac_rx_tready``, ``mac_tx_tvalid`` and ``os_tx_valid`` are held low. The phase counter, the fabric boundary registers and the configuration domain keep running.
+     - an assertion that misses a clock edge, and two fabric edges with the delayed reset high, because the fabric-clocked registers that it clears change only at a fabric edge
    * - ``rst_fab_n``
      - the router boundary registers. Admitted frames in the gearbox, queued frames and credits are kept.
      - a missed edge, two synchronizer stages, the fabric edge at which ready and valid fall, and the next one, at which the boundary registers clear
    * - ``rst_cfg_n``
-     - the AXI4-Lite slave and the control registers, which return to their reset values. Statistics are kept.
+     - the AXI4-Lite slave, the control registers, which return to their reset values, and the own epoch. Statistics are kept.
      - a missed edge, two synchronizer stages and one configuration edge with the synchronized reset high
 
-The fabric reset passes a third flip-flop after its synchronizer. The second stage forces ``fab_tx_ready`` and ``fab_rx_valid`` low at the next fabric edge, and the third clears the boundary registers one fabric cycle later. A frame taken at the last edge before ready falls has moved into the gearbox by then, and a frame offered to the router at that edge and refused is presented again later, so no frame is lost or delivered twice.
+The link reset passes two more flip-flops after its synchronizer. The synchronizer output closes the router handshakes two link cycles before the delayed reset starts to clear the link state, so ``fab_tx_ready`` and ``fab_rx_valid`` are low from at least one fabric edge before any fabric-clocked link state clears. No router transfer therefore completes into logic that is being reset. ``mac_rx_tready`` is low whenever the link state is in reset.
+
+The fabric reset passes a third flip-flop after its synchronizer. The second stage forces ``fab_tx_ready`` and ``fab_rx_valid`` low at the next fabric edge, and the third clears the boundary registers (the registered credit, pending and admission flags and the sampled ``fab_rx_ready``) one fabric cycle later. A frame taken at the last edge before ready falls has moved into the gearbox by then, and a frame offered to the router at that edge and refused is presented again later, so no frame is lost or delivered twice. ``fab_rx_data`` and ``fab_rx_vc`` carry no meaning while ``fab_rx_valid`` is low and are not cleared.
 
 A link reset never resets the AXI4-Lite slave, so an access in flight always completes, and a read of a link counter during a link reset returns the cleared counter. After ``rst_link_n`` the link initializes with the partner as described above.
 
@@ -303,13 +313,41 @@ The modes are ``func`` and ``shift``. In shift mode ``scan_mode`` selects ``scan
 Floorplan
 ---------
 
-The die is a 2.4:1 rectangle with the long side north. Its size is set at the first synthesis for a utilization of 53%, counted as standard-cell and macro area over core area:
+The die is a 2.4:1 rectangle with the long side north. Its size is derived from the synthesized area for a utilization of 53%, counted as standard-cell and macro area over core area, with a core margin m of 2.16 um on every side:
 
 .. math::
 
-   W = \sqrt{2.4 \, (A_{cells} + A_{macros}) / 0.53}, \qquad H = W / 2.4
+   (W - 2m)(H - 2m) = (A_{cells} + A_{macros}) / 0.53, \qquad W = 2.4 \, H
 
-The macros take A_macros = 4 x 16.72 x 84.00 + 16 x 8.36 x 33.60 = 10,112 um2. The register count gives a planning estimate of the standard-cell area. About 13,000 flip-flops (gearbox, boundary registers, pipelines, skid buffer, tag file, queue lists, statistics) make about 4,700 um2, and the two CRC-32 trees, control, hold buffers and growth at routing bring the estimate to about 9,000 um2, which gives a die near 295 x 123 um. The measured cell area, W and H are set at the first synthesis, see the run record.
+The macros take A_macros = 4 x 16.72 x 84.00 + 16 x 8.36 x 33.60 = 10,112 um2 by their LEF outlines. The first synthesis at NUM_VC = 8 gives A_cells = 7,962 um2, so the core must hold 18,074 / 0.53 = 34,102 um2. The core height is rounded up to whole rows of 0.270 um and the core width to whole sites of 0.054 um, which gives a die of 293.544 x 122.310 um and a core of 289.224 x 117.990 um, or 34,125.5 um2. Placement adds buffers and resizes cells, and the placed utilization is 57.6%. The floorplan script derives the die from the synthesized netlist at every run, so these figures follow the netlist. The figures of each run are kept in the run record (``runs/``).
+
+Before synthesis the cell area was estimated from the register count. About 13,000 flip-flops (gearbox, boundary registers, pipelines, skid buffer, tag file, queue lists, statistics) make about 4,700 um2, and the two CRC-32 trees, control, hold buffers and growth at routing brought the estimate to about 9,000 um2. Synthesis found 13,017 registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - First synthesis, NUM_VC = 8
+     - Count
+     - Area (um2)
+   * - standard cells
+     - 54,107
+     - 7,962
+   * - without buffers and tie cells
+     - 50,989
+     -
+   * - registers
+     - 13,017
+     -
+   * - clock gates
+     - 66
+     -
+   * - macros, Liberty area
+     - 20
+     - 9,907
+   * - macros, LEF outline
+     - 20
+     - 10,112
 
 The four replay macros stand in the south-west corner in two facing pairs with their pins toward a shared channel, under the transmit logic and the ``mac_tx_`` pins. They are 84 um tall, so H must leave room above them for the transmit logic. The sixteen receive-queue macros form a two-row array in the south-centre and south-east, in facing pairs, ordered along x by frame bit so that read data rises to the ``fab_rx_`` pins without crossing. A full-height logic column between the two arrays holds the receive check and the queue manager. Macros use only orientations R0 and MY, so that their M4 pins stay horizontal. Channels between facing macros are at least 8 um wide, which leaves room for about five hold buffers on each macro input. Macros are placed by script from their instance names, and pins from their bus names.
 
@@ -322,7 +360,7 @@ The four replay macros stand in the south-west corner in two facing pairs with t
          | replay macros        |               | [Q][Q] [Q][Q] [Q][Q] [Q][Q]           |
    south | no pins (SerDes row)                                                          |
 
-The north edge carries the MAC, ordered-set and router buses. From west to east they are ``mac_tx_``, ``mac_rx_``, ``os_tx_``, ``os_rx_``, ``clk_link`` and ``div_sync`` at the centre, ``fab_tx_`` and ``fab_rx_``, each bus in ascending bit order. The west edge carries AXI4-Lite, the resets and scan. The south edge abuts the SerDes row and the east edge the next port, so neither carries pins. Pins are on M5 and M7, at most every other track. Signal routing uses M1 to M7.
+The north edge carries the MAC, ordered-set and router buses. From west to east they are ``mac_tx_``, ``mac_rx_``, ``os_tx_``, ``os_rx_``, ``clk_link`` and ``div_sync`` at the centre, ``fab_tx_`` and ``fab_rx_``. Within a group the signals follow the order of the port table in the interface specification, and each bus is in ascending bit order with bit 0 to the west. The west edge carries AXI4-Lite, the resets and scan. The south edge abuts the SerDes row and the east edge the next port, so neither carries pins. Pins are on M5 and M7, at most every other track. Signal routing uses M1 to M7.
 
 The power grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are the supply pins of the block. The M5 straps cross the macros and reach their M4 supply stripes. Straps stop short of the north pin band, and M7 carries no straps, so the pin tracks stay free. The strap pitches are set from the first IR-drop run against the specification's limit of 3% per rail, with 6 mW for each replay macro and 2.5 mW for each queue macro (64 mW in all). The block is one level, so the whole limit applies to it. Its IR-drop figures rest on the typical macro models and are estimates.
 
@@ -352,7 +390,13 @@ Timing risks
      - storage read through a two-way select, placed between the router pins and the transmit logic
    * - ordered-set returns into the admission and launch grants
      - link to link and fab
-     - one cycle from the input register, with the CRC-8 check, 7-bit differences and compares
+     - CRC-8 check ahead of the input register, then one cycle from the register with 7-bit differences and compares
+   * - ``mac_tx_tready`` into the launch grant
+     - link
+     - kept out of the grant by a sixth skid buffer entry
+   * - replay timer and ``INIT_QUIET`` compares with the control registers
+     - cfg to link
+     - registered one cycle ahead
    * - router inputs
      - fab
      - captured in clk_fab registers beside the pins, never in link-domain registers
@@ -360,8 +404,8 @@ Timing risks
      - link to fab
      - registered in the link domain on the fabric edge
    * - register reads of link counters
-     - link to cfg
-     - read select registered in the link domain
+     - cfg to link to cfg
+     - read address and selected counter registered in the link domain
    * - router transfer into the next ready
      - fab
      - the ready register input takes the current transfer straight from the ports
@@ -405,12 +449,12 @@ The buffers and the credit loop are sized as bandwidth times round trip (CXL.mem
      - 12 bits
      - more than twice the window
    * - NUM_VC
-     - 8 planned, 4 to 8 accepted
-     - set after the first synthesis to come nearest the estimate of 52,000 cells, one VC moves about 450 cells
+     - 8, 4 to 8 accepted
+     - 50,989 logic cells at the first synthesis, and one VC moves about 450 cells, so 8 comes nearest the estimate of 52,000 cells
 
 Both memories cover 117.2 frames with room to spare at 400 Gb/s. At the beat rate, however, one frame leaves every 1.882 ns. The 121 credits of one VC then cover a loop of 121 x 1.882 = 228 ns, and the 128-frame window covers 241 ns of the shorter replay loop (launch to ACK). The credits bind first. Ordered sets return the two credit groups in turn and a return waits for a fabric edge, so one beat per link cycle on a single VC needs a loop of at most about 220 ns. The 100% beat-rate figures are therefore measured with a loop of at most 200 ns. A second run closes a 300 ns loop with ``mac_tx_tready`` paced to 400 Gb/s and must show no window or credit stall. The requirements ask for one beat per link cycle and for memories that cover 300 ns at 400 Gb/s. With the memory sizes that they fix, both cannot hold in the same loop, so one beat per link cycle is specified for a loop of up to about 220 ns and 400 Gb/s for a loop of 300 ns.
 
-The block's own share of the loop is about 21 link cycles (20 ns), counted for the planned pipeline with the router taking each frame at the first fabric edge it is offered and with the fabric-edge waits at their average. The rest of the 300 ns belongs to the MACs, the SerDes and the wire.
+The block's own share of the loop is about 24 link cycles (23 ns), counted through the pipeline as built, with the router taking each frame at the first fabric edge it is offered and with the fabric-edge waits at their average. The rest of the 300 ns belongs to the MACs, the SerDes and the wire.
 
 .. list-table::
    :header-rows: 1
@@ -419,11 +463,8 @@ The block's own share of the loop is about 21 link cycles (20 ns), counted for t
    * - Step
      - Unit
      - Link cycles
-   * - router transfer into the gearbox
-     - ``llr_tx_ingress``
-     - 2
-   * - launch grant into S0
-     - ``llr_tx_launch``
+   * - router transfer into the gearbox, beat 0 into S0 at the next link edge
+     - ``llr_tx_ingress``, ``llr_tx_launch``
      - 1
    * - S1 to S4, beat 0 in the output register
      - ``llr_tx_egress``
@@ -431,26 +472,26 @@ The block's own share of the loop is about 21 link cycles (20 ns), counted for t
    * - both beats transferred at ``mac_tx``
      - ``llr_tx_egress``
      - 2
-   * - two CRC-32 stages and the verdict at the partner
+   * - input register, two CRC-32 stages and the verdict at the partner
      - ``llr_rx_check``
      - 3
-   * - wait for a fabric edge and read address to the queue macros
+   * - queue append, arbitration in the link cycle before a fabric edge, read address to the queue macros at that edge
      - ``llr_rx_queue``
-     - 2
-   * - macro read into the ``fab_rx_`` registers
+     - 3.5
+   * - macro read at the next fabric edge, data into the ``fab_rx_`` registers at the one after
      - ``llr_rx_memory``, ``llr_rx_egress``
-     - 2
-   * - router take and delivered count
-     - ``llr_rx_queue``
-     - 2
-   * - ordered set built with CRC-8 into the ``os_tx_`` register
+     - 4
+   * - router take at the next fabric edge and delivered count
+     - ``llr_rx_egress``, ``llr_rx_queue``
+     - 3
+   * - ordered set built with CRC-8 into the ``os_tx_`` register and transferred
      - ``llr_os_tx``
      - 2
-   * - return from the ``os_rx_`` input register into the ready register
-     - ``llr_os_rx``, ``llr_tx_credit``
-     - 1
+   * - return from the ``os_rx_`` input register into the ready register at the next fabric edge
+     - ``llr_os_rx``, ``llr_tx_credit``, ``llr_tx_ingress``
+     - 1.5
    * - total
      -
-     - 21
+     - 24
 
-The north edge carries 3,339 pins at NUM_VC = 8: 563 each for ``mac_tx_`` and ``mac_rx_``, 66 for ``os_tx_``, 65 for ``os_rx_``, 2 for ``clk_link`` and ``div_sync``, 1,044 for ``fab_tx_`` (including the 8 ``fab_tx_pending`` pins) and 1,036 for ``fab_rx_``. Pins on alternate tracks give one pin per 0.096 um on M5 and one per 0.128 um on M7, 18.2 pins per micron together, so the pins span 183 um. The router buses need 114 um of the east half and the MAC and ordered-set buses 69 um of the west half, so the die must be at least 229 um wide. The edge is 183 / W full, about 62% at the planning estimate. The requirements expect roughly 70%. A wider die stays within the density rule and only lowers the fill.
+The north edge carries 3,339 pins at NUM_VC = 8: 563 each for ``mac_tx_`` and ``mac_rx_``, 66 for ``os_tx_``, 65 for ``os_rx_``, 2 for ``clk_link`` and ``div_sync``, 1,044 for ``fab_tx_`` (including the 8 ``fab_tx_pending`` pins) and 1,036 for ``fab_rx_``. Pins on alternate tracks give one pin per 0.096 um on M5 and one per 0.128 um on M7, 18.2 pins per micron together, so the pins span 183 um. The router buses need 114 um of the east half and the MAC and ordered-set buses 69 um of the west half, so the die must be at least 229 um wide. The edge is 183 / W full, which is 62% at W = 293.5 um. The requirements expect roughly 70%. A wider die stays within the density rule and only lowers the fill.

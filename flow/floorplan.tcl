@@ -123,16 +123,28 @@ proc pin_slots {from to axis} {
   return [lsort -real -index 0 $slots]
 }
 
+# signals of a bus group in port-table order, each bus from bit 0
+set signal_order {
+  tdata tuser tlast tvalid tready data vc valid ready pending
+  awaddr awvalid awready wdata wstrb wvalid wready bresp bvalid bready
+  araddr arvalid arready rdata rresp rvalid rready
+}
+
 proc ports_of {prefix} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set name [$bterm getName]
     if {[string match ${prefix}* $name]} {
       regexp {^([^\[]+)(?:\[(\d+)\])?$} $name - base bit
-      lappend found [list $base [expr {$bit eq "" ? 0 : $bit}] $name]
+      set rank [lsearch -exact $::signal_order [string range $base [string length $prefix] end]]
+      if {$rank < 0} {
+        set rank [llength $::signal_order]
+      }
+      lappend found [list $rank $base [expr {$bit eq "" ? 0 : $bit}] $name]
     }
   }
-  return [lmap entry [lsort -index 0 [lsort -integer -index 1 $found]] {lindex $entry 2}]
+  set sorted [lsort -integer -index 0 [lsort -index 1 [lsort -integer -index 2 $found]]]
+  return [lmap entry $sorted {lindex $entry 3}]
 }
 
 proc spread_pins {names slots edge} {

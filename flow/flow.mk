@@ -1,4 +1,5 @@
-FLOW_BUILD := build/flow
+FLOW_BUILD ?= build/flow
+export FLOW_BUILD
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_COMMON := flow/settings.tcl flow/lib.tcl
 FLOW_OPENROAD := openroad -exit -no_init
@@ -51,17 +52,17 @@ early: place
 check-floorplan: place
 	$(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
-# Each case damages a copy of the placed design in one way, and the check must fail on it with the text that
-# the case expects.
+# Each case damages a copy of the placed design in one way, and the check must fail on it.
 check-floorplan-fails: place
 	@for case in tests/cases/floorplan/*.tcl; do \
-	  expected=$$(sed -n 's/^# expect: //p' $$case); \
-	  output=$$(FLOORPLAN_DAMAGE=$$case $(FLOW_OPENROAD) scripts/check_floorplan.tcl 2>&1); status=$$?; \
-	  if [ $$status -ne 0 ] && printf '%s' "$$output" | grep -qF "$$expected"; then \
-	    echo "$$case: check failed as expected ($$expected)"; \
-	  else \
-	    printf '%s\n' "$$output" | tail -20; echo "$$case: check did not fail with '$$expected'"; exit 1; \
-	  fi; \
+	  flow/expect_fail.sh $$case 'FLOORPLAN_DAMAGE=$$CASE $(FLOW_OPENROAD) scripts/check_floorplan.tcl' || exit 1; \
 	done
 
-.PHONY: flow-libs synth floorplan pdn scan place place-report early check-floorplan check-floorplan-fails
+# The flow's own checks must stop it on an unmatched constraint, an unconstrained endpoint, an illegal macro
+# and an unconnected supply.
+check-flow-fails: place
+	@for case in tests/cases/flow/*.tcl; do \
+	  flow/expect_fail.sh $$case '$(FLOW_OPENROAD) $$CASE' || exit 1; \
+	done
+
+.PHONY: flow-libs synth floorplan pdn scan place place-report early check-floorplan check-floorplan-fails check-flow-fails

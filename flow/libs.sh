@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 source=$FLOW_HOME/platforms/asap7/lib/NLDM
-target=build/flow/lib
+target=${FLOW_BUILD:-build/flow}/lib
 mkdir -p $target
 
 for vt in LVT RVT; do

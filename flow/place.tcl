@@ -16,8 +16,9 @@ source flow/stitch.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-# electrical repair and legal placement
+# repair and legal placement
 repair_design
+repair_timing -setup -setup_margin 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -11,8 +11,8 @@ proc slack_ps {path_end} {
   return [sta::time_sta_ui [$path_end slack]]
 }
 
-# returns {worst total failing} over the endpoints of the paths found
-proc slack_summary {args} {
+# {worst total failing} over the endpoints; with collect, the failing endpoints are also kept by register name
+proc slack_summary {collect args} {
   set ends [find_timing_paths {*}$args -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
   if {![llength $ends]} {
     return {}
@@ -23,32 +23,45 @@ proc slack_summary {args} {
   foreach path_end $ends {
     set slack [slack_ps $path_end]
     set worst [expr {min($worst, $slack)}]
-    if {$slack < 0} {
-      set total [expr {$total + $slack}]
-      incr failing
+    if {$slack >= 0} continue
+    set total [expr {$total + $slack}]
+    incr failing
+    if {!$collect} continue
+    set endpoint [register_name [get_full_name [[$path_end vertex] pin]]]
+    set startpoint [register_name [get_full_name [lindex [[$path_end path] pins] end]]]
+    if {[dict exists $::failing_groups $endpoint]} {
+      lassign [dict get $::failing_groups $endpoint] count group_worst group_start
+    } else {
+      lassign {0 inf ""} count group_worst group_start
     }
+    incr count
+    if {$slack < $group_worst} {
+      set group_worst $slack
+      set group_start $startpoint
+    }
+    dict set ::failing_groups $endpoint [list $count $group_worst $group_start]
   }
   return [list $worst $total $failing]
 }
 
+# a register's name without its bit index, cell suffix and pin
+proc register_name {pin} {
+  regsub {/[^/]*$} $pin {} name
+  regsub {\$_[A-Z0-9_]+_$} $name {} name
+  regsub -all {\\?\[[0-9]+\\?\]} $name {[*]} name
+  return $name
+}
+
 # setup slack by clock and by clock pair
 set clocks {clk_link clk_fab clk_cfg}
+set failing_groups {}
 set timing [open $reports/place_timing.txt w]
 puts $timing "Placed design at the slow corner (SS), ideal clocks, wires estimated from placement, func constraints.\n"
-puts $timing [format "%-10s %10s %12s %8s" capture "WNS ps" "TNS ps" failing]
-foreach capture $clocks {
-  set figures [slack_summary -to [get_clocks $capture]]
-  if {[llength $figures]} {
-    puts $timing [format "%-10s %10.1f %12.1f %8d" $capture {*}$figures]
-    puts [format "placed WNS %s %.1f ps, TNS %.1f ps" $capture {*}[lrange $figures 0 1]]
-  }
-}
-puts $timing ""
 puts $timing [format "%-10s %-10s %10s %12s %8s" launch capture "WNS ps" "TNS ps" failing]
 set pairs {}
-foreach launch $clocks {
-  foreach capture $clocks {
-    set figures [slack_summary -from [get_clocks $launch] -to [get_clocks $capture]]
+foreach capture $clocks {
+  foreach launch $clocks {
+    set figures [slack_summary 0 -from [get_clocks $launch] -to [get_clocks $capture]]
     if {[llength $figures]} {
       puts $timing [format "%-10s %-10s %10.1f %12.1f %8d" $launch $capture {*}$figures]
       lappend pairs $launch $capture
@@ -56,11 +69,26 @@ foreach launch $clocks {
   }
 }
 puts $timing ""
+puts $timing [format "%-10s %10s %12s %8s" capture "WNS ps" "TNS ps" failing]
+foreach capture $clocks {
+  set figures [slack_summary 1 -to [get_clocks $capture]]
+  if {[llength $figures]} {
+    puts $timing [format "%-10s %10.1f %12.1f %8d" $capture {*}$figures]
+    puts [format "placed WNS %s %.1f ps, TNS %.1f ps" $capture {*}[lrange $figures 0 1]]
+  }
+}
+puts $timing "\nFailing endpoints by register, worst first\n"
+puts $timing [format "%8s %6s  %-60s %s" "WNS ps" count endpoint "worst startpoint"]
+foreach {endpoint figures} [lsort -stride 2 -index {1 1} -real $failing_groups] {
+  lassign $figures count worst startpoint
+  puts $timing [format "%8.1f %6d  %-60s %s" $worst $count $endpoint $startpoint]
+}
+puts $timing ""
 foreach {launch capture} $pairs {
-  puts $timing "Worst paths from $launch to $capture\n"
+  puts $timing "Worst path from $launch to $capture\n"
   close $timing
-  report_checks -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max -group_path_count 5 \
-    -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 >> $reports/place_timing.txt
+  report_checks -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max -group_path_count 1 \
+    -path_group $capture -fields {fanout cap slew} -digits 1 >> $reports/place_timing.txt
   set timing [open $reports/place_timing.txt a]
 }
 close $timing

@@ -6,7 +6,7 @@ name=$1
 output=$2
 inputs=$3
 command=$4
-build=build/flow
+build=${FLOW_BUILD:-build/flow}
 stamp=$build/$name.stamp
 mkdir -p $build/logs
 

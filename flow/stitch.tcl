@@ -25,7 +25,7 @@ dict incr shares $largest [expr {$scan_chains - [tcl::mathop::+ {*}[dict values 
 set chains {}
 dict for {domain insts} $members {
   set count [dict get $shares $domain]
-  set by_height [lsort -integer -decreasing -command {apply {{a b} {
+  set by_height [lsort -decreasing -command {apply {{a b} {
     expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
   }}} $insts]
   set size [expr {double([llength $by_height]) / $count}]
@@ -57,7 +57,7 @@ proc mean_height {chain} {
   }
   return [expr {double($sum) / [llength $chain]}]
 }
-set chains [lsort -real -decreasing -command {apply {{a b} {
+set chains [lsort -decreasing -command {apply {{a b} {
   expr {[mean_height $a] < [mean_height $b] ? -1 : [mean_height $a] > [mean_height $b] ? 1 : 0}
 }}} $chains]
 

@@ -27,17 +27,17 @@ module llr_tx_credit #(
   endfunction
 
   // base + fields + other + full returns + admission, modulo 128
-  function automatic logic [6:0] returned_sum(input logic [6:0] base, input logic [6:0] fields [4], input logic [6:0] other,
+  function automatic logic [6:0] returned_sum(input logic [6:0] base, input logic [27:0] fields, input logic [6:0] other,
                                               input logic [3:0] full, input logic admission);
     logic [13:0] first;
     logic [13:0] second;
     logic [13:0] third;
     logic [13:0] fourth;
-    first = compress(base, fields[0], fields[1]) | {6'd0, full[0], 7'd0};
-    second = compress(fields[2], fields[3], other) | {6'd0, full[1], 7'd0};
+    first = compress(base, fields[6:0], fields[13:7]) | {6'd0, admission, 7'd0};
+    second = compress(fields[20:14], fields[27:21], other) | {6'd0, full[1], 7'd0};
     third = compress(first[6:0], first[13:7], second[6:0]) | {6'd0, full[2], 7'd0};
     fourth = compress(third[6:0], third[13:7], second[13:7]) | {6'd0, full[3], 7'd0};
-    returned_sum = fourth[6:0] + fourth[13:7] + 7'(admission);
+    returned_sum = fourth[6:0] + fourth[13:7] + 7'(full[0]);
   endfunction
 
   logic [6:0] used [NUM_VC];
@@ -60,9 +60,12 @@ module llr_tx_credit #(
   logic              pool_frees_two;
   logic              pool_below_full;
   logic              pool_below_last;
-  logic [6:0]        returned_base;
-  logic [6:0]        returned_field [4];
-  logic [3:0]        returned_full;
+  logic [27:0]       returned_field [2];
+  logic [3:0]        returned_full [2];
+  logic [6:0]        returned_kept [2];
+  logic [6:0]        returned_grown [2];
+  logic [6:0]        total_kept [2];
+  logic [6:0]        total_grown [2];
   logic              admitted_shared;
   logic [1:0]        group_admitted;
   logic [6:0]        group_kept [2];
@@ -120,23 +123,25 @@ module llr_tx_credit #(
 
   // shared counts by group
   // A VC keeps max(remaining - 1, 0) shared credits, which is admitted_count + ~field + all_returned
-  // modulo 128. Summed over the group named by the ordered set, this is a carry-save tree over the group's
-  // admitted total and the inverted fields, all straight from registers. The late single-bit terms (the
-  // full returns) enter where a carry vector has a free bit 0. The other group keeps its count. Every count
-  // is formed with and without the admission, which arrives late from the fabric side and only selects.
+  // modulo 128. Summed over a group, this is a carry-save tree over the group's admitted total and the
+  // inverted fields, all straight from registers. The full returns arrive late and enter at the free bit 0
+  // of the last carry vectors and at the final carry-in, and the constant for a sum with the admission at
+  // the first one. Both groups are summed, and the group bit of the ordered set and the admission, which
+  // also arrive late, only select. The group not named keeps its count.
   always_comb begin
-    returned_base = received_group ? group_admitted_count[1] : group_admitted_count[0];
-    for (int k = 0; k < 4; k++) begin
-      returned_field[k] = 7'd0;
-      returned_full[k] = 1'b0;
-      if (!received_group && (k < NUM_VC)) begin
-        returned_field[k] = ~field[k];
-        returned_full[k] = all_returned[k];
+    for (int g = 0; g < 2; g++) begin
+      for (int k = 0; k < 4; k++) begin
+        returned_field[g][7*k +: 7] = 7'd0;
+        returned_full[g][k] = 1'b0;
+        if (4 * g + k < NUM_VC) begin
+          returned_field[g][7*k +: 7] = ~field[4*g+k];
+          returned_full[g][k] = all_returned[4*g+k];
+        end
       end
-      if (received_group && (k + 4 < NUM_VC)) begin
-        returned_field[k] = ~field[k+4];
-        returned_full[k] = all_returned[k+4];
-      end
+      returned_kept[g] = returned_sum(group_admitted_count[g], returned_field[g], 7'd0, returned_full[g], 1'b0);
+      returned_grown[g] = returned_sum(group_admitted_count[g], returned_field[g], 7'd0, returned_full[g], 1'b1);
+      total_kept[g] = returned_sum(group_admitted_count[g], returned_field[g], group_shared[1-g], returned_full[g], 1'b0);
+      total_grown[g] = returned_sum(group_admitted_count[g], returned_field[g], group_shared[1-g], returned_full[g], 1'b1);
     end
   end
 
@@ -147,16 +152,16 @@ module llr_tx_credit #(
   always_comb begin
     for (int g = 0; g < 2; g++) begin
       if (received_credit && (received_group == 1'(g))) begin
-        group_kept[g] = returned_sum(returned_base, returned_field, 7'd0, returned_full, 1'b0);
-        group_grown[g] = returned_sum(returned_base, returned_field, 7'd0, returned_full, 1'b1);
+        group_kept[g] = returned_kept[g];
+        group_grown[g] = returned_grown[g];
       end else begin
         group_kept[g] = group_shared[g];
         group_grown[g] = group_shared[g] + 7'd1;
       end
     end
     if (received_credit) begin
-      pool_kept = returned_sum(returned_base, returned_field, group_shared[!received_group], returned_full, 1'b0);
-      pool_grown = returned_sum(returned_base, returned_field, group_shared[!received_group], returned_full, 1'b1);
+      pool_kept = received_group ? total_kept[1] : total_kept[0];
+      pool_grown = received_group ? total_grown[1] : total_grown[0];
     end else begin
       pool_kept = shared_used;
       pool_grown = shared_used + 7'd1;

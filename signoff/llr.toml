@@ -31,3 +31,22 @@ reason = "scan chains are stitched by the flow after global placement; the RTL t
 
 [power]
 workload = "test=workload"
+
+# div_sync is sampled on clk_link at every port and the router, so it gets the MAC budget
+[[timing.port]]
+name = "div_sync"
+modes = ["func"]
+input_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
