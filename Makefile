@@ -43,6 +43,7 @@ signoff-fast:
 
 -include flow/flow.mk
 -include model/model.mk
+-include checks/checks.mk
 
 ci:
 	bash .ci/run

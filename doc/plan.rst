@@ -495,3 +495,29 @@ The block's own share of the loop is about 24 link cycles (23 ns), counted throu
      - 24
 
 The north edge carries 3,339 pins at NUM_VC = 8: 563 each for ``mac_tx_`` and ``mac_rx_``, 66 for ``os_tx_``, 65 for ``os_rx_``, 2 for ``clk_link`` and ``div_sync``, 1,044 for ``fab_tx_`` (including the 8 ``fab_tx_pending`` pins) and 1,036 for ``fab_rx_``. Pins on alternate tracks give one pin per 0.096 um on M5 and one per 0.128 um on M7, 18.2 pins per micron together, so the pins span 183 um. The router buses need 114 um of the east half and the MAC and ordered-set buses 69 um of the west half, so the die must be at least 229 um wide. The edge is 183 / W full, which is 62% at W = 293.5 um. The requirements expect roughly 70%. A wider die stays within the density rule and only lowers the fill.
+
+Protocol models
+---------------
+
+
+``make model`` checks two Murphi models with rumur. ``llr_link.m`` carries frames from one end to the other and ordered sets both ways, with loss and corruption on both channels and link resets, port resets and CTRL.reinit at either end at any time (frames flow one way only, since the two directions share nothing but initialization and the ordered-set channel, which the model keeps). It checks that no frame is lost, repeated, reordered within a VC or accepted from before an INIT, that every credit and replay slot is held exactly once, and that after the last fault the link drains and every credit returns, with each timer expiring only when nothing else can move. ``llr_pipeline.m`` steps the transmit path one link cycle at a time, from admission with the credit bypass through the gearbox, launch, S0 to S4, the replay buffer and the skid buffer, with ACK, NAK and credit returns in any cycle and ``mac_tx_tready`` random. It checks that the replay buffer never holds a mixed frame, that beats leave as whole frames in order, that no credit or gearbox slot is granted twice, that the skid buffer never overflows and never stalls a launch at full rate, and the NAK-to-replay limit.
+
+============================================  ==========  ======
+Run (window 2, sequence numbers mod 8)        States      Time
+============================================  ==========  ======
+link, 1 VC and 1 shared credit, 2 faults      18.6 M      57 s
+link, 2 VCs of 1 credit, 2 losses             13.8 M      61 s
+pipeline, 2 VCs, 1 shared credit, skid 6      2.6 M       83 s
+============================================  ==========  ======
+
+Times are for 15 threads. ``make model-wide`` adds three faults, two VCs with resets, and two VCs sharing one credit (without faults, and with two lost ordered sets), each under 4 minutes. ``make model-counterexamples`` runs the earlier rules below and expects each to fail. Credit groups hold one VC and the epoch two bits, no side re-initializes three times while one of its ordered sets is in flight, and the replay, NAK and refresh timers expire only with nothing in flight, since every timeout is longer than the loop.
+
+The models had to fix these rules. Every ACK or NAK carries a credit group, the pending one or else the next in turn. An ACK that passes the replay pointer moves it to the new base. A gearbox entry is freed when its second beat is read. A launch needs ``mac_tx_tready`` high and room in the six-entry skid buffer for two beats beyond those in S0 to S4 and the skid buffer after this cycle's transfer. Six entries keep a full-rate stream, and five stall it. The worst time from a NAK at ``os_rx`` to its first replayed beat is 7 link cycles.
+
+Counterexamples, with the fix that the models and the RTL now carry. The bench does not replay these traces cycle by cycle: ``ordered_sets`` checks that every credit returns after runs of lost ordered sets, ``reinit`` re-initializes from either end at any time, and ``nak_sweep`` sends a NAK at every offset from a launch with ``mac_tx_tready`` high. No bench run yet sends a NAK while ``mac_tx_tready`` is low, so the third trace rests on the pipeline model alone.
+
+1. Epoch reused after ``rst_link_n``. B answers A's INIT twice. A enters RUN, sends its done INIT and frame 0, and B accepts frame 0. A link reset returns A to epoch 0, and B's second INIT (echo 0) takes A straight back to RUN at sequence 0. B never sees an INIT with echo_valid 0, so it still expects 1: A's next frame 0 is dropped as a duplicate and then freed by B's ACK, and is lost. In a second trace B resets while A's done INIT is in flight, enters RUN on it, and accepts A's replayed frame 0 twice. Fix: ``rst_link_n`` does not clear the epoch, which advances at every INIT entry including the one after a link reset. Only ``rst_cfg_n`` clears it (a port reset asserts all three resets), and such a reset must outlast the loop and any done INIT that the partner still holds. The model takes this as an assumption and does not prove it.
+2. Credit return lost. B's router takes a frame and the credit-only ordered set with the new count is corrupted. No later ordered set carries that group, because its count equals the last value sent, so the credit never returns and a VC at its limit never sends again. Fix: while running, every credit group is sent again at least once every 256 link cycles, even when its counts have not changed. The model has this refresh as a timer that expires only when nothing else can move.
+3. Half frame after a NAK. A NAK registered while ``mac_tx_tready`` is low, with a frame's first beat waiting in the skid buffer and its second in S3, sends the first beat alone if beats are withheld by stage. Fix: a NAK withholds every beat not yet transferred, in S0 to S4 and the skid buffer, except the second beat of a frame whose first beat has been transferred. The RTL also completes a frame whose first beat is presented but not yet taken, because AXI4-Stream never lets tvalid fall before a transfer. The model checks the narrower rule.
+
+The earlier faults DR2 (a launch that is not atomic), and a ready register that does not count the current transfer, are found again. Left out: data in the second direction, the receive pipeline that takes a slot at beat 0 before the verdict, frames cut short by a reset (covered by corruption), delivery to the router and the statistics.

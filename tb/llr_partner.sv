@@ -85,6 +85,7 @@ module llr_partner
   bit      ack_hold = 0;
   logic [11:0] ack_hold_seq = '0;
   credit_release_t releases [$];
+  bit      release_group = 0;
   longint  watch_from = -1;
   longint  watch_result = -1;
   logic [63:0] block_os_log [$];
@@ -820,7 +821,7 @@ module llr_partner
     if (releases.size() > 0 && releases[0].edge_number == target && mode == MODE_RUN) begin
       credit_release_t request;
       request = releases.pop_front();
-      group = 0;
+      group = release_group;
       for (int v = 0; v < NUM_VC; v++) begin
         int count;
         count = int'(request.counts[8*v +: 8]);

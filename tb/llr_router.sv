@@ -23,6 +23,7 @@ module llr_router
   int               send_budget [NUM_VC];
   int               send_percent = 100;
   int               offer_blocked_percent = 0;
+  bit               offer_alternate = 0;
   bit               pending_override = 0;
   logic [NUM_VC-1:0] pending_value = '0;
   int               next_index [NUM_VC];
@@ -150,7 +151,8 @@ module llr_router
       int chosen;
       chosen = -1;
       tx_ready_seen = fab_tx_ready;
-      if (chance(send_percent)) begin
+      // with offer_alternate no frame follows a transfer at the next fabric edge, so the gearbox never limits
+      if (chance(send_percent) && !(offer_alternate && last_admit_edge == now_edge)) begin
         for (int i = 0; i < NUM_VC; i++) begin
           int v;
           v = (round_robin + i) % NUM_VC;

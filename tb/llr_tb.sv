@@ -397,6 +397,98 @@ module llr_tb;
     end
   end
 
+  // credit state of the block from the transfers at fab_tx and the returns at os_rx
+  // A return sampled at link edge t counts from the first fabric edge after t, and the ready bits set at a
+  // fabric edge count its own transfer, so fab_tx_ready is compared with the state recorded at the previous
+  // fabric edge. With credit_exact the router paces its offers, so a VC with credit must be granted.
+  bit          credit_watch = 0;
+  bit          credit_exact = 0;
+  bit          watch_primed = 0;
+  int          watch_used [NUM_VC];
+  logic [6:0]  watch_last [NUM_VC];
+  int          watch_granted [NUM_VC];
+  int          watch_returns = 0;
+  int          watch_errors = 0;
+
+  function automatic int watch_shared();
+    int total;
+    total = 0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (watch_granted[v] > 1) begin
+        total += watch_granted[v] - 1;
+      end
+    end
+    return total;
+  endfunction
+
+  // the block must have received every count the partner has reported
+  function automatic void watch_start();
+    for (int v = 0; v < NUM_VC; v++) begin
+      watch_used[v] = 0;
+      watch_last[v] = partner.delivered[v];
+    end
+    watch_primed = 0;
+    credit_watch = 1;
+  endfunction
+
+  function automatic void watch_report(string message);
+    if (watch_errors < 5) begin
+      bench_error(message);
+    end
+    watch_errors++;
+  endfunction
+
+  always @(posedge tick) begin
+    longint edge_number;
+    edge_number = now_edge + 1;
+    if (!credit_watch) begin
+      watch_primed = 0;
+    end else begin
+      if (is_fab_edge(edge_number)) begin
+        if (watch_primed) begin
+          int shared;
+          shared = watch_shared();
+          for (int v = 0; v < NUM_VC; v++) begin
+            bit credit;
+            credit = watch_granted[v] == 0 || shared < SHARED;
+            if (fab_tx_ready[v] && !credit) begin
+              watch_report($sformatf("credit watch: VC %0d granted at edge %0d with %0d in use and %0d shared", v,
+                                     edge_number - 2, watch_granted[v], shared));
+            end
+            if (credit_exact && !fab_tx_ready[v] && credit) begin
+              watch_report($sformatf("credit watch: VC %0d not granted at edge %0d with %0d in use and %0d shared", v,
+                                     edge_number - 2, watch_granted[v], shared));
+            end
+          end
+        end
+        if (fab_tx_valid && int'(fab_tx_vc) < NUM_VC && fab_tx_ready[fab_tx_vc]) begin
+          watch_used[fab_tx_vc]++;
+        end
+        watch_granted = watch_used;
+        watch_primed = 1;
+      end
+
+      // an ACK or NAK with a good CRC-8 returns credit
+      if (os_rx_valid && !os_rx_data[63] && os_rx_data[7:0] == os_crc(os_rx_data)) begin
+        for (int i = 0; i < 4; i++) begin
+          int v;
+          logic [6:0] field;
+          v = 4 * int'(os_rx_data[49]) + i;
+          field = os_rx_data[21 + 7*i +: 7];
+          if (v < NUM_VC) begin
+            watch_used[v] -= int'(7'(field - watch_last[v]));
+            watch_returns += int'(7'(field - watch_last[v]));
+            watch_last[v] = field;
+            if (watch_used[v] < 0) begin
+              watch_report($sformatf("credit watch: VC %0d returned below zero at edge %0d", v, edge_number));
+              watch_used[v] = 0;
+            end
+          end
+        end
+      end
+    end
+  end
+
   // AXI4-Lite master on the config clock
 
   longint read_handshake_edge = -1;
@@ -1175,6 +1267,7 @@ module llr_tb;
     partner.delay_in = 12;
     partner.delay_out = 12;
     bring_up();
+    watch_start();
     traffic(-1, -1);
     wait_edges(500);
     partner.os_ready_low_from = now_edge + 2;
@@ -1203,6 +1296,7 @@ module llr_tb;
     partner.delivery_percent = 100;
     partner.os_reserved_count = 3;
     drain(8000, "ordered sets");
+    credit_watch = 0;
     expect_register(REG_ERR_ORDERED_SET, partner.sent_os_errors, "ordered sets ERR_ORDERED_SET");
     credit_audit(2, "ordered sets audit");
     credit_audit(6, "ordered sets audit");
@@ -1546,6 +1640,7 @@ module llr_tb;
   endtask
 
   task automatic test_resets();
+    logic [3:0] epoch_before;
     logic [31:0] value;
     logic [1:0] response;
     int handshakes;
@@ -1554,14 +1649,41 @@ module llr_tb;
     partner.init_repeat = 150;
     bring_up();
     set_block_timers(1024, 512, 32, 150);
+
+    // a re-initialization moves the own epoch away from 0 before the config reset clears it
+    epoch_before = partner.block_epoch;
+    handshakes = partner.handshakes;
+    write_register(REG_CTRL, 32'h1);
+    wait_link_up(3000, "resets reinit", handshakes);
+    if (partner.block_epoch != epoch_before + 4'd1) begin
+      bench_error($sformatf("resets: epoch %0d after a re-initialization from epoch %0d", partner.block_epoch,
+                            epoch_before));
+    end
     partner.os_reserved_count = 3;
     traffic(-1, -1);
     wait_edges(300);
     expect_register(REG_ERR_ORDERED_SET, 3, "resets before");
 
-    // config reset alone: registers to reset values, statistics kept
+    // config reset alone: registers to reset values, statistics kept, and a write address taken without its
+    // data is abandoned
+    write_register(REG_REPLAY_TIMEOUT, 1500);
+    write_register(REG_NAK_REPEAT, 700);
+    cfg_wait_drive();
+    cfg_awaddr = REG_INIT_QUIET;
+    cfg_awvalid = 1;
+    cfg_wait_sample();
+    if (!cfg_awready) begin
+      bench_error("config reset: write address not taken by an idle slave");
+    end
+    cfg_wait_drive();
+    cfg_awvalid = 0;
     pulse_reset(2, random_below(4), 1);
-    expect_register(REG_INIT_REPEAT, 1024, "config reset INIT_REPEAT");
+    write_register(REG_INIT_REPEAT, 2000);
+    expect_register(REG_INIT_REPEAT, 2000, "config reset, write after the abandoned address");
+    expect_register(REG_INIT_QUIET, 32, "config reset INIT_QUIET");
+    expect_register(REG_REPLAY_TIMEOUT, 1024, "config reset REPLAY_TIMEOUT");
+    expect_register(REG_NAK_REPEAT, 512, "config reset NAK_REPEAT");
+    expect_register(REG_CTRL, 0, "config reset CTRL");
     expect_register(REG_ERR_ORDERED_SET, 3, "config reset keeps statistics");
     set_block_timers(1024, 512, 32, 150);
 
@@ -1585,6 +1707,9 @@ module llr_tb;
       bench_error("link reset: read in flight did not complete");
     end
     wait_link_up(3000, "link reset", handshakes);
+    if (partner.block_epoch != 4'd1) begin
+      bench_error($sformatf("link reset: epoch %0d after the config reset, expected 1", partner.block_epoch));
+    end
     partner.delivery_delay = 4;
     partner.ack_repeat = 0;
     expect_register(REG_ERR_ORDERED_SET, 0, "link reset clears statistics");
@@ -1781,6 +1906,7 @@ module llr_tb;
     partner.delay_in = 20;
     partner.delay_out = 20;
     bring_up();
+    watch_start();
     mirror_reset();
     mirror_on = 1;
     router.ready_mode = 1;
@@ -1814,6 +1940,7 @@ module llr_tb;
     partner.send_gap_percent = 0;
     router.ready_mode = 0;
     drain(8000, "back-pressure");
+    credit_watch = 0;
     mirror_on = 0;
   endtask
 
@@ -1829,8 +1956,12 @@ module llr_tb;
     partner.delay_in = 1;
     partner.delay_out = 1;
     bring_up();
+    watch_start();
 
     // the four VCs of one group share the pool, a VC of the other group holds its dedicated credit
+    // The partner sends no ACK until the pool is full, so the first ordered set of the group after the
+    // initialization returns nothing and must find the credit baselines at zero.
+    partner.ack_enable = 0;
     group_base = 4 * random_below(2);
     single_vc = 4 - group_base + random_below(4);
     partner.hold_delivery = '1;
@@ -1839,7 +1970,23 @@ module llr_tb;
     end
     router.send_budget[single_vc] = 1;
     router.send_enable = 1;
-    wait_edges(800);
+    wait_edges(400);
+    begin
+      credit_release_t request;
+      request.edge_number = now_edge + 4;
+      if (!is_fab_edge(request.edge_number + 1)) begin
+        request.edge_number++;
+      end
+      request.counts = '0;
+      partner.release_group = group_base / 4;
+      partner.releases.push_back(request);
+      wait_edges(10);
+      partner.release_group = 0;
+    end
+    partner.ack_enable = 1;
+    partner.ack_repeat = 9;
+    wait_edges(400);
+    partner.ack_repeat = 0;
     if (fab_tx_ready[group_base +: 4] != '0 || fab_tx_ready[single_vc]) begin
       bench_error($sformatf("bypass: credits not exhausted (ready %02h, %0d admitted)", fab_tx_ready,
                             router.admitted_total));
@@ -1999,6 +2146,125 @@ module llr_tb;
     end
     drain(6000, "nak bypass");
     expect_register(REG_STATUS, 32'h1, "bypass STATUS after the replay");
+    credit_watch = 0;
+    credit_batches(70);
+  endtask
+
+  // random returns of one group at a time against the credit watch, with the shared pool at or near its limit
+  task automatic credit_batches(int rounds);
+    int handshakes;
+    int spacing [5];
+    spacing = '{0, 1, 3, 12, 40};
+
+    // after a re-initialization every VC fills the pool before the first ordered set of either group, which
+    // returns nothing and must find the credit baselines at zero
+    handshakes = partner.handshakes;
+    write_register(REG_CTRL, 32'h1);
+    wait_link_up(4000, "credit batches", handshakes);
+    watch_start();
+    partner.hold_delivery = '1;
+    partner.ack_enable = 0;
+    router.set_budget_all(-1);
+    router.send_enable = 1;
+    wait_edges(400);
+    for (int group = 0; group < 2; group++) begin
+      credit_release_t request;
+      request.edge_number = now_edge + partner.delay_out + 2;
+      if (!is_fab_edge(request.edge_number + 1)) begin
+        request.edge_number++;
+      end
+      request.counts = '0;
+      partner.release_group = group;
+      partner.releases.push_back(request);
+      wait_edges(partner.delay_out + 8);
+    end
+    partner.release_group = 0;
+    partner.ack_enable = 1;
+
+    router.offer_alternate = 1;
+    credit_exact = 1;
+    for (int v = 0; v < NUM_VC; v++) begin
+      router.send_budget[v] = chance(75) ? -1 : 0;
+    end
+    wait_edges(300);
+    for (int round = 0; round < rounds; round++) begin
+      int group;
+      int total;
+      int parts;
+      int limit;
+      bit paired;
+      int held [NUM_VC];
+      longint release_edge;
+      group = NUM_VC > 4 ? random_below(2) : 0;
+      paired = chance(50);
+      credit_exact = 0;
+      router.offer_alternate = !paired;
+      wait_edges(8);
+      credit_exact = !paired;
+
+      // In a paired round the router feeds only the group at full rate, and a second small return of the
+      // group is sampled at a fabric edge that admits a frame of the first. The next ordered sets are far
+      // apart, so the pool fills up again before the other group reports.
+      if (paired) begin
+        for (int v = 0; v < NUM_VC; v++) begin
+          router.send_budget[v] = (v / 4 == group) ? -1 : 0;
+        end
+        partner.ack_repeat = 0;
+        partner.os_gap = 30 + random_below(20);
+        parts = 2;
+        limit = 6;
+      end else begin
+        partner.ack_repeat = spacing[random_below(5)];
+        partner.os_gap = spacing[random_below(5)];
+        parts = 1 + int'(chance(60));
+        limit = 24;
+      end
+      total = 0;
+      for (int v = 0; v < NUM_VC; v++) begin
+        held[v] = partner.occupancy[v];
+      end
+      release_edge = now_edge + partner.delay_out + 2;
+      for (int part = 0; part < parts; part++) begin
+        credit_release_t request;
+        request.counts = '0;
+        for (int i = 0; i < 4; i++) begin
+          int v;
+          int count;
+          v = 4 * group + i;
+          count = 0;
+          if (v < NUM_VC && held[v] > 0 && chance(70)) begin
+            count = 1 + random_below(held[v] < limit ? held[v] : limit);
+          end
+          if (v < NUM_VC) begin
+            request.counts[8*v +: 8] = 8'(count);
+            held[v] -= count;
+          end
+          total += count;
+        end
+        request.edge_number = release_edge;
+        partner.releases.push_back(request);
+        release_edge += paired ? 4 + 2 * random_below(total > 1 ? total : 1) : 2 + random_below(12);
+        if (paired && !is_fab_edge(release_edge)) begin
+          release_edge++;
+        end
+      end
+      wait_edges(int'(release_edge - now_edge) + 4 + random_below(4 * total + 60));
+      if (!paired) begin
+        for (int v = 0; v < NUM_VC; v++) begin
+          router.send_budget[v] = chance(75) ? -1 : 0;
+        end
+      end
+    end
+    router.set_budget_all(0);
+    wait_edges(20);
+    $display("credit batches: %0d frames admitted, %0d credits returned, %0d shared in use", router.admitted_total,
+             watch_returns, watch_shared());
+    credit_exact = 0;
+    credit_watch = 0;
+    router.offer_alternate = 0;
+    partner.ack_repeat = 0;
+    partner.os_gap = 0;
+    drain(8000, "credit batches");
   endtask
 
   // registers: reset values, access types, SLVERR, wstrb and collisions
@@ -2232,6 +2498,43 @@ module llr_tb;
       if (int'(idle_after - idle_before[v]) != int'(read_handshake_edge - edge_before[v])) begin
         bench_error($sformatf("pending counts: IDLE[%0d] rose by %0d over %0d cycles with credit", v, idle_after - idle_before[v],
                               read_handshake_edge - edge_before[v]));
+      end
+    end
+
+    // a fabric reset of 20 fabric cycles stops IDLE from fabric edge 4 until at most fabric edge 5 after the
+    // release, which is 34 to 42 link cycles, with half the VCs pending throughout
+    for (int v = 0; v < NUM_VC; v++) begin
+      router.pending_value[v] = v >= NUM_VC / 2;
+    end
+    wait_edges(40);
+    for (int v = 0; v < NUM_VC; v++) begin
+      read_register(REG_STARVED + 12'(8 * v), starved_before[v]);
+      read_register(REG_IDLE + 12'(8 * v), idle_before[v]);
+      edge_before[v] = read_handshake_edge;
+    end
+    do begin
+      @(negedge clk_link);
+    end while (!is_fab_edge(now_edge + 1));
+    rst_fab_n = 0;
+    fab_reset_from = now_edge + 1;
+    fab_reset_to = -1;
+    repeat (40) begin
+      @(negedge clk_link);
+    end
+    rst_fab_n = 1;
+    fab_reset_to = now_edge + 1;
+    wait_edges(40);
+    for (int v = 0; v < NUM_VC; v++) begin
+      int lost;
+      read_register(REG_STARVED + 12'(8 * v), starved_after);
+      if (starved_after != starved_before[v]) begin
+        bench_error($sformatf("fabric reset: STARVED[%0d] rose by %0d", v, starved_after - starved_before[v]));
+      end
+      read_register(REG_IDLE + 12'(8 * v), idle_after);
+      lost = int'(read_handshake_edge - edge_before[v]) - int'(idle_after - idle_before[v]);
+      if (router.pending_value[v] ? idle_after != idle_before[v] : (lost < 34 || lost > 42)) begin
+        bench_error($sformatf("fabric reset: IDLE[%0d] rose by %0d over %0d cycles, pending %0d", v,
+                              idle_after - idle_before[v], read_handshake_edge - edge_before[v], router.pending_value[v]));
       end
     end
     router.pending_override = 0;

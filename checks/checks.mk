@@ -1,0 +1,41 @@
+CHECKS_NETLIST ?= build/flow/synth.v
+CHECKS_SCAN_DB ?= build/flow/place.odb
+
+# Runs a check on a bad input and succeeds only if the check fails with the given text.
+checks_expect_fail = out=$$($(1) 2>&1); status=$$?; printf '%s\n' "$$out" | tail -4; \
+  if [ $$status -ne 0 ] && printf '%s\n' "$$out" | grep -qF -- '$(2)'; then \
+    echo "$@: failed as expected"; \
+  else \
+    echo "$@: did not fail with '$(2)' (exit $$status)"; exit 1; \
+  fi
+
+check-xprop:
+	checks/rtl_check.sh checks/llr_xprop_tb.sv
+
+check-xprop-fails:
+	@$(call checks_expect_fail,checks/rtl_check.sh checks/llr_xprop_tb.sv tests/cases/checks/xprop_unreset.patch,XPROP FAIL)
+
+check-reset-clocks:
+	checks/rtl_check.sh checks/llr_reset_clocks_tb.sv
+
+check-reset-clocks-fails:
+	@$(call checks_expect_fail,checks/rtl_check.sh checks/llr_reset_clocks_tb.sv tests/cases/checks/clocks_phase_reset.patch,CLOCKS FAIL)
+
+check-slvt:
+	tclsh checks/slvt_share.tcl $(CHECKS_NETLIST)
+
+check-slvt-fails:
+	@$(call checks_expect_fail,tclsh checks/slvt_share.tcl tests/cases/checks/slvt_heavy.v,SLVT FAIL)
+
+check-scan-shift:
+	checks/scan_shift.sh $(CHECKS_SCAN_DB)
+
+check-scan-shift-fails:
+	@$(call checks_expect_fail,checks/scan_shift.sh $(CHECKS_SCAN_DB) tests/cases/checks/scan_chain_cut.tcl,SCAN FAIL: chain 3)
+
+checks: check-xprop check-reset-clocks check-slvt check-scan-shift
+
+checks-fails: check-xprop-fails check-reset-clocks-fails check-slvt-fails check-scan-shift-fails
+
+.PHONY: check-xprop check-xprop-fails check-reset-clocks check-reset-clocks-fails check-slvt check-slvt-fails
+.PHONY: check-scan-shift check-scan-shift-fails checks checks-fails
