@@ -65,4 +65,29 @@ check-flow-fails: place
 	  flow/expect_fail.sh $$case '$(FLOW_OPENROAD) $$CASE' || exit 1; \
 	done
 
-.PHONY: flow-libs synth floorplan pdn scan place place-report early check-floorplan check-floorplan-fails check-flow-fails
+FLOW_BACK := $(FLOW_COMMON) flow/corners.tcl constraints/func.sdc
+
+cts: place
+	@$(FLOW_STAGE) cts $(FLOW_BUILD)/cts.odb \
+	  "$(FLOW_BUILD)/place.stamp $(FLOW_BACK) flow/clock.tcl flow/hold.tcl" \
+	  "$(FLOW_OPENROAD) flow/clock.tcl && $(FLOW_OPENROAD) flow/hold.tcl"
+
+route: cts
+	@$(FLOW_STAGE) route $(FLOW_BUILD)/route.odb \
+	  "$(FLOW_BUILD)/cts.stamp $(FLOW_BACK) flow/route.tcl" \
+	  "$(FLOW_OPENROAD) flow/route.tcl"
+
+eco: route
+	@$(FLOW_STAGE) eco $(FLOW_BUILD)/eco.odb \
+	  "$(FLOW_BUILD)/route.stamp $(FLOW_BACK) flow/eco.tcl" \
+	  "$(FLOW_OPENROAD) flow/eco.tcl"
+
+finish: eco
+	@$(FLOW_STAGE) finish $(FLOW_BUILD)/final.gds \
+	  "$(FLOW_BUILD)/eco.stamp $(FLOW_BACK) flow/finish.tcl flow/stream.py" \
+	  "$(FLOW_OPENROAD) flow/finish.tcl && klayout -b -zz -r flow/stream.py -rd build=$(FLOW_BUILD) -rd platform=$(FLOW_HOME)/platforms/asap7"
+	@cat $(FLOW_BUILD)/reports/final_summary.txt
+
+final: finish
+
+.PHONY: flow-libs synth floorplan pdn scan place place-report early check-floorplan check-floorplan-fails check-flow-fails cts route eco finish final

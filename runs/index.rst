@@ -37,11 +37,29 @@ and fixes.
      - not run
      - 54,300 synthesized, 57.7% placed
    * - 3
-     - ca18687
+     - ca18687 and the tree before it
      - synthesis at NUM_VC 4, 6, 8
      - none
      - none
      - none
      - none
      - none
-     - 52,153 / 54,191 / 56,003
+     - 52,153 / 54,191 / 56,089
+   * - 4
+     - 9a4d2b3
+     - placement, trial global route
+     - +19.0 / +31.1 / +546.1
+     - 0
+     - not run
+     - 0
+     - not run
+     - 56,089, 57.5% placed
+   * - 5
+     - before ca18687
+     - clock tree, global route; detailed route stopped at pin access
+     - setup -56.1 (slow, after global route)
+     - not recorded
+     - -29.0 fast, -135.1 slow
+     - 775
+     - none (stopped)
+     - +4.1% area in hold buffers

@@ -1,0 +1,23 @@
+source flow/corners.tcl
+set corners {fast FF}
+open_corners clock
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_parasitics
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+estimate_parasitics -placement
+
+# hold repair at the fast corner
+repair_timing -hold -hold_margin 10 -setup_margin 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_tree cts
+report_corners cts
+check_constraints
+save_stage cts
