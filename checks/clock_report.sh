@@ -18,13 +18,13 @@ done
 
 # one session per corner
 declare -A pids
-for corner in slow fast; do
+for corner in slow fast typical; do
   CLOCKS_CORNER=$corner timeout 1200 openroad -exit -no_init checks/clock_report.tcl >"$work/$corner.log" 2>&1 &
   pids[$corner]=$!
 done
 
 status=0
-for corner in slow fast; do
+for corner in slow fast typical; do
   wait "${pids[$corner]}"
   exit_code=$?
   awk '/^\[(INFO|WARNING)/ { next } /^corner [a-z]+$/ { table = 1 } /^corner [a-z]+ (pass|fail)$/ { next } table || /^CLOCKS FAIL/' \

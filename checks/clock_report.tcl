@@ -9,10 +9,10 @@ proc clocks_fail {message} {
 set database $env(CLOCKS_DB)
 set spef [expr {[info exists env(CLOCKS_SPEF)] ? $env(CLOCKS_SPEF) : ""}]
 set corner $env(CLOCKS_CORNER)
-set corner_tag [dict get {slow SS fast FF} $corner]
+set corner_tag [dict get {slow SS fast FF typical TT} $corner]
 
 # libraries and database
-foreach file [concat $tech_lef $cell_lefs $macro_lefs [cell_libs $corner_tag] [macro_libs] $database $spef] {
+foreach file [concat $tech_lef $cell_lefs $macro_lefs [layout_libs $corner_tag] [macro_libs] $database $spef] {
   if {![file readable $file]} {
     clocks_fail "no file $file"
   }
@@ -25,7 +25,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 # A session holds one corner, because with both loaded the divided clocks take the slow latency up to
 # their gates at the fast corner too.
 define_corners $corner
-foreach lib [concat [cell_libs $corner_tag] [macro_libs]] {
+foreach lib [concat [layout_libs $corner_tag] [macro_libs]] {
   read_liberty -corner $corner $lib
 }
 read_db $database
@@ -133,6 +133,35 @@ foreach clock $clocks {
   puts [format "%-9s %6d %8.1f %8.1f %8.1f %10.1f %10.0f %9.0f %16.0f  %s" $clock [llength $times] $mean $low $high \
     $spread $insertion_target $limit $skew_limit $result]
 }
+
+# clock slew at the sinks
+# The specification's bar of 60 ps is judged at the typical corner, and the constraints' 63 ps at the others.
+set slew_limit [dict get {slow 63.0 fast 63.0 typical 60.0} $corner]
+set slew_over 0
+set slew_worst 0.0
+set slew_worst_pin ""
+dict for {name pin} $sinks {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} {
+    clocks_fail "no slew at $name at $corner"
+  }
+  if {$slew > $slew_worst} {
+    set slew_worst $slew
+    set slew_worst_pin $name
+  }
+  if {$slew > $slew_limit} {
+    incr slew_over
+  }
+}
+set result PASS
+if {$slew_over} {
+  set result FAIL
+  lappend failures [format "clock slew %.1f ps at %s over %.0f at %s (driven by %s), %d of %d sinks over" \
+    $slew_worst $slew_worst_pin $slew_limit $corner [net_driver [dict get $sinks $slew_worst_pin]] $slew_over [dict size $sinks]]
+}
+puts ""
+puts [format "%-12s %6s %10s %9s %6s  %s" "clock slew" sinks "worst ps" "limit ps" over result]
+puts [format "%-12s %6d %10.1f %9.0f %6d  %s" sinks [dict size $sinks] $slew_worst $slew_limit $slew_over $result]
 
 # crossing skew
 # Path enumeration keeps only the worst paths of an endpoint and misses launch registers, so the

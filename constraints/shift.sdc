@@ -3,6 +3,11 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 200 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
+# clock slew
+# The specification's clock slew bar of 60 ps is judged at the typical corner. Slow-corner slews run 5 to 26%
+# above the typical ones, so 63 ps at every corner keeps the typical corner within the bar.
+set_max_transition -clock_path 63 [all_clocks]
+
 # shift mode
 # The root mux selects scan_clk, and the scan enable opens every clock gate and selects the scan input of every register.
 set_case_analysis 1 [get_ports scan_mode]

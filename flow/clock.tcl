@@ -24,11 +24,14 @@ foreach inst [macros] {
 
 # clock tree
 # The root cells stay where the floorplan put them, but the builder must be able to buffer their input net.
+# The tree is built of SLVT buffers, which took about 40 ps off an LVT tree's insertion delay at the slow corner.
 unset_dont_touch [get_cells $root_clock_cells]
-# Clusters of up to 30 registers within 60 um keep the register trees one level shallower than the
-# default. Dummy loads are left out because they only slow the lighter branches.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+unset_dont_use [get_lib_cells [list */$clock_buffer */$clock_leaf_buffer]]
+# Clusters of up to 20 registers within 40 um, and a buffer at least every 60 um of trunk, kept the clock
+# slew of the globally routed tree within the bar at all but 17 pins, where clusters of 30 within 60 um
+# left 45 over. Dummy loads are left out because they only slow the lighter branches.
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -distance_between_buffers 60 \
   -dont_use_dummy_load -apply_ndr none
 
 # root gates balanced by hand
@@ -90,7 +93,7 @@ proc leaf_nets {net} {
 # after the registers. Each macro clock pin gets its own BUFx12 beside the macro instead, driven from the
 # net that feeds the nearest leaf buffer, so it arrives with the registers of its domain.
 set block [ord::get_db_block]
-set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set leaf_master [[ord::get_db] findMaster $clock_buffer]
 set macro_leaf_index 0
 foreach {iterm name} $macro_clock_pins {
   set net [$block findNet $name]
@@ -184,7 +187,7 @@ puts "root delays after balancing [root_delays]"
 # A few leaves with long wires or heavy clusters arrive 40 to 50 ps after their domain's mean, which sets
 # the skew. Leaves more than 30 ps late get a BUFx16f, in two rounds with the arrivals measured again
 # between them. Early leaves are left alone, because a smaller buffer there breaks the clock slew limit.
-set late_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set late_master [[ord::get_db] findMaster $clock_leaf_buffer]
 for {set round 1} {$round <= 2} {incr round} {
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
   foreach clock {clk_link clk_fab clk_cfg} {
@@ -200,7 +203,7 @@ for {set round 1} {$round <= 2} {incr round} {
     set resized 0
     dict for {name leaf_times} $leaves {
       set inst [$block findInst $name]
-      if {$inst eq "NULL" || [[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_L"} continue
+      if {$inst eq "NULL" || [[$inst getMaster] getName] ne $clock_buffer} continue
       if {[tcl::mathfunc::max {*}$leaf_times] > $mean + 30} {
         $inst swapMaster $late_master
         incr resized
@@ -212,9 +215,13 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 report_tree clock_built
 
+# scan chains in clock-leaf order
+source flow/restitch.tcl
+estimate_parasitics -placement
+
 # setup and hold repair at the slow corner
 repair_design_all
-repair_timing -setup -setup_margin 10
+repair_setup 10
 repair_hold 5 5
 detailed_placement
 optimize_mirroring

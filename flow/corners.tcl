@@ -9,7 +9,7 @@ proc open_corners {stage} {
   }
   define_corners {*}[dict keys $::corners]
   dict for {corner tag} $::corners {
-    foreach lib [concat [cell_libs $tag] [macro_libs]] {
+    foreach lib [concat [layout_libs $tag] [macro_libs]] {
       read_liberty -corner $corner $lib
     }
   }

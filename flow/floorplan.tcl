@@ -26,7 +26,7 @@ foreach pin [get_pins -of_objects $root_cells -filter "direction == input"] {
   lappend root_input_buffers [get_full_name $buffer]
 }
 
-# die from the synthesized area
+# outline frozen at RTL freeze, from the 53% starting utilization of the synthesized area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -38,15 +38,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set margin_sum [expr {2.0 * $core_margin * ($aspect + 1.0)}]
-set height [expr {($margin_sum + sqrt($margin_sum ** 2 - 4.0 * $aspect * (4.0 * $core_margin ** 2 - $core_target))) / (2.0 * $aspect)}]
-set core_height [expr {ceil(($height - 2.0 * $core_margin) / $row_height) * $row_height}]
-set height [expr {$core_height + 2.0 * $core_margin}]
-set core_width [expr {ceil(($aspect * $height - 2.0 * $core_margin) / $site_width) * $site_width}]
-set width [expr {$core_width + 2.0 * $core_margin}]
-puts [format "cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
-  $cell_area $macro_area $width $height $core_width $core_height]
+set width $die_width
+set height $die_height
+set core_width [expr {$width - 2.0 * $core_margin}]
+set core_height [expr {$height - 2.0 * $core_margin}]
+puts [format "cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $width $height $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \

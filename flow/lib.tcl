@@ -18,7 +18,7 @@ proc read_views {{corner SS}} {
   foreach lef [concat $::cell_lefs $::macro_lefs] {
     read_lef $lef
   }
-  foreach lib [concat [cell_libs $corner] [macro_libs]] {
+  foreach lib [concat [layout_libs $corner] [macro_libs]] {
     read_liberty $lib
   }
 }
@@ -106,13 +106,57 @@ proc dbu {microns} {
 # The kit's hold buffers (HB*xp67) are its delay cells, but their names fall under the dont_use pattern
 # for the small drive strengths, so they are freed for hold repair alone.
 proc repair_hold {hold_margin setup_margin} {
-  set hold_cells [get_lib_cells -quiet {*/HB*xp67_ASAP7_75t_*}]
+  set hold_cells [get_lib_cells -quiet {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
   if {![llength $hold_cells]} {
     fail "no hold buffer cells in the libraries"
   }
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   set_dont_use $hold_cells
+}
+
+# legal placement for an ECO
+# Cells that the repair left as they were are locked, so that the placer moves only what it added or
+# resized, and the reroute stays small.
+proc lock_and_legalize {before_cells} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_cells $name]} continue
+    if {[dict get $before_cells $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# SLVT cells are freed for setup repair alone, so that they land only on paths that need them. Those whose
+# drive strength is barred in the other flavours stay barred.
+proc repair_setup {setup_margin args} {
+  set fast_cells {}
+  foreach cell [get_lib_cells -quiet */$::repair_vt_cells] {
+    set name [get_name $cell]
+    set barred 0
+    foreach pattern $::dont_use {
+      if {$pattern ne $::repair_vt_cells && [string match $pattern $name]} {
+        set barred 1
+        break
+      }
+    }
+    if {!$barred} {
+      lappend fast_cells $cell
+    }
+  }
+  if {![llength $fast_cells]} {
+    fail "no SLVT cells in the libraries"
+  }
+  unset_dont_use $fast_cells
+  repair_timing -setup -setup_margin $setup_margin {*}$args
+  set_dont_use $fast_cells
 }
 
 # Case analysis holds the test ports in the functional constraints, which hides their nets from repair,

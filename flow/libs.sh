@@ -4,7 +4,7 @@ source=$FLOW_HOME/platforms/asap7/lib/NLDM
 target=${FLOW_BUILD:-build/flow}/lib
 mkdir -p $target
 
-for vt in LVT RVT; do
+for vt in LVT RVT SLVT; do
   for corner in SS TT FF; do
     for file in $source/asap7sc7p5t_{AO,OA,SIMPLE}_${vt}_${corner}_nldm_211120.lib.gz \
                 $source/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz; do

@@ -31,7 +31,7 @@ estimate_parasitics -placement
 
 # repair and legal placement
 repair_design_all
-repair_timing -setup -setup_margin 20
+repair_setup 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose

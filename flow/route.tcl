@@ -23,7 +23,7 @@ report_corners global_route_before
 # the crossings where the divided trees arrive late, so both are repaired here before any wire is fixed.
 global_route -start_incremental
 repair_design_all
-repair_timing -setup -setup_margin 5
+repair_setup 35
 repair_hold 5 0
 detailed_placement
 optimize_mirroring

@@ -3,13 +3,15 @@ set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/f
 set design llr
 
 # libraries
+# Synthesis maps to LVT and RVT. SLVT is loaded from placement on and used only by setup repair.
 set vt_tags {L R}
+set repair_vt_tags {SL}
 set corner_libs {SS TT FF}
 set library_dir $build/lib
 set macro_masters {fakeram_256x128 fakeregfile_128x64}
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
-foreach tag $vt_tags {
+foreach tag [concat $vt_tags $repair_vt_tags] {
   lappend cell_lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 set macro_lefs {}
@@ -17,15 +19,23 @@ foreach master $macro_masters {
   lappend macro_lefs $platform/lef/$master.lef
 }
 
-proc cell_libs {corner} {
+proc cell_libs {corner {tags {}}} {
+  if {![llength $tags]} {
+    set tags $::vt_tags
+  }
   set files {}
-  foreach tag $::vt_tags {
-    set vt [expr {$tag eq "L" ? "LVT" : $tag eq "R" ? "RVT" : "SLVT"}]
+  foreach tag $tags {
+    set vt [dict get {L LVT R RVT SL SLVT} $tag]
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
       lappend files $::library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib
     }
   }
   return $files
+}
+
+# every flavour, for the physical stages
+proc layout_libs {corner} {
+  return [cell_libs $corner [concat $::vt_tags $::repair_vt_tags]]
 }
 
 proc macro_libs {} {
@@ -37,17 +47,22 @@ proc macro_libs {} {
 }
 
 # cells kept out of mapping and repair
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL}
+set repair_vt_cells {*_ASAP7_75t_SL}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set port_buffer BUFx4_ASAP7_75t_L
 set clock_gate_cell ICGx2_ASAP7_75t_L
 set clock_gate_min_registers 8
+set clock_buffer BUFx12_ASAP7_75t_SL
+set clock_leaf_buffer BUFx16f_ASAP7_75t_SL
 set root_clock_cells {u_clocks.u_mux u_clocks.u_mux.select_inverter u_clocks.u_gate_link u_clocks.u_gate_fabric u_clocks.u_gate_config}
 
 # floorplan
+# The outline is fixed: 53% of the core at the synthesized area of the RTL freeze, aspect 2.4.
+set die_width 296.190
+set die_height 123.390
 set utilization 0.53
-set aspect 2.4
 set core_margin 2.16
 set macro_halo 2.0
 set macro_channel 10.0

@@ -27,10 +27,10 @@ proc report {check text} {
 # outline
 set width [microns [$die dx]]
 set height [microns [$die dy]]
-if {abs($width / $height - $aspect) > 0.02} {
-  fault "die is [format %.3f $width] x [format %.3f $height] um, not $aspect:1 with the long side north"
+if {abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001} {
+  fault "die is [format %.3f $width] x [format %.3f $height] um, not the frozen $die_width x $die_height um"
 }
-report outline [format "die %.3f x %.3f um, %.3f:1" $width $height [expr {$width / $height}]]
+report outline [format "die %.3f x %.3f um, %.1f um2" $width $height [expr {$width * $height}]]
 
 # utilization and keep-outs
 set cell_area 0.0

@@ -67,3 +67,8 @@ min = 100.0
 [[goal]]
 figure = "bench_rx_beat_rate_pct"
 min = 100.0
+
+# The outline at the specification's starting utilization of 53%, fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 36600.0

@@ -1,0 +1,45 @@
+source flow/corners.tcl
+set corners {slow SS}
+open_corners eco_route
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_parasitics
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# The rerouted design's own parasitics are read rather than extracted here, because extraction would drop
+# the router's patch wires from the database that this session writes.
+if {![file exists $build/eco_route.spef]} {
+  fail "no parasitics of the rerouted design"
+}
+read_spef -corner slow $build/eco_route.spef
+report_corners eco_vt_before
+
+# last setup misses by threshold swaps
+# A cell of another threshold flavour has the same outline and pins, so the swap needs no new wire.
+set before_cells {}
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_setup 5 -sequence vt_swap
+set swapped {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before_cells $name]} {
+    fail "threshold swap added $name"
+  }
+  if {[dict get $before_cells $name] ne $master} {
+    lappend swapped "$name [dict get $before_cells $name] $master"
+  }
+}
+set handle [open $build/reports/eco_vt_swaps.txt w]
+puts $handle [join $swapped \n]
+close $handle
+puts "eco threshold swaps [llength $swapped]"
+
+report_corners eco
+save_stage eco

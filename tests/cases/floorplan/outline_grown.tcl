@@ -1,0 +1,4 @@
+# expect: not the frozen
+set block [ord::get_db_block]
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 2160}] [$die yMax]]
