@@ -29,10 +29,16 @@ techmap -map flow/clock_cells.v t:llr_clock_gate t:llr_clock_mux
 hierarchy -top $design
 
 # generic synthesis
+# arrays become word registers first, with no widened words and no register moved into a read port,
+# so that each flip-flop of an array is named after its word as in the RTL
+memory -nordff -nowiden
 synth -top $design -flatten -noabc
+
+# register names
+# flip-flops are named before the purge, which keeps one name for each net and often picks a top-level wire or port
+yosys rename -wire -move-to-cell t:*DFF*
 opt_clean -purge
 splitnets
-yosys rename -wire t:*DFF*
 
 # clock gating on registers that share an enable
 # a synchronous reset joins the enable and the data, because the kit has no flop with a reset and clockgate takes only plain enables
