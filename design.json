@@ -32,7 +32,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -74,7 +74,7 @@
       "+test=queue_full",
       "+test=bad_frames",
       "+test=resets",
-      "+test=reinit",
+      "+test=reinit +then=epoch_reset",
       "+test=backpressure",
       "+test=bypass",
       "+test=registers +then=scan_mode",

@@ -72,8 +72,8 @@ The last column names the bench run (``test=`` name), the flow step or the model
    * - DR12
      - The standard-cell area allowed (4,500 um2) is below that of the registers the plan names (about 9,000 flip-flops at 0.36 um2). The strip above the replay macros cannot hold the transmit logic.
      - serious
-     - The die is derived from the synthesized area at 53% utilization.
-     - first synthesis (runs/), floorplan check (make check-floorplan)
+     - The outline is sized at 53% utilization of the synthesized area at RTL freeze and then fixed in the flow settings (296.190 x 123.390 um, 36,546.9 um2).
+     - first synthesis (runs/), floorplan check (make check-floorplan), which fails on any other outline
    * - DR13
      - Aiming clk_link at 350 ps and the divided clocks at 420 ps, with a gate only on the divided branches, uses 70 of the 80 ps crossing-skew limit before any spread within a domain.
      - serious
@@ -129,3 +129,29 @@ The last column names the bench run (``test=`` name), the flow step or the model
      - serious
      - The epoch is kept through a link reset and cleared only by ``rst_cfg_n``. RUN needs an echo received after an INIT of the current epoch was sent. A reset of both ``rst_cfg_n`` and ``rst_link_n`` still restarts the epoch.
      - reinit, protocol models (make model)
+
+Surviving mutants
+-----------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. Four survived in run 7. One is now caught by a test. The other three cannot change an output, and for each the bench checks in every run the port behaviour that keeps the mutated term from mattering. With these tests the check catches 28 of 30 and 19 of 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 46 18
+
+   * - Mutant
+     - Change
+     - Outcome
+     - Covered by
+   * - 19 (all)
+     - ``llr_clock_mux``: the test clock stuck at 0 on the branch to the configuration clock gate
+     - Caught. No run toggled ``scan_clk`` before. The test now runs ``scan_clk`` at 100 MHz with ``scan_mode`` high and ``scan_en`` low. A read of ID is taken at one ``scan_clk`` edge in four and answered four edges later, and the three resets close the router, MAC and AXI4-Lite handshakes at the link, fabric and configuration edges that the interface specification gives, counted in ``scan_clk`` edges. With the mutant the read address is never taken.
+     - scan_mode
+   * - 25, 29 (all)
+     - ``llr_tx_credit``: ``pool_frees_two`` forced high, through ``frees_two`` of VC 0 or through the group term of fields 1, 2 and 3
+     - Cannot change an output. ``pool_frees_two`` decides ``pool_room_two`` only while the shared pool is full, and ``pool_room_two`` decides the ready bits only at a fabric edge with a transfer that takes a shared credit. That transfer needs a ready bit set at the previous fabric edge, which required room in the pool for it, so the pool is below full whenever the term is selected. The credit watch, now on in every run from the first link-up until the credit state is flushed, checks that each transfer on a VC that holds a frame finds the shared use below SHARED at the previous fabric edge. It also counts the edges at which the pool was full while two or more shared credits came back. Run bypass has 77 of them and no shared transfer at any.
+     - every run (credit watch), bypass
+   * - 104 (control)
+     - ``llr_tx_egress``: the VC tag written on beat 1 of a launch as well as on beat 0
+     - Cannot change an output. Both beats take the VC from the same gearbox entry, which admission cannot overwrite during the launch because the gearbox room counts the frame in flight. A flush between the beats moves the read pointer only after beat 1 has taken its VC. Beat 1 therefore writes the value that beat 0 wrote to the same slot a cycle earlier, and the slot is read only by a replay of that frame. The monitor at ``mac_tx`` checks in every run that both beats carry the same sequence number and VC, and that every frame, replays included, carries the VC of the router frame that its payload belongs to.
+     - every run (mac_tx monitor)

@@ -327,6 +327,8 @@ Every input and output delay lies between 0 and the budget, measured against the
 
 clk_fab and clk_cfg are made inside the block from ``clk_link``. They run at a half and a quarter of the link rate, and each of their rising edges is a clk_link edge. A clk_fab port is sampled or changes only at a clk_fab edge, and a clk_cfg port only at a clk_cfg edge.
 
+While ``scan_mode`` is high, ``scan_clk`` takes the place of ``clk_link``. With ``scan_en`` low the block runs on it as on ``clk_link``, dividers included, and the edge counts of this document hold in ``scan_clk`` edges. With ``scan_en`` high all three clocks are ``scan_clk``.
+
 MAC frame channel
 -----------------
 
@@ -701,6 +703,8 @@ Every port named for ``rst_link_n`` is therefore in the state of the table from 
 
 A port follows its normal rules again no later than the fifth edge of its own clock after the input rises. After ``rst_link_n`` rises, ``mac_rx_tready`` is high again after link edge 4, counting the first edge that samples the input high as edge 1.
 
-The own epoch is kept through ``rst_link_n`` and steps by one as the link reset starts, and only ``rst_cfg_n`` clears it. A reset of both ``rst_cfg_n`` and ``rst_link_n`` therefore restarts the epoch from 0, as the plan describes in section Link initialization.
+The own epoch is kept through ``rst_link_n`` and steps by one as the link reset starts, and only ``rst_cfg_n`` clears it. A reset of both ``rst_cfg_n`` and ``rst_link_n`` therefore restarts the epoch from 0, as the plan describes in section Link initialization. The partner may then still have an INIT on the wire that echoes epoch 0 from the last handshake. If it arrives after the block has transferred its first INIT, it completes the new handshake while the partner still runs with its old sequence numbers and credits.
+
+To avoid this, whenever ``rst_cfg_n`` and ``rst_link_n`` are asserted together while the partner may be running, ``rst_link_n`` must be held for at least the ordered-set round trip of the link plus 16 link cycles. The round trip runs from a transfer at ``os_tx`` through the partner to the arrival of its reply at ``os_rx``, and includes the wire and MAC delays of both directions and the partner's reply time. For the 300 ns round trip of the requirements, 335 link cycles are always enough. Every INIT that the partner sent in reply to the old epoch then arrives while the link state is in reset and is ignored. A running partner sees only INITs without a valid echo after that, so it restarts and flushes before it answers. At power-on, when the partner has received nothing from the block since its own reset, the minimum length is enough.
 
 When the resets are asserted together, every port named in the table is in its reset state, and the resets can be released in any order. ``div_sync`` must pulse at least once while all three are asserted, as given in the integration notes.

@@ -146,7 +146,7 @@ Link initialization
 
 Each side is in one of two modes, INIT or RUN. It keeps its own 4-bit epoch E, the partner's epoch P and a valid bit Pv. E is cleared only by ``rst_cfg_n`` and increments at every entry to INIT, including the one that ``rst_link_n`` causes. A side enters RUN only on an echo that it receives after it has transferred at least one INIT of its current epoch.
 
-The epoch is kept through a link reset to guard against stale INIT ordered sets. If E returned to 0 at ``rst_link_n``, an INIT from the partner that still echoed the previous epoch 0 could arrive during the quiet time and take the side to RUN although the partner never flushed. A stale frame from the partner with sequence number 0 could then be accepted. A reset that asserts both ``rst_cfg_n`` and ``rst_link_n``, such as the power-on reset, restarts the epoch from 0, and this protection does not cover that case. A configuration reset alone also clears E, and the link keeps running.
+The epoch is kept through a link reset to guard against stale INIT ordered sets. If E returned to 0 at ``rst_link_n``, an INIT from the partner that still echoed the previous epoch 0 could arrive during the quiet time and take the side to RUN although the partner never flushed. A stale frame from the partner with sequence number 0 could then be accepted. A reset that asserts both ``rst_cfg_n`` and ``rst_link_n``, such as the power-on reset, restarts the epoch from 0, and this protection does not cover that case. For that case the interface specification, section Resets, sets a minimum length of ``rst_link_n`` that lets every such INIT arrive while the link is still in reset. A configuration reset alone also clears E, and the link keeps running.
 
 INIT is entered after ``rst_link_n``, on a write of ``CTRL.reinit``, and when a RUN side sees that the partner has restarted. A ``CTRL.reinit`` in INIT restarts the handshake with a new epoch, and a ``CTRL.reinit`` together with a received INIT makes one INIT entry. Entry flushes all protocol state in one link cycle. The transmitter stops launching, drops the frames in the gearbox and counts them, returns to sequence 0 with an empty window, and clears the used counts and the credit baselines. The receiver sets its expected sequence number to 0, leaves the waiting state, flushes its queue and counts the frames flushed, clears the delivered counts and stops delivery to the router. Pv is cleared.
 

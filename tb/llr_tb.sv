@@ -174,6 +174,23 @@ module llr_tb;
     end
   end
 
+  // scan clock, 100 MHz, stopped low
+  bit      scan_clock_on = 0;
+  realtime scan_rise_time = -1.0e9;
+
+  initial begin
+    forever begin
+      wait (scan_clock_on);
+      #5.0;
+      if (scan_clock_on) begin
+        scan_clk = 1;
+        scan_rise_time = $realtime;
+        #5.0;
+        scan_clk = 0;
+      end
+    end
+  end
+
   // div_sync is pulsed only at edges where all three clocks rise
   longint first_sync_edge = 4;
   always @(negedge clk_link) begin
@@ -251,6 +268,28 @@ module llr_tb;
         bench_error("config reset: AXI4-Lite ready or valid high");
       end
     end
+  end
+
+  // with scan_clk at the root every output comes from a register on a clock made from scan_clk, so it may
+  // change only just after a rising edge of scan_clk, never on clk_link alone
+  bit            scan_watch = 0;
+  logic [2047:0] scan_outputs = '0;
+  realtime       scan_tick_time = 0.0;
+
+  function automatic logic [2047:0] output_state();
+    return 2048'({mac_tx_tdata, mac_tx_tuser, mac_tx_tlast, mac_tx_tvalid, mac_rx_tready, os_tx_data, os_tx_valid,
+                  fab_tx_ready, fab_rx_data, fab_rx_vc, fab_rx_valid, cfg_awready, cfg_wready, cfg_bresp, cfg_bvalid,
+                  cfg_arready, cfg_rdata, cfg_rresp, cfg_rvalid, scan_out});
+  endfunction
+
+  always @(posedge tick) begin
+    logic [2047:0] state;
+    state = output_state();
+    if (scan_watch && state != scan_outputs && scan_rise_time < scan_tick_time - 0.05) begin
+      bench_error("scan clock: an output changed on clk_link with no scan_clk edge since the last cycle");
+    end
+    scan_outputs = state;
+    scan_tick_time = $realtime;
   end
 
   // the MAC sees an AXI4-Stream: a beat offered stays until taken, and receive is always ready out of reset
@@ -402,24 +441,35 @@ module llr_tb;
   // A return sampled at link edge t counts from the first fabric edge after t, and the ready bits set at a
   // fabric edge count its own transfer, so fab_tx_ready is compared with the state recorded at the previous
   // fabric edge. With credit_exact the router paces its offers, so a VC with credit must be granted.
+  // Every test starts the watch when its link first comes up. It stops at whatever flushes the credit state
+  // (a link reset, a reinit, a partner in INIT) and at scan mode, and starts again at the next link-up if the
+  // router has transferred nothing since, because the block then holds no credit.
   bit          credit_watch = 0;
   bit          credit_exact = 0;
   bit          watch_primed = 0;
+  bit          watch_resumable = 0;
+  int          watch_stop_admitted = 0;
   int          watch_used [NUM_VC];
   logic [6:0]  watch_last [NUM_VC];
   int          watch_granted [NUM_VC];
   int          watch_returns = 0;
   int          watch_errors = 0;
+  int          watch_edges = 0;
+  int          watch_full_edges = 0;
 
-  function automatic int watch_shared();
+  function automatic int shared_in_use(int counts [NUM_VC]);
     int total;
     total = 0;
     for (int v = 0; v < NUM_VC; v++) begin
-      if (watch_granted[v] > 1) begin
-        total += watch_granted[v] - 1;
+      if (counts[v] > 1) begin
+        total += counts[v] - 1;
       end
     end
     return total;
+  endfunction
+
+  function automatic int watch_shared();
+    return shared_in_use(watch_granted);
   endfunction
 
   // the block must have received every count the partner has reported
@@ -429,7 +479,16 @@ module llr_tb;
       watch_last[v] = partner.delivered[v];
     end
     watch_primed = 0;
+    watch_resumable = 0;
     credit_watch = 1;
+  endfunction
+
+  function automatic void watch_stop(bit resumable);
+    if (credit_watch) begin
+      credit_watch = 0;
+      watch_resumable = resumable;
+      watch_stop_admitted = router.admitted_total;
+    end
   endfunction
 
   function automatic void watch_report(string message);
@@ -442,13 +501,21 @@ module llr_tb;
   always @(posedge tick) begin
     longint edge_number;
     edge_number = now_edge + 1;
+    if (credit_watch && (!rst_link_n || partner.mode == 0)) begin
+      watch_stop(1);
+    end
+    if (credit_watch && scan_mode) begin
+      watch_stop(0);
+    end
     if (!credit_watch) begin
       watch_primed = 0;
     end else begin
       if (is_fab_edge(edge_number)) begin
         if (watch_primed) begin
           int shared;
+          int shared_now;
           shared = watch_shared();
+          shared_now = shared_in_use(watch_used);
           for (int v = 0; v < NUM_VC; v++) begin
             bit credit;
             credit = watch_granted[v] == 0 || shared < SHARED;
@@ -460,6 +527,20 @@ module llr_tb;
               watch_report($sformatf("credit watch: VC %0d not granted at edge %0d with %0d in use and %0d shared", v,
                                      edge_number - 2, watch_granted[v], shared));
             end
+          end
+
+          // A transfer on a VC that still holds a frame takes a shared credit, and must find the pool below its
+          // limit as counted at the previous fabric edge, which bounds the block's own count. The block's room
+          // for a second shared frame is then never needed with the pool full. The summary counts the edges
+          // that had the pool full and two or more shared credits returning.
+          watch_edges++;
+          if (shared >= SHARED && shared_now <= SHARED - 2) begin
+            watch_full_edges++;
+          end
+          if (fab_tx_valid && int'(fab_tx_vc) < NUM_VC && fab_tx_ready[fab_tx_vc] && watch_used[fab_tx_vc] > 0 &&
+              shared >= SHARED) begin
+            watch_report($sformatf("credit watch: VC %0d took a shared credit at edge %0d with the pool full", fab_tx_vc,
+                                   edge_number));
           end
         end
         if (fab_tx_valid && int'(fab_tx_vc) < NUM_VC && fab_tx_ready[fab_tx_vc]) begin
@@ -914,6 +995,9 @@ module llr_tb;
                             output logic [1:0] response);
     wait (!access_busy);
     access_busy = 1;
+    if (kind != ACCESS_READ && address[11:2] == REG_CTRL[11:2] && strobes[0] && data[0]) begin
+      watch_stop(1);
+    end
     access_kind = kind;
     access_address = address;
     access_data = data;
@@ -998,6 +1082,9 @@ module llr_tb;
         return;
       end
     end
+    if (watch_resumable && router.admitted_total == watch_stop_admitted) begin
+      watch_start();
+    end
   endtask
 
   // a later test of the run finds the resets already asserted by restart
@@ -1031,6 +1118,7 @@ module llr_tb;
   task automatic bring_up();
     power_up();
     wait_link_up(3000, "power-up");
+    watch_start();
   endtask
 
   // wait until both directions are empty, then account for every frame
@@ -1158,6 +1246,10 @@ module llr_tb;
       end
       $display("summary: %0d router frames admitted, %0d partner frames delivered, %0d and %0d lost to initialization",
                router.admitted_total, router.taken_total, tx_lost_total, rx_lost_total);
+    end
+    if (watch_edges > 0) begin
+      $display("credit watch: %0d fabric edges, %0d with the shared pool full and two or more shared credits returning",
+               watch_edges, watch_full_edges);
     end
   endtask
 
@@ -2097,6 +2189,107 @@ module llr_tb;
     credit_audit(3, "reinit audit");
   endtask
 
+  // resets of both rst_cfg_n and rst_link_n, each just after a handshake at epoch 0 that left the partner's
+  // done INIT on the wire
+  // STATUS is read until the link is up again. Running before an echo that the partner sent after the
+  // reset has arrived means that the old done INIT completed the handshake.
+  bit partner_restart_armed = 0;
+
+  always @(posedge tick) begin
+    if (partner_restart_armed && partner.block_init_seen) begin
+      partner.restart_request = 1;
+      partner_restart_armed = 0;
+    end
+  end
+
+  task automatic cold_reset(int link_hold, bit restart_partner, bit expect_stale, string what);
+    longint assert_edge;
+    longint start;
+    longint stale_edge;
+    int handshakes;
+    logic [31:0] status;
+    handshakes = partner.handshakes;
+    do begin
+      @(negedge clk_link);
+    end while (!is_cfg_edge(now_edge + 1));
+    assert_edge = now_edge + 1;
+    rst_link_n = 0;
+    rst_cfg_n = 0;
+    link_reset_from = assert_edge;
+    link_reset_to = -1;
+    cfg_reset_from = assert_edge;
+    cfg_reset_to = -1;
+    allow_tx_loss(assert_edge + 8);
+    while (!rst_link_n || !rst_cfg_n) begin
+      @(negedge clk_link);
+      if (now_edge + 1 == assert_edge + 7) begin
+        partner.block_reset();
+      end
+      if (now_edge + 1 == assert_edge + 16) begin
+        rst_cfg_n = 1;
+        cfg_reset_to = now_edge + 1;
+      end
+      if (now_edge + 1 == assert_edge + link_hold) begin
+        rst_link_n = 1;
+        link_reset_to = now_edge + 1;
+      end
+    end
+
+    // the partner restarts as the block's first INIT goes out, so both INITs cross on the wire
+    partner_restart_armed = restart_partner;
+    wait_edges(24);
+    start = now_edge;
+    stale_edge = -1;
+    while (!(partner.mode == 1 && partner.block_run_edge >= 0 && now_edge > partner.block_run_edge &&
+             partner.handshakes > handshakes)) begin
+      read_register(REG_STATUS, status);
+      if (status[0] && stale_edge < 0 && (partner.block_run_edge < 0 || partner.block_run_edge > now_edge)) begin
+        stale_edge = now_edge;
+      end
+      if (now_edge - start > 4000) begin
+        bench_error($sformatf("%s: link did not come up within 4000 cycles", what));
+        break;
+      end
+    end
+    wait_link_up(3000, what, handshakes);
+    partner_restart_armed = 0;
+    if (expect_stale) begin
+      if (stale_edge < 0) begin
+        bench_error($sformatf("%s: link reset of %0d cycles, expected a stale handshake", what, link_hold));
+      end else begin
+        $display("%s: link reset of %0d cycles, block running at edge %0d before the partner's new echo, as expected",
+                 what, link_hold, stale_edge);
+      end
+    end else if (stale_edge >= 0) begin
+      bench_error($sformatf("%s: link reset of %0d cycles, block running at edge %0d before the partner's new echo", what,
+                            link_hold, stale_edge));
+    end
+    expect_register(REG_STATUS, 32'h1, what);
+  endtask
+
+  task automatic test_epoch_reset();
+    int hold;
+    partner.delay_in = 150;
+    partner.delay_out = 150;
+    hold = partner.delay_in + partner.delay_out + 16;
+    bring_up();
+
+    // with the rule kept the partner restarts first, and traffic flows on the new link
+    cold_reset(hold, 0, 0, "epoch reset");
+    traffic(-1, -1);
+    wait_edges(800);
+    drain(8000, "epoch reset");
+
+    // both ends restart together, which leaves the partner's done INIT on the wire again
+    cold_reset(hold, 1, 0, "epoch reset with partner restart");
+
+    // minimum lengths: that done INIT takes the block to RUN while the partner still runs
+    cold_reset(8, 0, 1, "short epoch reset");
+    traffic(-1, -1);
+    wait_edges(800);
+    drain(8000, "short epoch reset");
+  endtask
+
   // random router back-pressure per VC, random MAC ready with the router at full rate
   task automatic test_backpressure();
     partner.delay_in = 20;
@@ -2517,6 +2710,7 @@ module llr_tb;
     check_register(REG_ERR_CREDIT, 0, 0, '0);
     check_register(REG_QUEUE_FULL_DROPS, 0, 0, '0);
     wait_link_up(3000, "registers");
+    watch_start();
     check_register(REG_ERR_ORDERED_SET, 0, 0, '0);
     check_register(REG_INIT_DROPS, 0, 0, '0);
     expect_register(REG_STATUS, 32'h1, "registers STATUS");
@@ -2980,6 +3174,113 @@ module llr_tb;
     traffic(-1, -1);
     wait_edges(1500);
     drain(6000, "scan mode");
+    scan_clock();
+
+    // a full reset after scan, then traffic both ways
+    restart();
+    bring_up();
+    traffic(-1, -1);
+    wait_edges(1000);
+    drain(6000, "after scan");
+  endtask
+
+  // scan_clk at the root, first with the dividers running (scan_en low), then in shift (scan_en high)
+  // The reads and reset edges below are counted in scan_clk edges. div_sync is held low, since a pulse
+  // sampled by scan_clk would move the phase.
+  task automatic scan_clock();
+    int handshake;
+    int scan_edges;
+    int reset_edge;
+    partner.active = 0;
+    router.check_stability = 0;
+    router.ready_mode = 2;
+    router.ready_mask = '0;
+    stream_checks = 0;
+    div_sync_period = 0;
+    wait_edges(20);
+    @(negedge clk_link);
+    scan_mode = 1;
+    scan_en = 0;
+    scan_watch = 1;
+    scan_clock_on = 1;
+    @(negedge scan_clk);
+    if (!cfg_arready || cfg_rvalid || fab_tx_ready != '1 || !mac_rx_tready) begin
+      bench_error($sformatf("scan clock: block not idle on scan_clk (arready %0d, rvalid %0d, fab_tx_ready %02h, mac_rx_tready %0d)",
+                            cfg_arready, cfg_rvalid, fab_tx_ready, mac_rx_tready));
+    end
+
+    // read of ID: the address is taken at a configuration edge, one scan edge in four, and rvalid is high
+    // from the next configuration edge until the one at which rready takes it
+    cfg_araddr = REG_ID;
+    cfg_arvalid = 1;
+    cfg_rready = 1;
+    handshake = -1;
+    scan_edges = 0;
+    while (scan_edges < 12) begin
+      @(negedge scan_clk);
+      scan_edges++;
+      if (handshake < 0) begin
+        if (!cfg_arready) begin
+          handshake = scan_edges;
+          cfg_arvalid = 0;
+        end else if (scan_edges == 4) begin
+          bench_error("scan clock: no read address taken in four scan_clk cycles");
+          handshake = 0;
+        end
+      end else begin
+        bit expected;
+        expected = scan_edges - handshake >= 4 && scan_edges - handshake < 8;
+        if (cfg_rvalid != expected || (cfg_rvalid && (cfg_rdata != ID_VALUE || cfg_rresp != RESP_OKAY))) begin
+          bench_error($sformatf("scan clock: %0d scan edges after the read address, rvalid %0d data %08h, expected rvalid %0d",
+                                scan_edges - handshake, cfg_rvalid, cfg_rdata, expected));
+        end
+      end
+    end
+    cfg_arvalid = 0;
+    cfg_rready = 0;
+
+    // all resets at once, sampled first one scan edge after a configuration edge: the router and MAC
+    // handshakes close after link edge 4, which is also the second fabric edge, the link outputs after link
+    // edge 5 and the AXI4-Lite readies after configuration edge 2
+    while ((scan_edges - handshake) % 4 != 0) begin
+      @(negedge scan_clk);
+      scan_edges++;
+    end
+    rst_link_n = 0;
+    rst_fab_n = 0;
+    rst_cfg_n = 0;
+    reset_edge = 0;
+    repeat (10) begin
+      bit open_router;
+      bit open_config;
+      @(negedge scan_clk);
+      reset_edge++;
+      open_router = reset_edge < 4;
+      open_config = reset_edge < 8;
+      if (mac_rx_tready != open_router || (fab_tx_ready != '0) != open_router || fab_rx_valid ||
+          (reset_edge >= 5 && (mac_tx_tvalid || os_tx_valid)) || cfg_arready != open_config) begin
+        bench_error($sformatf("scan clock: link edge %0d of the reset, mac_rx_tready %0d fab_tx_ready %02h arready %0d",
+                              reset_edge, mac_rx_tready, fab_tx_ready, cfg_arready));
+      end
+    end
+
+    $display("scan clock: read address taken at scan edge %0d, reset edges checked up to link edge %0d", handshake,
+             reset_edge);
+
+    // shift
+    scan_en = 1;
+    repeat (48) begin
+      @(negedge scan_clk);
+    end
+    scan_en = 0;
+    repeat (2) begin
+      @(negedge scan_clk);
+    end
+    scan_clock_on = 0;
+    @(negedge clk_link);
+    scan_mode = 0;
+    scan_watch = 0;
+    div_sync_period = 64;
   endtask
 
   // bench monitors as at time 0
@@ -2993,8 +3294,12 @@ module llr_tb;
     credit_watch = 0;
     credit_exact = 0;
     watch_primed = 0;
+    watch_resumable = 0;
+    watch_stop_admitted = 0;
     watch_returns = 0;
     watch_errors = 0;
+    watch_edges = 0;
+    watch_full_edges = 0;
     for (int v = 0; v < NUM_VC; v++) begin
       ready_run[v] = 0;
       watch_used[v] = 0;
@@ -3026,6 +3331,8 @@ module llr_tb;
     order_quiet_most = 0;
     order_history.delete();
     read_handshake_edge = -1;
+    scan_watch = 0;
+    partner_restart_armed = 0;
   endfunction
 
   // The second test of a run starts as from time 0. Every reset is asserted at an edge where all three clocks
@@ -3093,6 +3400,7 @@ module llr_tb;
       "replay_timer": test_replay_timer();
       "nak_stall": test_nak_stall();
       "scan_mode": test_scan_mode();
+      "epoch_reset": test_epoch_reset();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
   endtask
