@@ -49,5 +49,33 @@ check-clocks:
 # The damaged leaf must hold the latest clk_link sink, so an existing skew miss does not count.
 check-clocks-fails:
 	@$(call checks_expect_fail,checks/clock_report.sh $(CHECKS_CLOCK_DB) "$(CHECKS_CLOCK_SPEF)" tests/cases/checks/clock_skewed_leaf.tcl,driven by skewed_leaf_10)
+	@$(call checks_expect_fail,checks/clock_report.sh $(CHECKS_CLOCK_DB) "$(CHECKS_CLOCK_SPEF)" tests/cases/checks/clock_weak_leaf.tcl,(driven by weak_leaf))
 
 .PHONY: check-clocks check-clocks-fails
+
+# figures for the integration notes, from a final database and the sign-off run that read it
+CHECKS_FINAL_DB ?= build/flow/final.odb
+CHECKS_FINAL_SPEF ?= build/flow/final.spef
+CHECKS_POWER_RUN ?= build/signoff/llr
+
+port-budgets:
+	checks/port_budgets.sh $(CHECKS_FINAL_DB) $(CHECKS_FINAL_SPEF)
+
+port-budgets-fails:
+	@$(call checks_expect_fail,checks/port_budgets.sh $(CHECKS_FINAL_DB) $(CHECKS_FINAL_SPEF) tests/cases/checks/port_group_unmatched.tcl,BUDGETS FAIL: axi_ matches no port)
+
+pin-table:
+	PINS_DB=$(CHECKS_FINAL_DB) openroad -exit -no_init checks/pin_table.tcl
+
+scan-table:
+	SCAN_DB=$(CHECKS_FINAL_DB) openroad -exit -no_init checks/scan_table.tcl
+
+grid-edges:
+	GRID_DB=$(CHECKS_FINAL_DB) openroad -exit -no_init checks/grid_edges.tcl
+
+power-domains:
+	POWER_DB=$(CHECKS_FINAL_DB) POWER_RUN=$(CHECKS_POWER_RUN) openroad -exit -no_init checks/power_domains.tcl
+
+integration-figures: port-budgets pin-table scan-table grid-edges power-domains
+
+.PHONY: port-budgets port-budgets-fails pin-table scan-table grid-edges power-domains integration-figures

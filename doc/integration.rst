@@ -1,7 +1,33 @@
 Tetrahedrite-LLR Integration Notes
 ==================================
 
-Tetrahedrite-LLR is delivered as one hard port tile, and the training accelerator places 18 of them side by side along the SerDes row. Each tile abuts the SerDes row on its south edge and the next port on its east edge, and connects to its MAC and to the fabric router through pins on its north edge. The chip provides the link clock, a divider alignment pulse, three resets and the configuration bus, and its neighbours must follow the rules below. Port names, timing budgets and protocol behaviour are given in the interface specification.
+Tetrahedrite-LLR is delivered as one hard port tile, and the training accelerator places 18 of them side by side along the SerDes row. Each tile abuts the SerDes row on its south edge, has the next port to its east beyond a routing channel, and connects to its MAC and to the fabric router through pins on its north edge. The chip provides the link clock, a divider alignment pulse, three resets and the configuration bus, and its neighbours must follow the rules below. Port names, timing budgets and protocol behaviour are given in the interface specification.
+
+Figures marked run 8 come from the layout of run 8 (the flow at commit 665b754 to route, ECO at ae895e0). The make targets named with them rebuild them for another layout, given its final database, parasitics and sign-off run in ``CHECKS_FINAL_DB``, ``CHECKS_FINAL_SPEF`` and ``CHECKS_POWER_RUN`` (``CHECKS_CLOCK_DB`` and ``CHECKS_CLOCK_SPEF`` for the clock report). ``make integration-figures`` runs all of them but the clock report.
+
+Tiling
+------
+
+The tile is 296.19 um wide and 123.39 um tall, and it is placed in orientation R0 only. The north pins of every copy must follow the order in which the MAC and the router place theirs, and only the unmirrored tile gives that order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Orientation
+     - Effect
+     - Allowed
+   * - R0
+     - as designed
+     - yes
+   * - MY
+     - The north order runs ``fab_rx_``, ``fab_tx_``, ``div_sync`` and ``clk_link``, ``os_rx_``, ``os_tx_``, ``mac_rx_``, ``mac_tx_`` from west to east, every bus with its highest bit to the west, so the router buses stand where the MAC expects its own and every bus would cross its neighbour's. The west pins move to the east edge.
+     - no
+   * - MX, R180
+     - The north pins face the SerDes row.
+     - no
+
+The abstract obstructs M1 to M7 over the whole outline, so the west pins (AXI4-Lite, resets and scan) can only be reached from outside the tile. Above M7 it blocks only the M8 straps and the M9 supply pins, and the chip may route over the tile between them. In a row of abutted copies the west edge of every copy but the westmost faces the east edge of its neighbour, and no route can reach those pins. The row must therefore leave a routing channel west of every copy. Routed on every other track of M5 and M7, as the pins are, a channel carries 18.2 signals per um, and the 144 west pins need at least 7.9 um. A copy pitch of 307.8 um (38 pitches of the M9 supply straps) gives an 11.61 um channel and keeps the supply straps of all copies on one grid (see Power). The north pins stay 4.04 um from the west corner and 4.08 um from the east corner, so a channel can be entered from the north, provided the MAC and router neighbours leave it open. The SerDes row and the north neighbours must follow the same copy pitch.
 
 Clocks and div_sync
 -------------------
@@ -16,6 +42,43 @@ The phase of both divided clocks is set by ``div_sync``. The chip must drive it 
 
 ``scan_clk`` enters on the west edge and is used only in shift mode, at 100 MHz.
 
+The chip balances ``clk_link`` at each port against the insertion delay below. The port budgets are counted from the mean arrival at the tile's registers, so the MAC and router registers of a port must see ``clk_link`` with that mean delay added. The Liberty models carry the spread as their minimum and maximum clock tree paths.
+
+.. list-table:: clk_link insertion delay in ps, run 8
+   :header-rows: 1
+   :widths: 16 14 14 14 21 21
+
+   * - Corner
+     - Mean
+     - Minimum
+     - Maximum
+     - Liberty minimum (rise)
+     - Liberty maximum (rise)
+   * - slow
+     - 387.0
+     - 346.7
+     - 423.5
+     - 336.3
+     - 429.4
+   * - typical
+     - 288.9
+     -
+     -
+     - 251.2
+     - 327.1
+   * - fast
+     - 233.7
+     - 207.7
+     - 269.0
+     - 202.8
+     - 273.1
+
+The slow and fast rows are from the clock report (``make check-clocks``) over the 10,342 clk_link sinks, the typical mean from the clock arrival figure of the sign-off run of run 8, and the Liberty columns from the models of ``make views``. Run 8 misses the specification's insertion target of 350 ps at the slow corner.
+
+``div_sync`` is checked against its window of 0 to 376 ps after the ``clk_link`` edge at each port's boundary. The margins that run 8 leaves inside the window are the port budget figures of the ``div_sync`` group: 237.6 ps late and 82.8 ps early at the slow corner, 387.5 ps late and 24.0 ps early at the fast corner. The chip's distribution must bring the one pulse to all 18 ports and the router within the window, in the same link cycle.
+
+The tile must leave at least 5 ps of hold margin at every port at the fast corner, because the same paths timed flat in the chip's netlist read a few ps worse than in the tile's own run. Run 8 leaves 8.1 ps at the ``fab_`` inputs, the smallest of the port groups (see Port budgets).
+
 Reset sequencing
 ----------------
 
@@ -28,7 +91,7 @@ The resets are asynchronous inputs, synchronized inside the tile, and all flip-f
 
 After ``rst_link_n`` is released the tile initializes the link with its partner by itself. Any one reset may later be asserted alone during traffic, with the same minimum length. The interface specification lists what each port shows during and after each reset.
 
-The tile's link epoch is kept through ``rst_link_n`` and cleared only by ``rst_cfg_n``, so that a stale INIT from the partner cannot complete a new handshake after a link reset. A reset of both ``rst_cfg_n`` and ``rst_link_n``, as in the power-on sequence above, restarts the epoch, and this protection does not cover that case.
+The tile's link epoch is kept through ``rst_link_n`` and cleared only by ``rst_cfg_n``, so that a stale INIT from the partner cannot complete a new handshake after a link reset. A reset of both ``rst_cfg_n`` and ``rst_link_n`` restarts the epoch from 0, and a stale INIT of epoch 0 could then complete the handshake while the partner still runs. Whenever the chip asserts both while the link partner may be running, it must therefore hold ``rst_link_n`` for at least the ordered-set round trip of the link plus 16 link cycles, as the interface specification gives in section Resets. At power-on, when the partner has received nothing from the tile since its own reset, the minimum lengths of step 3 are enough.
 
 MAC and link partner
 --------------------
@@ -48,6 +111,114 @@ Configuration bus
 -----------------
 
 The configuration master connects through AXI4-Lite with 12-bit byte addresses, 32-bit data and no protection signals. It runs on clk_cfg with a budget of 2.07 ns. A link reset leaves the bus working, so software can read the statistics while the link restarts.
+
+Port budgets
+------------
+
+Every port is timed against the budget of the interface specification, written as input and output delays in the functional SDC against the mean clock arrival. The table gives the worst slack left in each port group at each corner, from ``make port-budgets`` on the final database with its extracted parasitics, one corner per session. A positive figure is margin that the chip may use. The ``fab_`` group is the router, ``cfg_`` the AXI4-Lite bus, and ``div_sync`` has no outputs.
+
+.. list-table:: Worst slack at the ports in ps, run 8
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Group
+     - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - ``mac_``
+     - slow
+     - 14.2
+     - 12.3
+     - 80.9
+     - 100.0
+   * - ``mac_``
+     - typical
+     - 155.2
+     - 16.0
+     - 222.7
+     - 71.7
+   * - ``mac_``
+     - fast
+     - 227.5
+     - 11.2
+     - 295.2
+     - 54.7
+   * - ``os_``
+     - slow
+     - -36.9
+     - 50.2
+     - 326.4
+     - 105.7
+   * - ``os_``
+     - typical
+     - 151.8
+     - 27.0
+     - 393.3
+     - 68.9
+   * - ``os_``
+     - fast
+     - 254.9
+     - 10.6
+     - 430.6
+     - 47.2
+   * - ``fab_``
+     - slow
+     - 112.1
+     - 52.7
+     - 324.5
+     - 63.5
+   * - ``fab_``
+     - typical
+     - 371.8
+     - 27.8
+     - 485.1
+     - 50.2
+   * - ``fab_``
+     - fast
+     - 514.1
+     - 8.1
+     - 579.5
+     - 41.6
+   * - ``cfg_``
+     - slow
+     - 517.3
+     - 128.6
+     - 1156.1
+     - 57.8
+   * - ``cfg_``
+     - typical
+     - 910.9
+     - 44.4
+     - 1268.6
+     - 70.4
+   * - ``cfg_``
+     - fast
+     - 1098.3
+     - 24.0
+     - 1360.2
+     - 49.5
+   * - ``div_sync``
+     - slow
+     - 237.6
+     - 82.8
+     -
+     -
+   * - ``div_sync``
+     - typical
+     - 335.8
+     - 45.0
+     -
+     -
+   * - ``div_sync``
+     - fast
+     - 387.5
+     - 24.0
+     -
+     -
+
+Run 8 misses the ``os_`` input budget at the slow corner by 36.9 ps, on the path from ``os_rx_data`` through the CRC-8 check into ``u_os_rx.set_clean``. A 106 ps hold buffer sits at the port input on that path. The miss is one of the setup misses of run 8, and until it is closed ``os_rx`` must arrive 36.9 ps inside its budget at the slow corner.
 
 Pins
 ----
@@ -93,36 +264,412 @@ The north edge carries the MAC, ordered-set and router buses, with pins on M5 an
 
 Every bus is in ascending bit order, bit 0 to the west. The pin counts are for NUM_VC = 8. The MAC and ordered-set groups lie in the west half and the router groups in the east half. The west edge carries the AXI4-Lite bus, the three resets and the scan ports (144 pins), on M4 and M6 at most on every other track. The south and east edges carry no pins. Exact pin positions are given by the LEF abstract.
 
+.. list-table:: Pins by edge and layer, run 8
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Edge
+     - Layer
+     - Pins
+     - Direction of the layer
+   * - north
+     - M5
+     - 1,913
+     - vertical
+   * - north
+     - M7
+     - 1,426
+     - vertical
+   * - west
+     - M4
+     - 82
+     - horizontal
+   * - west
+     - M6
+     - 62
+     - horizontal
+
+The supply pins are 36 VDD and 36 VSS straps on M9 (see Power). On the north edge a pin may stand on every other track of M5 and M7, which gives 5,400 places over the 296.19 um edge.
+
+.. list-table:: North edge fill, run 8
+   :header-rows: 1
+   :widths: 22 16 16 14 16 16
+
+   * - Part
+     - Pins
+     - Places
+     - Fill
+     - First pin (um)
+     - Last pin (um)
+   * - west half
+     - 1,258
+     - 2,700
+     - 46.6%
+     - 4.044
+     - 147.948
+   * - east half
+     - 2,081
+     - 2,700
+     - 77.1%
+     - 148.112
+     - 292.112
+   * - whole edge
+     - 3,339
+     - 5,400
+     - 61.8%
+     - 4.044
+     - 292.112
+
+The pins are spread evenly over each half, so they reach from 4.04 um to 292.11 um while filling 61.8% of the places. The tables are printed by ``make pin-table``.
+
 Scan
 ----
 
-The tile has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, each within one clock domain. For shift, ``scan_mode`` and ``scan_en`` are held high and ``scan_clk`` runs at up to 100 MHz. ``scan_mode`` then selects ``scan_clk`` at the clock root and ``scan_en`` opens the three clock gates, so all flip-flops shift on ``scan_clk``. In functional mode both are held low. The chain lengths are given by the scan-inserted netlist.
+The tile has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, each within one clock domain. For shift, ``scan_mode`` and ``scan_en`` are held high and ``scan_clk`` runs at up to 100 MHz. ``scan_mode`` then selects ``scan_clk`` at the clock root, and ``scan_en`` holds every clock gate open, the three root gates included, and selects the scan input of every register. The dividers are therefore bypassed and all flip-flops shift on ``scan_clk``. In functional mode both are held low, and the functional SDC holds ``scan_clk`` and ``scan_in`` at 0. In shift mode ``scan_in`` and ``scan_out`` have 2 ns of the 10 ns period outside the tile, and the tester holds ``clk_link`` low and the functional inputs still.
+
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains hold 13,610 registers, 10,322 on clk_link, 3,151 on clk_fab and 137 on clk_cfg, and the longest chain takes 939 shift cycles, 9.39 us at 100 MHz. The table is printed by ``make scan-table``, which traces each chain in the final database from ``scan_out`` back to ``scan_in`` and finds each register's clock at its root gate.
+
+.. list-table:: Scan chains, run 8
+   :header-rows: 1
+   :widths: 8 12 10 35 35
+
+   * - Chain
+     - Clock
+     - Length
+     - First register (after ``scan_in``)
+     - Last register (before ``scan_out``)
+   * - 0
+     - clk_link
+     - 938
+     - ``mac_tx_tdata[33]$_DFFE_PP_``
+     - ``u_tx_egress.skid_data[3][61]$_DFFE_PP_``
+   * - 1
+     - clk_fab
+     - 788
+     - ``u_tx_ingress.frame_data[1][530]$_DFFE_PP_``
+     - ``u_tx_ingress.frame_data[1][557]$_DFFE_PP_``
+   * - 2
+     - clk_link
+     - 939
+     - ``u_tx_egress.skid_data[3][66]$_DFFE_PP_``
+     - ``u_tx_egress.skid_data[2][57]$_DFFE_PP_``
+   * - 3
+     - clk_fab
+     - 788
+     - ``u_tx_ingress.frame_data[1][529]$_DFFE_PP_``
+     - ``u_tx_ingress.frame_data[1][543]$_DFFE_PP_``
+   * - 4
+     - clk_fab
+     - 787
+     - ``u_tx_ingress.frame_data[1][575]$_DFFE_PP_``
+     - ``u_tx_ingress.frame_data[1][548]$_DFFE_PP_``
+   * - 5
+     - clk_link
+     - 938
+     - ``u_tx_egress.skid_data[3][33]$_DFFE_PP_``
+     - ``u_tx_egress.skid_data[3][39]$_DFFE_PP_``
+   * - 6
+     - clk_link
+     - 938
+     - ``u_tx_egress.skid_data[3][93]$_DFFE_PP_``
+     - ``u_tx_egress.skid_data[3][90]$_DFFE_PP_``
+   * - 7
+     - clk_link
+     - 939
+     - ``u_tx_egress.skid_data[3][88]$_DFFE_PP_``
+     - ``u_tx_egress.s3_data[75]$_DFF_P_``
+   * - 8
+     - clk_fab
+     - 788
+     - ``u_tx_ingress.frame_data[1][33]$_DFFE_PP_``
+     - ``u_tx_ingress.frame_data[0][79]$_DFFE_PP_``
+   * - 9
+     - clk_link
+     - 938
+     - ``u_tx_egress.s1_data[106]$_DFF_P_``
+     - ``u_tx_egress.s1_data[105]$_DFF_P_``
+   * - 10
+     - clk_link
+     - 939
+     - ``u_tx_egress.s1_data[121]$_DFF_P_``
+     - ``u_tx_egress.s1_data[54]$_DFF_P_``
+   * - 11
+     - clk_link
+     - 938
+     - ``u_tx_egress.s1_data[65]$_DFF_P_``
+     - ``u_tx_egress.s1_data[51]$_DFF_P_``
+   * - 12
+     - clk_cfg
+     - 137
+     - ``u_regs.write_address[8]$_DFFE_PP_``
+     - ``cfg_rdata[20]$_SDFFE_PN0P_``
+   * - 13
+     - clk_link
+     - 938
+     - ``u_tx_egress.s1_data[47]$_DFF_P_``
+     - ``u_tx_egress.s1_data[39]$_DFF_P_``
+   * - 14
+     - clk_link
+     - 939
+     - ``u_tx_egress.s1_data[28]$_DFF_P_``
+     - ``u_tx_egress.s1_data[8]$_DFF_P_``
+   * - 15
+     - clk_link
+     - 938
+     - ``u_tx_egress.s2_data[150]$_DFF_P_``
+     - ``u_tx_egress.s1_data[138]$_DFF_P_``
 
 Power
 -----
 
-The supply pins are the M9 straps of the tile's power mesh. The tile's own static IR drop is held to 3% per rail, measured from these pins. The chip's drop down to the pins adds to it, so the chip's budget must allow for both. The tile's IR-drop figures use 6 mW for each replay macro and 2.5 mW for each queue macro and rest on typical-only macro models, so they are estimates.
+The power grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9 whose M9 straps are the tile's supply pins, 36 for VDD and 36 for VSS. The figures below are printed by ``make grid-edges`` from the final database.
+
+.. list-table:: Supply grid, run 8
+   :header-rows: 1
+   :widths: 10 14 12 22 10 10 22
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of each net (um)
+     - From x (um)
+     - To x (um)
+     - Use
+   * - M1
+     - horizontal
+     - 0.018
+     - 0.54
+     - 2.16
+     - 294.03
+     - cell rails
+   * - M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - 2.16
+     - 294.03
+     - cell rails
+   * - M5
+     - vertical
+     - 0.120
+     - 5.4, and 2.7 over the macros
+     - 2.40
+     - 292.28
+     - straps, macro supply bars
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - 2.40
+     - 292.28
+     - straps
+   * - M7
+     - vertical
+     - 0.544
+     - 8.1
+     - 3.89
+     - 288.73
+     - straps
+   * - M8
+     - horizontal
+     - 1.6
+     - 8.1
+     - 3.36
+     - 290.46
+     - mesh
+   * - M9
+     - vertical
+     - 1.6
+     - 8.1
+     - 3.36
+     - 290.46
+     - mesh and supply pins
+
+No rail or strap reaches the outline. Every one stops inside the core, which ends 2.16 um from each edge, so two copies never share a supply wire and each copy is fed through its own M9 straps. The horizontal layers lie at the same heights in every copy. The vertical straps repeat every 8.1 um, and 296.19 um is 36.57 pitches, so with abutted copies the pattern moves 4.59 um from one copy to the next and the same-net M9 straps on either side of a joint stand 12.69 um apart. At the copy pitch of 307.8 um named under Tiling the joint becomes 24.3 um, three pitches, and the M9 straps of all 18 copies fall on one 8.1 um grid that the chip's grid above them can follow.
+
+.. list-table:: Vertical straps at the west and east edges, run 8
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - Layer
+     - Net
+     - First strap centre from the west edge (um)
+     - Last strap centre from the east edge (um)
+   * - M5
+     - VSS
+     - 2.460
+     - 4.166
+   * - M5
+     - VDD
+     - 2.652
+     - 3.974
+   * - M7
+     - VSS
+     - 4.160
+     - 8.530
+   * - M7
+     - VDD
+     - 4.960
+     - 7.730
+   * - M9
+     - VSS
+     - 4.160
+     - 8.530
+   * - M9
+     - VDD
+     - 6.160
+     - 6.530
+
+The chip must feed every M9 strap of both nets over its whole length, from y = 2.151 um to 121.239 um. The IR analysis assumed this feed, because the sign-off feeds a net over all its block pins on their highest layer and the configuration names no other source points. Fewer or shorter connections give a larger drop than the figures below.
+
+.. list-table:: Static IR drop at the typical corner (0.70 V), run 8
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Rail
+     - Drop
+     - Worst place
+   * - VDD
+     - 1.27% (8.89 mV)
+     - ``place7336`` at (224.478, 53.19) um
+   * - VSS
+     - 1.24% (8.68 mV)
+     - ``clkbuf_macro_13`` at (224.748, 34.02) um
+
+The figures are from the sign-off run of run 8 (its ``ir`` check, in ``build/signoff/run8``), at the workload power of 189.2 mW with 6 mW for each replay macro and 2.5 mW for each queue macro added to the macros' own power. They rest on typical-only macro models, so they are estimates. The chip's drop down to the pins adds to the tile's own, and the specification's limit of 3% per rail is shared between the two levels. Run 8 uses 1.27% of it, which leaves 1.73% (12.1 mV) for the chip's grid down to the M9 straps.
+
+The power at the workload comes from the same sign-off run. Its ``power`` check ran the bench's sustained workload (``test=workload``, 5,278 ns) on the final database with the parasitics that it extracted, in the functional mode at the typical corner, with the activity of all 237,900 pins, and wrote the power of every instance to ``power/instances.tsv``. ``make power-domains`` reads that file and sorts each instance by clock in the final database. A cell on a clock tree counts with the clock that it carries, and any other cell with the clocks that launch the data at its outputs. The workload makes only a few AXI4-Lite accesses, so the configuration domain shows little more than its clock tree. Leakage is 2.63 mW in all, 2.58 mW of it in the macros.
+
+.. list-table:: Power at the workload by clock, run 8
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Part
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Total (mW)
+   * - clk_link logic and registers
+     - 51,875
+     - 16.27
+     - 13.22
+     - 29.52
+   * - clk_link tree
+     - 654
+     - 2.15
+     - 3.53
+     - 5.68
+   * - clk_fab logic and registers
+     - 10,204
+     - 2.53
+     - 1.40
+     - 3.93
+   * - clk_fab tree
+     - 147
+     - 0.31
+     - 0.55
+     - 0.86
+   * - logic between clk_fab and clk_link
+     - 5,066
+     - 0.34
+     - 0.91
+     - 1.26
+   * - clk_cfg logic, registers and tree
+     - 784
+     - 0.02
+     - 0.03
+     - 0.05
+   * - logic between clk_cfg and the other clocks
+     - 1,280
+     - below 0.01
+     - below 0.01
+     - below 0.01
+   * - replay and queue macros
+     - 20
+     - 80.10
+     - 1.18
+     - 83.86
+   * - fill, taps and ties
+     - 97,916
+     -
+     -
+     - below 0.01
+   * - standard cells and macros by Liberty
+     -
+     - 101.73
+     - 20.82
+     - 125.18
+   * - fixed macro power added
+     -
+     -
+     -
+     - 64.00
+   * - tile
+     -
+     -
+     -
+     - 189.18
+
+.. list-table:: Macro power at the workload, run 8
+   :header-rows: 1
+   :widths: 34 10 18 18 20
+
+   * - Macro
+     - Count
+     - Liberty (mW)
+     - Fixed (mW)
+     - Total (mW)
+   * - fakeram_256x128 (replay)
+     - 4
+     - 12.36
+     - 24.00
+     - 36.36
+   * - fakeregfile_128x64 (queue)
+     - 16
+     - 71.50
+     - 40.00
+     - 111.50
+
+The fixed macro power is the specification's figure for the analysis, which the sign-off adds to each macro's Liberty power. Both rest on typical-only models, so the macro rows are estimates.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. None of them is kept in the repository.
+``make views`` builds every view into ``views/`` of the flow's build folder, from the final database of a clean checkout's flow. None of them is kept in the repository. Each corner's parasitics and timing model are written in an OpenROAD session of their own (``flow/views.tcl`` with ``VIEW_CORNER`` set to slow, typical or fast), because with several corners loaded the fast model takes slow delays. The slow session also writes the netlist, the abstract, the DEF and the GDS. A session of its own then reads the abstract and the models back and checks them (``flow/views_check.tcl``, which ``make views-check-fails`` shows failing on a moved pin and on a pin that turned direction), and each mode's constraints are written in a session of their own (``flow/views_sdc.tcl`` with ``VIEW_MODE``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 14 20 33 33
 
    * - View
+     - File
      - Content
-   * - GDS
-     - layout of the tile
-   * - LEF
-     - abstract of the tile with outline, pins and routing obstructions
-   * - Liberty
-     - timing abstract of the tile in functional mode at the slow and fast corners. The paths through the macros rest on typical-only models and are estimates.
+     - Checked by
    * - Netlist
-     - scan-inserted Verilog netlist of the routed tile
+     - ``llr.v``
+     - scan-inserted Verilog netlist of the routed tile, without fill, taps and decaps
+     - ``make check-slvt`` on the file for run 8 (71,556 cells, no SLVT)
+   * - LEF
+     - ``llr.lef``
+     - abstract with the outline, every signal pin as placed, blockages over the whole outline on M1 to M7 and over the straps on M8, and the supply pins on the M9 straps
+     - ``flow/views_check.tcl`` reads the LEF back and compares every pin's layer and box with the final database, and the supplies' layer with M9
+   * - Liberty
+     - ``llr_slow.lib``, ``llr_typical.lib``, ``llr_fast.lib``
+     - timing model of the functional mode at each corner, from the functional SDC without port driving cells (the clock port included) and the corner's SPEF, with VDD and VSS as supply pins at the corner's voltage. Paths through the macros rest on typical-only models and are estimates.
+     - ``flow/views.tcl`` fails if a driving cell is left in the constraints, and ``flow/views_check.tcl`` reads the three models back and compares their pins and directions with the abstract
    * - SPEF
-     - parasitics extracted from the routed tile
+     - ``llr_slow.spef``, ``llr_typical.spef``, ``llr_fast.spef``
+     - parasitics extracted at each corner. The kit's rule file has one RC model, so the three files carry the same parasitics.
+     - compared by hand for run 8 with the sign-off's own extraction, which they equal apart from the date line
    * - SDC
-     - constraints for the ``func`` and ``shift`` modes
+     - ``llr_func.sdc``, ``llr_shift.sdc``
+     - constraints of the two modes as signed off, resolved against the built tree, port driving cells and loads included
+     - read back by hand for run 8 with the final database and SPEF in place of the source constraints, which gives the same worst setup and hold slack at the slow corner (-62.4 and 12.3 ps in ``func``, 220.8 and 17.5 ps in ``shift``)
+   * - DEF
+     - ``llr.def``
+     - routed layout, written before extraction, as the finish stage leaves it
+     - not checked as a view
+   * - GDS
+     - ``llr.gds``
+     - layout of the tile
+     - DRC and LVS of the sign-off run of run 8 on the same file

@@ -92,11 +92,19 @@ final: finish
 
 .PHONY: flow-libs synth floorplan pdn scan place place-report early check-floorplan check-floorplan-fails check-flow-fails cts route eco finish final
 
-# hand-off views: netlist, abstract, timing models by corner, constraints, parasitics and GDS
+# hand-off views: netlist, abstract, DEF, GDS, parasitics and timing models by corner, constraints by mode
 views: finish
-	@$(FLOW_STAGE) views $(FLOW_BUILD)/views/llr_fast.lib \
-	  "$(FLOW_BUILD)/finish.stamp $(FLOW_COMMON) constraints/func.sdc flow/views.tcl" \
-	  "VIEW_CORNER=slow $(FLOW_OPENROAD) flow/views.tcl && VIEW_CORNER=fast $(FLOW_OPENROAD) flow/views.tcl"
+	@$(FLOW_STAGE) views $(FLOW_BUILD)/views/llr_shift.sdc \
+	  "$(FLOW_BUILD)/finish.stamp $(FLOW_COMMON) constraints/func.sdc constraints/shift.sdc flow/views.tcl flow/views_sdc.tcl flow/views_check.tcl" \
+	  "VIEW_CORNER=slow $(FLOW_OPENROAD) flow/views.tcl && VIEW_CORNER=typical $(FLOW_OPENROAD) flow/views.tcl \
+	  && VIEW_CORNER=fast $(FLOW_OPENROAD) flow/views.tcl && $(FLOW_OPENROAD) flow/views_check.tcl \
+	  && VIEW_MODE=func $(FLOW_OPENROAD) flow/views_sdc.tcl && VIEW_MODE=shift $(FLOW_OPENROAD) flow/views_sdc.tcl"
 	@ls $(FLOW_BUILD)/views
 
-.PHONY: views
+# The check of the abstract and the timing models must fail on a moved pin and on a pin that turned direction.
+views-check-fails: views
+	@for case in tests/cases/views/*.tcl; do \
+	  flow/expect_fail.sh $$case 'VIEWS_DAMAGE=$$CASE $(FLOW_OPENROAD) flow/views_check.tcl' || exit 1; \
+	done
+
+.PHONY: views views-check-fails
