@@ -73,3 +73,23 @@ picture: place
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture/place.def doc/layout_placed.png 900
 
 .PHONY: picture
+
+# Pictures and figures of a finished run are read from FLOW_BUILD and never start the flow, so that a
+# run can be drawn after the scripts have moved on. PICTURE_LABEL names the run in the pictures' titles.
+PICTURE_LABEL ?= $(notdir $(abspath $(FLOW_BUILD)))
+
+# routed layout, clock trees and global-route usage
+pictures:
+	$(FLOW_OPENROAD) scripts/picture_data.tcl
+	$(PYTHON_EXE) scripts/pictures.py $(FLOW_BUILD) "$(PICTURE_LABEL)" doc
+
+release-figures:
+	$(FLOW_OPENROAD) scripts/release_figures.tcl
+
+release-figures-fails:
+	@$(call checks_expect_fail,RELEASE_DAMAGE=tests/cases/checks/release_no_cells.tcl $(FLOW_OPENROAD) scripts/release_figures.tcl,FIGURES FAIL: no standard cells)
+
+hold-classes:
+	$(FLOW_OPENROAD) scripts/hold_classes.tcl
+
+.PHONY: pictures release-figures release-figures-fails hold-classes
