@@ -362,7 +362,7 @@ The four replay macros stand in the south-west corner in two facing pairs with t
 
 The north edge carries the MAC, ordered-set and router buses. From west to east they are ``mac_tx_``, ``mac_rx_``, ``os_tx_``, ``os_rx_``, ``clk_link`` and ``div_sync`` at the centre, ``fab_tx_`` and ``fab_rx_``. Within a group the signals follow the order of the port table in the interface specification, and each bus is in ascending bit order with bit 0 to the west. The west edge carries AXI4-Lite, the resets and scan. The south edge abuts the SerDes row and the east edge the next port, so neither carries pins. North pins are on M5 and M7, at most every other track. The west pins are on M4 and M6, the horizontal layers, because a pin on a vertical layer at a vertical edge has no access point for the router. Signal routing uses M1 to M7.
 
-The power grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are the supply pins of the block. The M5 straps cross the macros and reach their M4 supply stripes. Straps stop short of the north pin band, and M7 carries no straps, so the pin tracks stay free. The strap pitches are set from the first IR-drop run against the specification's limit of 3% per rail, with 6 mW for each replay macro and 2.5 mW for each queue macro (64 mW in all). The block is one level, so the whole limit applies to it. Its IR-drop figures rest on the typical macro models and are estimates.
+The power grid has M1 and M2 rails, M5 and M6 straps, and an M7, M8 and M9 mesh at an 8.1 um pitch whose M9 straps are the supply pins of the block. The M5 straps cross the macros and reach their M4 supply stripes. Every strap stops inside the core, short of the north pin band, so the pin tracks stay free. The strap pitches are set from the first IR-drop run against the specification's limit of 3% per rail, with 6 mW for each replay macro and 2.5 mW for each queue macro (64 mW in all). The block is one level, so the whole limit applies to it. Its IR-drop figures rest on the typical macro models and are estimates.
 
 Clock tree
 ----------

@@ -41,8 +41,9 @@ if {$mode eq "func"} {
 if {[llength $critical]} {
   set_dont_touch $critical
 }
-global_route -start_incremental
-repair_hold 5 0
+# The margin of 8 ps covers the reroute, which moved fast-corner hold slack by a few ps.
+global_route -start_incremental -allow_congestion
+repair_hold 8 0
 if {[llength $critical]} {
   unset_dont_touch $critical
 }

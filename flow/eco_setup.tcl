@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 # slew, setup and hold at the slow corner on the extracted wires
 # Setup is repaired by resizing alone, because new buffers on a critical path would be timed without
 # wires. Resizing calls back into the global router, which crashes without a global route in the session.
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design_all
 repair_setup 10 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_hold 5 5

@@ -23,7 +23,7 @@ set before_cells {}
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_setup 5 -sequence vt_swap
 set swapped {}
 foreach inst [$block getInsts] {

@@ -21,14 +21,15 @@ report_corners global_route_before
 # repair against the routed estimate
 # Setup reads worse on global routes than on placement estimates, and the slow corner sees hold misses on
 # the crossings where the divided trees arrive late, so both are repaired here before any wire is fixed.
-global_route -start_incremental
+# The incremental route stops on the few edges left over (GRT-0232) unless it too allows congestion.
+global_route -start_incremental -allow_congestion
 repair_design_all
 repair_setup 35
 repair_hold 5 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_corners global_route
 
