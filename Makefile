@@ -51,6 +51,8 @@ ci:
 # Full sign-off from the sources: the flow to GDS and the hand-off views, the project's own checks on the
 # final layout, then the sign-off tool. Every step runs even when an earlier one fails, and any failure
 # fails the target.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, which the record check compares every later run with.
+SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS := check-floorplan check-clocks check-reset-clocks check-scan-shift check-xprop check-slvt
 signoff: views
 	@status=0; \
@@ -60,7 +62,7 @@ signoff: views
 	    CHECKS_CLOCK_SPEF=$(FLOW_BUILD)/final.spef \
 	    || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
 	done; \
-	signoff run signoff/llr.toml || status=1; \
+	signoff run signoff/llr.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 .PHONY: help lint bench test-model signoff-fast ci signoff
