@@ -23,42 +23,13 @@ puts "eco cells added or resized $changed"
 # With nothing changed the routed database is kept as it is, since the repair sessions' copies have lost
 # their patch wires to the extraction.
 # A detailed route over the old wires of nets that an incremental global route had given new guides
-# stopped converging (over two million markers at 80% of its first pass), so every data wire is removed
-# and the design is routed again, with the global route settings of the routing stage. The clock wires
-# stay: rerouted, they moved the fast-corner arrivals by up to 25 ps and undid the hold repair.
-proc clock_nets {} {
-  set found {}
-  set pending {}
-  foreach port {clk_link scan_clk} {
-    lappend pending [[$::block findBTerm $port] getNet]
-  }
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {$net eq "NULL" || [dict exists $found [$net getName]]} continue
-    dict set found [$net getName] $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match ICG* $master] && $pin ne "CLK"} continue
-      if {![regexp {^(BUF|INV|ICG|AO22)} $master]} continue
-      if {[string match AO22* $master] && [lsearch -exact $::root_clock_cells [$inst getName]] < 0} continue
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
-
+# stopped converging (over two million markers at 80% of its first pass), so every signal wire is removed
+# and the design is routed again, with the global route settings of the routing stage. Clock wires kept
+# from the first route gave 114,000 markers at 60% of the first pass against 12,000 without them, so the
+# clock nets are routed again too, and the hold sessions leave margin for the arrivals that this moves.
 if {$changed} {
-  set clocks [clock_nets]
-  puts "eco clock nets kept [dict size $clocks]"
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $clocks [$net getName]]} continue
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire

@@ -41,9 +41,10 @@ if {$mode eq "func"} {
 if {[llength $critical]} {
   set_dont_touch $critical
 }
-# The margin of 8 ps covers the reroute, which moved fast-corner hold slack by a few ps.
+# The reroute that follows moves the clock wires too. On run 8's database it took fast-corner hold from
+# +5 ps to -16.9 ps, so the margin here is 12 ps.
 global_route -start_incremental -allow_congestion
-repair_hold 8 0
+repair_hold 12 0
 if {[llength $critical]} {
   unset_dont_touch $critical
 }
