@@ -6,9 +6,9 @@ file mkdir $reports
 set block [ord::get_db_block]
 
 # fill
-# each threshold flavour needs its own fillers
+# each threshold flavour needs its own fillers, SLVT too once setup repair has used it
 set fill_masters {}
-foreach tag $vt_tags {
+foreach tag [concat $vt_tags $repair_vt_tags] {
   foreach size {10 6 4 2 1} {
     lappend fill_masters DECAPx${size}_ASAP7_75t_$tag
   }
