@@ -7,9 +7,9 @@ import pya
 # globals from klayout -rd: build, platform
 design = "llr"
 lefs = [f"{platform}/lef/asap7_tech_1x_201209.lef"]
-lefs += [f"{platform}/lef/asap7sc7p5t_28_{tag}_1x_220121a.lef" for tag in ("L", "R")]
+lefs += [f"{platform}/lef/asap7sc7p5t_28_{tag}_1x_220121a.lef" for tag in ("L", "R", "SL")]
 lefs += [f"{platform}/lef/{macro}.lef" for macro in ("fakeram_256x128", "fakeregfile_128x64")]
-cell_gds = [f"{platform}/gds/asap7sc7p5t_28_{tag}_220121a.gds" for tag in ("L", "R")]
+cell_gds = [f"{platform}/gds/asap7sc7p5t_28_{tag}_220121a.gds" for tag in ("L", "R", "SL")]
 
 # The kit's technology names its LEF relative to the DEF's folder, so the files are given here by full path.
 technology = pya.Technology()
