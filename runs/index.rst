@@ -90,3 +90,12 @@ Overflow is from the global route of that run. The records under ``records/`` gi
      - 1 edge
      - 0 router
      - IR drop 1.27% (VDD), 1.24% (VSS)
+   * - 9
+     - 9869f9e to the ECO, finish and views at 33dfc78
+     - GDS and views by ``make signoff``, full sign-off run with ``--record``
+     - setup -62.9; hold -17.0 (FF)
+     - -2,759 setup
+     - +5.1 ps (SS), -17.0 ps (FF), -18.4 ps (FF, shift)
+     - 3 edges
+     - 0 router
+     - 65,443 cells, 59.4%; IR 1.49% / 1.70%

@@ -1,16 +1,16 @@
 name,figure,value
 llr,bench_rx_beat_rate_pct,100
 llr,bench_tx_beat_rate_pct,100
-llr,cell_area_um2,11074.6
+llr,cell_area_um2,10522.8
 llr,core_area_um2,34753
 llr,die_area_um2,36546.9
 llr,excepted_endpoints,12
 llr,exceptions,11
-llr,hold_slack_ns,-0.015571
+llr,hold_slack_ns,-0.018416
 llr,max_delays_ns,0.941
 llr,period_ns,0.941176
-llr,power_mw,189.156
-llr,setup_slack_ns,-0.062108
-llr,synth_cells,56089
-llr,timed_endpoints,61644
-llr,wire_length_um,902448
+llr,power_mw,190.624
+llr,setup_slack_ns,-0.062865
+llr,synth_cells,55663
+llr,timed_endpoints,61588
+llr,wire_length_um,891703
