@@ -3,7 +3,7 @@ Tetrahedrite-LLR Integration Notes
 
 Tetrahedrite-LLR is delivered as one hard port tile, and the training accelerator places 18 of them side by side along the SerDes row. Each tile abuts the SerDes row on its south edge, has the next port to its east beyond a routing channel, and connects to its MAC and to the fabric router through pins on its north edge. The chip provides the link clock, a divider alignment pulse, three resets and the configuration bus, and its neighbours must follow the rules below. Port names, timing budgets and protocol behaviour are given in the interface specification.
 
-Figures marked run 8 come from the layout of run 8 (the flow at commit 665b754 to route, ECO at ae895e0). The make targets named with them rebuild them for another layout, given its final database, parasitics and sign-off run in ``CHECKS_FINAL_DB``, ``CHECKS_FINAL_SPEF`` and ``CHECKS_POWER_RUN`` (``CHECKS_CLOCK_DB`` and ``CHECKS_CLOCK_SPEF`` for the clock report). ``make integration-figures`` runs all of them but the clock report.
+Figures marked run 9 come from the layout of run 9, built by ``make signoff`` from a clean checkout with the flow of commit 9869f9e up to the ECO and of commit 33dfc78 for the finish stage and the views (see the run record). The make targets named with them rebuild them for another layout, given its final database, parasitics and sign-off run in ``CHECKS_FINAL_DB``, ``CHECKS_FINAL_SPEF`` and ``CHECKS_POWER_RUN`` (``CHECKS_CLOCK_DB`` and ``CHECKS_CLOCK_SPEF`` for the clock report). ``make integration-figures`` runs all of them but the clock report.
 
 Tiling
 ------
@@ -44,7 +44,7 @@ The phase of both divided clocks is set by ``div_sync``. The chip must drive it 
 
 The chip balances ``clk_link`` at each port against the insertion delay below. The port budgets are counted from the mean arrival at the tile's registers, so the MAC and router registers of a port must see ``clk_link`` with that mean delay added. The Liberty models carry the spread as their minimum and maximum clock tree paths.
 
-.. list-table:: clk_link insertion delay in ps, run 8
+.. list-table:: clk_link insertion delay in ps, run 9
    :header-rows: 1
    :widths: 16 14 14 14 21 21
 
@@ -55,29 +55,29 @@ The chip balances ``clk_link`` at each port against the insertion delay below. T
      - Liberty minimum (rise)
      - Liberty maximum (rise)
    * - slow
-     - 387.0
-     - 346.7
-     - 423.5
-     - 336.3
-     - 429.4
+     - 343.3
+     - 307.8
+     - 384.4
+     - 297.8
+     - 388.9
    * - typical
-     - 288.9
-     -
-     -
-     - 251.2
-     - 327.1
+     - 263.1
+     - 233.2
+     - 303.9
+     - 226.6
+     - 307.2
    * - fast
-     - 233.7
-     - 207.7
-     - 269.0
-     - 202.8
-     - 273.1
+     - 219.5
+     - 191.7
+     - 260.0
+     - 186.9
+     - 263.0
 
-The slow and fast rows are from the clock report (``make check-clocks``) over the 10,342 clk_link sinks, the typical mean from the clock arrival figure of the sign-off run of run 8, and the Liberty columns from the models of ``make views``. Run 8 misses the specification's insertion target of 350 ps at the slow corner.
+The rows are from the clock report (``checks/clock_report.sh``, run by ``make check-clocks``) over the 10,328 clk_link sinks, and the Liberty columns from the models of ``make views``. Run 9 meets the specification's insertion target of 350 ps at the slow corner.
 
-``div_sync`` is checked against its window of 0 to 376 ps after the ``clk_link`` edge at each port's boundary. The margins that run 8 leaves inside the window are the port budget figures of the ``div_sync`` group: 237.6 ps late and 82.8 ps early at the slow corner, 387.5 ps late and 24.0 ps early at the fast corner. The chip's distribution must bring the one pulse to all 18 ports and the router within the window, in the same link cycle.
+``div_sync`` is checked against its window of 0 to 376 ps after the ``clk_link`` edge at each port's boundary. The margins that run 9 leaves inside the window are the port budget figures of the ``div_sync`` group: 256.7 ps late and 91.2 ps early at the slow corner, 386.0 ps late and 42.3 ps early at the fast corner. The chip's distribution must bring the one pulse to all 18 ports and the router within the window, in the same link cycle.
 
-The tile must leave at least 5 ps of hold margin at every port at the fast corner, because the same paths timed flat in the chip's netlist read a few ps worse than in the tile's own run. Run 8 leaves 8.1 ps at the ``fab_`` inputs, the smallest of the port groups (see Port budgets).
+The tile must leave at least 5 ps of hold margin at every port at the fast corner, because the same paths timed flat in the chip's netlist read a few ps worse than in the tile's own run. Run 9 leaves only 1.9 ps at the ``fab_`` inputs (``fab_rx_ready`` into ``u_rx_egress.ready_seen``), so it misses this margin, and the chip must time these inputs flat at the fast corner and add delay before them where they fail. The other port groups leave at least 10.3 ps at the fast corner (see Port budgets).
 
 Reset sequencing
 ----------------
@@ -117,7 +117,7 @@ Port budgets
 
 Every port is timed against the budget of the interface specification, written as input and output delays in the functional SDC against the mean clock arrival. The table gives the worst slack left in each port group at each corner, from ``make port-budgets`` on the final database with its extracted parasitics, one corner per session. A positive figure is margin that the chip may use. The ``fab_`` group is the router, ``cfg_`` the AXI4-Lite bus, and ``div_sync`` has no outputs.
 
-.. list-table:: Worst slack at the ports in ps, run 8
+.. list-table:: Worst slack at the ports in ps, run 9
    :header-rows: 1
    :widths: 16 16 17 17 17 17
 
@@ -129,96 +129,96 @@ Every port is timed against the budget of the interface specification, written a
      - Output hold
    * - ``mac_``
      - slow
-     - 14.2
-     - 12.3
-     - 80.9
-     - 100.0
+     - 9.7
+     - 5.1
+     - 39.2
+     - 102.1
    * - ``mac_``
      - typical
-     - 155.2
-     - 16.0
-     - 222.7
-     - 71.7
+     - 139.3
+     - 11.7
+     - 195.1
+     - 69.8
    * - ``mac_``
      - fast
-     - 227.5
-     - 11.2
-     - 295.2
-     - 54.7
+     - 208.4
+     - 10.3
+     - 286.3
+     - 51.5
    * - ``os_``
      - slow
-     - -36.9
-     - 50.2
-     - 326.4
-     - 105.7
+     - 14.6
+     - 55.6
+     - 166.5
+     - 126.9
    * - ``os_``
      - typical
-     - 151.8
-     - 27.0
-     - 393.3
-     - 68.9
+     - 178.7
+     - 40.4
+     - 294.3
+     - 85.3
    * - ``os_``
      - fast
-     - 254.9
-     - 10.6
-     - 430.6
-     - 47.2
+     - 248.7
+     - 27.1
+     - 368.9
+     - 60.2
    * - ``fab_``
      - slow
-     - 112.1
-     - 52.7
-     - 324.5
-     - 63.5
+     - -46.3
+     - 40.8
+     - 480.8
+     - 99.2
    * - ``fab_``
      - typical
-     - 371.8
-     - 27.8
-     - 485.1
-     - 50.2
+     - 266.0
+     - 15.6
+     - 595.6
+     - 74.5
    * - ``fab_``
      - fast
-     - 514.1
-     - 8.1
-     - 579.5
-     - 41.6
+     - 437.4
+     - 1.9
+     - 657.5
+     - 59.9
    * - ``cfg_``
      - slow
-     - 517.3
-     - 128.6
-     - 1156.1
-     - 57.8
+     - 363.3
+     - 92.8
+     - 1110.4
+     - 72.1
    * - ``cfg_``
      - typical
-     - 910.9
-     - 44.4
-     - 1268.6
-     - 70.4
+     - 754.4
+     - 55.8
+     - 1269.0
+     - 47.0
    * - ``cfg_``
      - fast
-     - 1098.3
-     - 24.0
-     - 1360.2
-     - 49.5
+     - 982.2
+     - 18.2
+     - 1345.0
+     - 48.7
    * - ``div_sync``
      - slow
-     - 237.6
-     - 82.8
-     -
-     -
-   * - ``div_sync``
-     - typical
-     - 335.8
-     - 45.0
+     - 256.7
+     - 91.2
      -
      -
    * - ``div_sync``
+     - typical
+     - 341.3
+     - 60.3
+     -
+     -
+   * - ``div_sync``
      - fast
-     - 387.5
-     - 24.0
+     - 386.0
+     - 42.3
      -
      -
 
-Run 8 misses the ``os_`` input budget at the slow corner by 36.9 ps, on the path from ``os_rx_data`` through the CRC-8 check into ``u_os_rx.set_clean``. A 106 ps hold buffer sits at the port input on that path. The miss is one of the setup misses of run 8, and until it is closed ``os_rx`` must arrive 36.9 ps inside its budget at the slow corner.
+Run 9 misses the ``fab_`` input budget at the slow corner by 46.3 ps, on the path from ``fab_tx_vc`` through the credit select into ``u_tx_ingress.credit``. Two hold buffers of 118 ps and 117 ps sit at the port input on that path. Until the miss is closed, ``fab_tx_vc`` must arrive 46.3 ps inside its budget at the slow corner. The ``os_`` inputs, which missed in earlier runs, now leave 14.6 ps.
 
 Pins
 ----
@@ -264,7 +264,7 @@ The north edge carries the MAC, ordered-set and router buses, with pins on M5 an
 
 Every bus is in ascending bit order, bit 0 to the west. The pin counts are for NUM_VC = 8. The MAC and ordered-set groups lie in the west half and the router groups in the east half. The west edge carries the AXI4-Lite bus, the three resets and the scan ports (144 pins), on M4 and M6 at most on every other track. The south and east edges carry no pins. Exact pin positions are given by the LEF abstract.
 
-.. list-table:: Pins by edge and layer, run 8
+.. list-table:: Pins by edge and layer, run 9
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -291,7 +291,7 @@ Every bus is in ascending bit order, bit 0 to the west. The pin counts are for N
 
 The supply pins are 36 VDD and 36 VSS straps on M9 (see Power). On the north edge a pin may stand on every other track of M5 and M7, which gives 5,400 places over the 296.19 um edge.
 
-.. list-table:: North edge fill, run 8
+.. list-table:: North edge fill, run 9
    :header-rows: 1
    :widths: 22 16 16 14 16 16
 
@@ -327,9 +327,9 @@ Scan
 
 The tile has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, each within one clock domain. For shift, ``scan_mode`` and ``scan_en`` are held high and ``scan_clk`` runs at up to 100 MHz. ``scan_mode`` then selects ``scan_clk`` at the clock root, and ``scan_en`` holds every clock gate open, the three root gates included, and selects the scan input of every register. The dividers are therefore bypassed and all flip-flops shift on ``scan_clk``. In functional mode both are held low, and the functional SDC holds ``scan_clk`` and ``scan_in`` at 0. In shift mode ``scan_in`` and ``scan_out`` have 2 ns of the 10 ns period outside the tile, and the tester holds ``clk_link`` low and the functional inputs still.
 
-Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains hold 13,610 registers, 10,322 on clk_link, 3,151 on clk_fab and 137 on clk_cfg, and the longest chain takes 939 shift cycles, 9.39 us at 100 MHz. The table is printed by ``make scan-table``, which traces each chain in the final database from ``scan_out`` back to ``scan_in`` and finds each register's clock at its root gate.
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains hold 13,596 registers, 10,308 on clk_link, 3,151 on clk_fab and 137 on clk_cfg, and the longest chain takes 938 shift cycles, 9.38 us at 100 MHz. The table is printed by ``make scan-table``, which traces each chain in the final database from ``scan_out`` back to ``scan_in`` and finds each register's clock at its root gate.
 
-.. list-table:: Scan chains, run 8
+.. list-table:: Scan chains, run 9
    :header-rows: 1
    :widths: 8 12 10 35 35
 
@@ -339,92 +339,92 @@ Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains hold 13,610 regi
      - First register (after ``scan_in``)
      - Last register (before ``scan_out``)
    * - 0
-     - clk_link
-     - 938
-     - ``mac_tx_tdata[33]$_DFFE_PP_``
-     - ``u_tx_egress.skid_data[3][61]$_DFFE_PP_``
+     - clk_fab
+     - 788
+     - ``u_tx_ingress.frame_data[1][542]``
+     - ``u_tx_ingress.frame_data[0][549]``
    * - 1
-     - clk_fab
-     - 788
-     - ``u_tx_ingress.frame_data[1][530]$_DFFE_PP_``
-     - ``u_tx_ingress.frame_data[1][557]$_DFFE_PP_``
-   * - 2
      - clk_link
-     - 939
-     - ``u_tx_egress.skid_data[3][66]$_DFFE_PP_``
-     - ``u_tx_egress.skid_data[2][57]$_DFFE_PP_``
-   * - 3
+     - 937
+     - ``u_tx_egress.out_data[10]``
+     - ``u_tx_egress.out_data[42]``
+   * - 2
      - clk_fab
      - 788
-     - ``u_tx_ingress.frame_data[1][529]$_DFFE_PP_``
-     - ``u_tx_ingress.frame_data[1][543]$_DFFE_PP_``
+     - ``u_tx_ingress.frame_data[1][536]``
+     - ``u_tx_ingress.frame_data[0][552]``
+   * - 3
+     - clk_link
+     - 937
+     - ``u_tx_egress.skid_data[2][67]``
+     - ``u_tx_egress.skid_data[2][77]``
    * - 4
      - clk_fab
      - 787
-     - ``u_tx_ingress.frame_data[1][575]$_DFFE_PP_``
-     - ``u_tx_ingress.frame_data[1][548]$_DFFE_PP_``
+     - ``u_tx_ingress.frame_data[1][17]``
+     - ``u_tx_ingress.frame_data[0][569]``
    * - 5
      - clk_link
-     - 938
-     - ``u_tx_egress.skid_data[3][33]$_DFFE_PP_``
-     - ``u_tx_egress.skid_data[3][39]$_DFFE_PP_``
+     - 937
+     - ``u_tx_egress.skid_data[4][79]``
+     - ``u_tx_egress.skid_data[2][85]``
    * - 6
      - clk_link
-     - 938
-     - ``u_tx_egress.skid_data[3][93]$_DFFE_PP_``
-     - ``u_tx_egress.skid_data[3][90]$_DFFE_PP_``
+     - 937
+     - ``u_tx_egress.skid_data[5][88]``
+     - ``u_tx_egress.out_data[106]``
    * - 7
      - clk_link
-     - 939
-     - ``u_tx_egress.skid_data[3][88]$_DFFE_PP_``
-     - ``u_tx_egress.s3_data[75]$_DFF_P_``
+     - 937
+     - ``u_tx_egress.out_data[100]``
+     - ``u_tx_egress.s3_data[110]``
    * - 8
+     - clk_link
+     - 938
+     - ``u_tx_egress.s1_data[110]``
+     - ``u_tx_egress.s1_data[123]``
+   * - 9
      - clk_fab
      - 788
-     - ``u_tx_ingress.frame_data[1][33]$_DFFE_PP_``
-     - ``u_tx_ingress.frame_data[0][79]$_DFFE_PP_``
-   * - 9
-     - clk_link
-     - 938
-     - ``u_tx_egress.s1_data[106]$_DFF_P_``
-     - ``u_tx_egress.s1_data[105]$_DFF_P_``
+     - ``u_tx_ingress.frame_data[0][57]``
+     - ``u_tx_ingress.frame_data[1][295]``
    * - 10
      - clk_link
-     - 939
-     - ``u_tx_egress.s1_data[121]$_DFF_P_``
-     - ``u_tx_egress.s1_data[54]$_DFF_P_``
+     - 937
+     - ``u_tx_egress.s1_data[88]``
+     - ``u_tx_egress.s1_data[78]``
    * - 11
      - clk_link
-     - 938
-     - ``u_tx_egress.s1_data[65]$_DFF_P_``
-     - ``u_tx_egress.s1_data[51]$_DFF_P_``
+     - 937
+     - ``u_tx_egress.s1_data[62]``
+     - ``u_tx_egress.s2_data[171]``
    * - 12
+     - clk_link
+     - 937
+     - ``u_tx_egress.s1_data[66]``
+     - ``u_tx_egress.s1_data[29]``
+   * - 13
      - clk_cfg
      - 137
-     - ``u_regs.write_address[8]$_DFFE_PP_``
-     - ``cfg_rdata[20]$_SDFFE_PN0P_``
-   * - 13
-     - clk_link
-     - 938
-     - ``u_tx_egress.s1_data[47]$_DFF_P_``
-     - ``u_tx_egress.s1_data[39]$_DFF_P_``
+     - ``u_regs.write_address[7]``
+     - ``u_regs.read_result[29]``
    * - 14
      - clk_link
-     - 939
-     - ``u_tx_egress.s1_data[28]$_DFF_P_``
-     - ``u_tx_egress.s1_data[8]$_DFF_P_``
+     - 937
+     - ``u_tx_egress.s1_data[38]``
+     - ``u_tx_egress.s1_data[6]``
    * - 15
      - clk_link
-     - 938
-     - ``u_tx_egress.s2_data[150]$_DFF_P_``
-     - ``u_tx_egress.s1_data[138]$_DFF_P_``
+     - 937
+     - ``u_tx_egress.s1_data[11]``
+     - ``u_replay_buffer.tag[45][0]``
 
 Power
 -----
 
 The power grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9 whose M9 straps are the tile's supply pins, 36 for VDD and 36 for VSS. The figures below are printed by ``make grid-edges`` from the final database.
 
-.. list-table:: Supply grid, run 8
+.. list-table:: Supply grid, run 9
    :header-rows: 1
    :widths: 10 14 12 22 10 10 22
 
@@ -487,7 +487,7 @@ The power grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8
 
 No rail or strap reaches the outline. Every one stops inside the core, which ends 2.16 um from each edge, so two copies never share a supply wire and each copy is fed through its own M9 straps. The horizontal layers lie at the same heights in every copy. The vertical straps repeat every 8.1 um, and 296.19 um is 36.57 pitches, so with abutted copies the pattern moves 4.59 um from one copy to the next and the same-net M9 straps on either side of a joint stand 12.69 um apart. At the copy pitch of 307.8 um named under Tiling the joint becomes 24.3 um, three pitches, and the M9 straps of all 18 copies fall on one 8.1 um grid that the chip's grid above them can follow.
 
-.. list-table:: Vertical straps at the west and east edges, run 8
+.. list-table:: Vertical straps at the west and east edges, run 9
    :header-rows: 1
    :widths: 12 12 38 38
 
@@ -522,7 +522,7 @@ No rail or strap reaches the outline. Every one stops inside the core, which end
 
 The chip must feed every M9 strap of both nets over its whole length, from y = 2.151 um to 121.239 um. The IR analysis assumed this feed, because the sign-off feeds a net over all its block pins on their highest layer and the configuration names no other source points. Fewer or shorter connections give a larger drop than the figures below.
 
-.. list-table:: Static IR drop at the typical corner (0.70 V), run 8
+.. list-table:: Static IR drop at the typical corner (0.70 V), run 9
    :header-rows: 1
    :widths: 12 22 66
 
@@ -530,17 +530,17 @@ The chip must feed every M9 strap of both nets over its whole length, from y = 2
      - Drop
      - Worst place
    * - VDD
-     - 1.27% (8.89 mV)
-     - ``place7336`` at (224.478, 53.19) um
+     - 1.49% (10.4 mV)
+     - ``clkbuf_leaf_4_link_clock`` at (198.018, 67.77) um
    * - VSS
-     - 1.24% (8.68 mV)
-     - ``clkbuf_macro_13`` at (224.748, 34.02) um
+     - 1.70% (11.9 mV)
+     - ``clkbuf_leaf_4_link_clock`` at (198.018, 67.50) um
 
-The figures are from the sign-off run of run 8 (its ``ir`` check, in ``build/signoff/run8``), at the workload power of 189.2 mW with 6 mW for each replay macro and 2.5 mW for each queue macro added to the macros' own power. They rest on typical-only macro models, so they are estimates. The chip's drop down to the pins adds to the tile's own, and the specification's limit of 3% per rail is shared between the two levels. Run 8 uses 1.27% of it, which leaves 1.73% (12.1 mV) for the chip's grid down to the M9 straps.
+The figures are from the ``ir`` check of the sign-off run of run 9 (its logs and voltage maps in ``ir/``), at the workload power of 190.6 mW with 6 mW for each replay macro and 2.5 mW for each queue macro added to the macros' own power. They rest on typical-only macro models, so they are estimates. The chip's drop down to the pins adds to the tile's own, and the specification's limit of 3% per rail is shared between the two levels. Run 9 uses 1.70% of it on VSS, which leaves 1.30% (9.1 mV) for the chip's grid down to the M9 straps.
 
-The power at the workload comes from the same sign-off run. Its ``power`` check ran the bench's sustained workload (``test=workload``, 5,278 ns) on the final database with the parasitics that it extracted, in the functional mode at the typical corner, with the activity of all 237,900 pins, and wrote the power of every instance to ``power/instances.tsv``. ``make power-domains`` reads that file and sorts each instance by clock in the final database. A cell on a clock tree counts with the clock that it carries, and any other cell with the clocks that launch the data at its outputs. The workload makes only a few AXI4-Lite accesses, so the configuration domain shows little more than its clock tree. Leakage is 2.63 mW in all, 2.58 mW of it in the macros.
+The power at the workload comes from the same sign-off run. Its ``power`` check ran the bench's sustained workload (``test=workload``, 5,278 ns) on the final database with the parasitics that it extracted, in the functional mode at the typical corner, with the activity of all 225,804 pins, and wrote the power of every instance to ``power/instances.tsv``. ``make power-domains`` reads that file and sorts each instance by clock in the final database. A cell on a clock tree counts with the clock that it carries, and any other cell with the clocks that launch the data at its outputs. The workload makes only a few AXI4-Lite accesses, so the configuration domain shows little more than its clock tree. Leakage is 2.68 mW in all, 2.58 mW of it in the macros.
 
-.. list-table:: Power at the workload by clock, run 8
+.. list-table:: Power at the workload by clock, run 9
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -550,55 +550,55 @@ The power at the workload comes from the same sign-off run. Its ``power`` check 
      - Switching (mW)
      - Total (mW)
    * - clk_link logic and registers
-     - 51,875
-     - 16.27
+     - 47,743
+     - 16.11
      - 13.22
-     - 29.52
+     - 29.37
    * - clk_link tree
-     - 654
-     - 2.15
-     - 3.53
-     - 5.68
+     - 836
+     - 3.85
+     - 3.64
+     - 7.53
    * - clk_fab logic and registers
-     - 10,204
-     - 2.53
-     - 1.40
-     - 3.93
+     - 8,331
+     - 2.46
+     - 1.07
+     - 3.53
    * - clk_fab tree
-     - 147
-     - 0.31
-     - 0.55
-     - 0.86
+     - 210
+     - 0.60
+     - 0.56
+     - 1.17
    * - logic between clk_fab and clk_link
-     - 5,066
-     - 0.34
-     - 0.91
-     - 1.26
+     - 4,812
+     - 0.33
+     - 0.74
+     - 1.07
    * - clk_cfg logic, registers and tree
-     - 784
-     - 0.02
+     - 720
      - 0.03
-     - 0.05
+     - 0.03
+     - 0.06
    * - logic between clk_cfg and the other clocks
-     - 1,280
+     - 1,246
      - below 0.01
      - below 0.01
      - below 0.01
    * - replay and queue macros
      - 20
      - 80.10
-     - 1.18
-     - 83.86
+     - 1.20
+     - 83.88
    * - fill, taps and ties
-     - 97,916
+     - 97,254
      -
      -
      - below 0.01
    * - standard cells and macros by Liberty
      -
-     - 101.73
-     - 20.82
-     - 125.18
+     - 103.48
+     - 20.46
+     - 126.62
    * - fixed macro power added
      -
      -
@@ -608,9 +608,9 @@ The power at the workload comes from the same sign-off run. Its ``power`` check 
      -
      -
      -
-     - 189.18
+     - 190.62
 
-.. list-table:: Macro power at the workload, run 8
+.. list-table:: Macro power at the workload, run 9
    :header-rows: 1
    :widths: 34 10 18 18 20
 
@@ -621,9 +621,9 @@ The power at the workload comes from the same sign-off run. Its ``power`` check 
      - Total (mW)
    * - fakeram_256x128 (replay)
      - 4
-     - 12.36
+     - 12.38
      - 24.00
-     - 36.36
+     - 36.38
    * - fakeregfile_128x64 (queue)
      - 16
      - 71.50
@@ -648,7 +648,7 @@ Hand-off views
    * - Netlist
      - ``llr.v``
      - scan-inserted Verilog netlist of the routed tile, without fill, taps and decaps
-     - ``make check-slvt`` on the file for run 8 (71,556 cells, no SLVT)
+     - ``make check-slvt`` on the file for run 9 (65,443 cells, 1,346 of them SLVT, 2.06%)
    * - LEF
      - ``llr.lef``
      - abstract with the outline, every signal pin as placed, blockages over the whole outline on M1 to M7 and over the straps on M8, and the supply pins on the M9 straps
@@ -673,3 +673,5 @@ Hand-off views
      - ``llr.gds``
      - layout of the tile
      - DRC and LVS of the sign-off run of run 8 on the same file
+
+The SPEF comparison, the SDC read-back and DRC and LVS were last done on run 8, and the sign-off run of run 9 had not finished them when these notes were written.
