@@ -183,6 +183,80 @@ foreach {clock domain} {clk_link link clk_fab fabric clk_cfg config} {
 set_dont_touch [get_cells $root_clock_cells]
 puts "root delays after balancing [root_delays]"
 
+# register clock pins far from their buffer
+# Run 9's clock slew misses (16 pins, worst 98.9 ps at the typical corner) were configuration registers
+# and synchronizers that one buffer drove across 90 to 130 um of wire, where the builder's clusters of
+# 40 um had left a few outliers. Clock pins more than 50 um from the buffer that drives them get a buffer
+# of their own beside them, one for each group within 30 um.
+proc split_far_sinks {limit_um group_um} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_buffer]
+  set limit [dbu $limit_um]
+  set group [dbu $group_um]
+  set added 0
+  set nets [$block getNets]
+  foreach net $nets {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+    lassign [$driver_inst getLocation] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set inst_master [$inst getMaster]
+      if {[$inst_master isBlock] || [string match BUF* [$inst_master getName]]} continue
+      lassign [$inst getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    while {[llength $far]} {
+      lassign [lindex $far 0] seed seed_x seed_y
+      set members {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $group} {
+          lappend members $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set sum_x 0
+      set sum_y 0
+      foreach entry $members {
+        lassign $entry iterm x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set name clkbuf_far_[incr ::far_index]
+      set buffer [odb::dbInst_create $block $master $name]
+      set far_net [odb::dbNet_create $block ${name}_clock]
+      $far_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $far_net
+      foreach entry $members {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $far_net
+      }
+      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      puts "$name drives [llength $members] clock pins of [$net getName]"
+      incr added
+    }
+  }
+  return $added
+}
+set far_index 0
+puts "buffers for far clock pins [split_far_sinks 50 30]"
+detailed_placement
+estimate_parasitics -placement
+
 # leaf buffers sized to the mean
 # A few leaves with long wires or heavy clusters arrive 40 to 50 ps after their domain's mean, which sets
 # the skew. Leaves more than 30 ps late get a BUFx16f, in two rounds with the arrivals measured again
@@ -213,6 +287,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   estimate_parasitics -placement
 }
+
 report_tree clock_built
 
 # scan chains in clock-leaf order

@@ -11,32 +11,68 @@ set block [ord::get_db_block]
 set reports $build/reports
 file delete $reports/eco_drc.rpt
 
-set changed 0
+# instances that the repair sessions added or resized
+set changed {}
 foreach session {eco_setup eco_hold_func eco_hold_shift} {
   set handle [open $build/${session}_changes.txt]
-  incr changed [string trim [read $handle]]
+  foreach name [split [string trim [read $handle]] \n] {
+    if {$name eq ""} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "$session changed $name, which is not in the design"
+    }
+    dict set changed $name $inst
+  }
   close $handle
 }
-puts "eco cells added or resized $changed"
+puts "eco cells added or resized [dict size $changed]"
 
-# reroute
-# With nothing changed the routed database is kept as it is, since the repair sessions' copies have lost
-# their patch wires to the extraction.
-# A detailed route over the old wires of nets that an incremental global route had given new guides
-# stopped converging (over two million markers at 80% of its first pass), so every signal wire is removed
-# and the design is routed again, with the global route settings of the routing stage. Clock wires kept
-# from the first route gave 114,000 markers at 60% of the first pass against 12,000 without them, so the
-# clock nets are routed again too, and the hold sessions leave margin for the arrivals that this moves.
-if {$changed} {
+# incremental reroute of the touched nets
+# Only the nets of added, resized or moved cells are routed again; every other wire stays, the clock
+# wires with them, so that the clock arrivals and the extracted delays that the repair sessions saw hold.
+# Each touched cell is set at its own place again inside the incremental session so that the global router
+# marks its nets, and their old wires are removed before the new guides are made. Nets that a repair
+# session's incremental router left without wires are taken too.
+if {[dict size $changed]} {
+  global_route -start_incremental -allow_congestion
+  set touched {}
+  dict for {name inst} $changed {
+    lassign [$inst getLocation] x y
+    $inst setLocation $x $y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set unrouted 0
   foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set touched [$net getName] $net
+      set first [lindex [$net getITerms] 0]
+      if {$first ne ""} {
+        set inst [$first getInst]
+        lassign [$inst getLocation] x y
+        $inst setLocation $x $y
+      }
+      incr unrouted
+    }
+  }
+  set destroyed 0
+  dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr destroyed
     }
   }
-  set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-  global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $reports/eco_congestion.rpt
+  puts "eco nets rerouted [dict size $touched], old wires removed $destroyed, nets found without wires $unrouted"
+  set handle [open $build/eco_nets.txt w]
+  puts $handle [join [lsort [dict keys $touched]] \n]
+  close $handle
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
   puts "eco DRC violations [detailed_route_num_drvs]"
 

@@ -13,11 +13,12 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/${output}_before.spef
-read_spef -corner fast $build/${output}_before.spef
+# The previous session's database is extracted in a session of its own, so that this session's database
+# keeps every wire. Nets that the earlier sessions changed have no wires until the reroute.
+if {![file exists $build/${input}_extracted.spef]} {
+  fail "no parasitics of $input"
+}
+read_spef -corner fast $build/${input}_extracted.spef
 report_corners ${output}_before
 
 set before_cells {}
@@ -25,42 +26,18 @@ foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [[$inst getMaster] getName]
 }
 
-# functional hold repair away from the slow corner's critical paths
-# A shift-mode buffer drives only the scan input that it delays, so the shift session keeps every net open.
-set critical {}
-if {$mode eq "func"} {
-  set handle [open $build/eco_critical_nets.txt]
-  foreach name [split [string trim [read $handle]] \n] {
-    set net [get_nets -quiet $name]
-    if {[llength $net]} {
-      lappend critical $net
-    }
-  }
-  close $handle
-}
-if {[llength $critical]} {
-  set_dont_touch $critical
-}
-# The reroute that follows moves the clock wires too. On run 8's database it took fast-corner hold from
-# +5 ps to -16.9 ps, so the margin here is 12 ps.
+# hold repair that keeps the slow corner's setup
+# The reroute that follows routes only the nets that the ECO touches and keeps the clock wires, so the
+# margin here covers the new wires of the hold buffers alone.
+derate_setup_to_slow
+report_corners ${output}_derated
 global_route -start_incremental -allow_congestion
-repair_hold 12 0
-if {[llength $critical]} {
-  unset_dont_touch $critical
-}
+repair_hold_keep_setup $eco_hold_margin $eco_hold_setup_margin
+unset_timing_derate
 
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne [[$inst getMaster] getName]} {
-    incr changed
-  }
-}
-puts "eco $mode hold cells added or resized $changed"
 lock_and_legalize $before_cells
-set handle [open $build/${output}_changes.txt w]
-puts $handle $changed
-close $handle
+puts "eco $mode hold cells added or resized [write_changed $before_cells $build/${output}_changes.txt]"
+puts "eco $mode wires removed [drop_touched_wires $before_cells]"
 
 report_corners $output
 save_stage $output

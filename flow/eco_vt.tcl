@@ -23,8 +23,17 @@ set before_cells {}
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [[$inst getMaster] getName]
 }
+# Hold buffers are kept out of it: the swap would turn a delay cell into a plain buffer of another outline.
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]]} {
+    lappend hold_buffers [get_cells [$inst getName]]
+  }
+}
+set_dont_touch $hold_buffers
 global_route -start_incremental -allow_congestion
 repair_setup 5 -sequence vt_swap
+unset_dont_touch $hold_buffers
 set swapped {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -10,7 +10,9 @@ set_dont_use $dont_use
 estimate_parasitics -placement
 
 # hold repair at the fast corner
-repair_hold 5 0
+derate_setup_to_slow
+repair_hold_keep_setup 5 10
+unset_timing_derate
 detailed_placement
 optimize_mirroring
 check_placement -verbose

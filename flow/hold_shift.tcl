@@ -12,7 +12,9 @@ estimate_parasitics -placement
 # hold repair of the shift paths at the fast corner
 # Every register shifts on scan_clk through the same tree, so a chain link between two leaves can miss hold
 # where the functional constraints see no path at all.
-repair_hold 5 0
+derate_setup_to_slow
+repair_hold_keep_setup 5 10
+unset_timing_derate
 detailed_placement
 optimize_mirroring
 check_placement -verbose

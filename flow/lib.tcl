@@ -115,6 +115,113 @@ proc repair_hold {hold_margin setup_margin} {
   set_dont_use $hold_cells
 }
 
+# Setup seen from a fast-corner session
+# Hold is repaired with the fast corner alone, because with several corners in one session a divided clock
+# takes the slow corner's latency up to its gate at the fast one too. The hold repair keeps setup slack only
+# at the corners that it has loaded, so the data paths' late delays are scaled here by the slow-to-fast ratio
+# of the kit's cells, and the repair then declines a hold buffer that would break setup at the slow corner.
+# Clock paths and early delays are left as they are, so the hold checks themselves do not change.
+proc derate_setup_to_slow {} {
+  set_timing_derate -late -data -cell_delay $::slow_fast_ratio
+  set_timing_derate -late -data -net_delay $::slow_fast_ratio
+}
+
+# instances that an ECO session added or resized, one name a line
+proc write_changed {before_cells file} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne [[$inst getMaster] getName]} {
+      lappend changed $name
+    }
+  }
+  set handle [open $file w]
+  puts $handle [join $changed \n]
+  close $handle
+  return [llength $changed]
+}
+
+# Hold repair that gives back any hold buffer on a path that then misses setup
+# The repair's own setup check compares the buffer's delay at the session's corner with the path's slack,
+# and lets any path fall as far as the worst one. After each round, the new hold buffers on the worst path of
+# every endpoint that misses setup (as derated to the slow corner) are removed, the nets that they drove from
+# are kept from further hold buffers, and the repair runs again, so that those endpoints' hold is mended
+# nearer their loads.
+proc repair_hold_keep_setup {hold_margin setup_margin} {
+  set block [ord::get_db_block]
+  set existing {}
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+  }
+  set guarded {}
+  for {set round 1} {$round <= 4} {incr round} {
+    repair_hold $hold_margin $setup_margin
+    set culprits {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+      foreach pin [[$path_end path] pins] {
+        if {[get_property $pin is_port]} continue
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $existing $name]} continue
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [string match HB* [[$inst getMaster] getName]]} {
+          dict set culprits $name $inst
+        }
+      }
+    }
+    puts "hold round $round: [dict size $culprits] new hold buffers on paths that miss setup"
+    if {![dict size $culprits]} break
+    set drivers {}
+    dict for {name inst} $culprits {
+      set net [[$inst findITerm A] getNet]
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend drivers [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
+      } else {
+        foreach bterm [$net getBTerms] {
+          lappend drivers [list port [$bterm getName]]
+        }
+      }
+    }
+    remove_buffers {*}[dict keys $culprits]
+    foreach driver $drivers {
+      lassign $driver inst_name pin_name
+      if {$inst_name eq "port"} {
+        set net [get_nets -quiet -of_objects [get_ports $pin_name]]
+      } else {
+        set net [get_nets -quiet -of_objects [get_pins $inst_name/$pin_name]]
+      }
+      if {[llength $net]} {
+        set_dont_touch $net
+        lappend guarded $net
+      }
+    }
+  }
+  if {[llength $guarded]} {
+    unset_dont_touch $guarded
+  }
+}
+
+# The old wires of an ECO session's added and resized cells are removed before its database is saved, so
+# that the next session's extraction sees those nets unrouted, a little fast, rather than with wires that no
+# longer reach their pins. Every net without a wire is routed again by the ECO's reroute.
+proc drop_touched_wires {before_cells} {
+  set dropped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr dropped
+      }
+    }
+  }
+  return $dropped
+}
+
 # legal placement for an ECO
 # Cells that the repair left as they were are locked, so that the placer moves only what it added or
 # resized, and the reroute stays small.
