@@ -27,18 +27,15 @@ foreach session {eco_setup eco_hold_func eco_hold_shift} {
 }
 puts "eco cells added or resized [dict size $changed]"
 
-# incremental reroute of the touched nets
-# Only the nets of added, resized or moved cells are routed again; every other wire stays, the clock
-# wires with them, so that the clock arrivals and the extracted delays that the repair sessions saw hold.
-# Each touched cell is set at its own place again inside the incremental session so that the global router
-# marks its nets, and their old wires are removed before the new guides are made. Nets that a repair
-# session's incremental router left without wires are taken too.
+# reroute of the touched nets
+# Only the nets of added or resized cells lose their wires; every other wire stays, the clock wires with
+# them, so that the clock arrivals and the extracted delays that the repair sessions saw hold. An
+# incremental global route gave no guides to the nets that the repair sessions had made (run 10's first
+# reroute left 514 of them without wires), so the whole design is routed globally again, for guides, and
+# the detailed router then routes the nets without wires and keeps the others' wires.
 if {[dict size $changed]} {
-  global_route -start_incremental -allow_congestion
   set touched {}
   dict for {name inst} $changed {
-    lassign [$inst getLocation] x y
-    $inst setLocation $x $y
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -51,12 +48,6 @@ if {[dict size $changed]} {
     if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
     if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       dict set touched [$net getName] $net
-      set first [lindex [$net getITerms] 0]
-      if {$first ne ""} {
-        set inst [$first getInst]
-        lassign [$inst getLocation] x y
-        $inst setLocation $x $y
-      }
       incr unrouted
     }
   }
@@ -68,11 +59,21 @@ if {[dict size $changed]} {
       incr destroyed
     }
   }
-  puts "eco nets rerouted [dict size $touched], old wires removed $destroyed, nets found without wires $unrouted"
+  puts "eco nets rerouted [dict size $touched], old wires removed $destroyed, other nets found without wires $unrouted"
   set handle [open $build/eco_nets.txt w]
   puts $handle [join [lsort [dict keys $touched]] \n]
   close $handle
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+  set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+  global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $reports/eco_congestion.rpt
+  set unguided 0
+  dict for {name net} $touched {
+    if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unguided
+    }
+  }
+  if {$unguided} {
+    fail "eco: $unguided touched nets without guides after the global route"
+  }
   file delete $build/eco_no_reroute
   save_stage eco_guides
 } else {

@@ -45,6 +45,16 @@ if {![file exists $build/eco_no_reroute]} {
     exit 3
   }
   puts "eco DRC violations [detailed_route_num_drvs]"
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    fail "eco detailed route: [llength $unrouted] nets without wires, for example [lrange $unrouted 0 4]"
+  }
 
   # database before extraction, which drops the router's patch wires
   global_connect
