@@ -3,7 +3,7 @@ Tetrahedrite-LLR Integration Notes
 
 Tetrahedrite-LLR is delivered as one hard port tile, and the training accelerator places 18 of them side by side along the SerDes row. Each tile abuts the SerDes row on its south edge, has the next port to its east beyond a routing channel, and connects to its MAC and to the fabric router through pins on its north edge. The chip provides the link clock, a divider alignment pulse, three resets and the configuration bus, and its neighbours must follow the rules below. Port names, timing budgets and protocol behaviour are given in the interface specification.
 
-Figures marked run 9 come from the layout of run 9, built by ``make signoff`` from a clean checkout with the flow of commit 9869f9e up to the ECO and of commit 33dfc78 for the finish stage and the views (see the run record). The make targets named with them rebuild them for another layout, given its final database, parasitics and sign-off run in ``CHECKS_FINAL_DB``, ``CHECKS_FINAL_SPEF`` and ``CHECKS_POWER_RUN`` (``CHECKS_CLOCK_DB`` and ``CHECKS_CLOCK_SPEF`` for the clock report). ``make integration-figures`` runs all of them but the clock report.
+Run 10 is the run of record of release 1.0; its timing, clock and cell figures are in the release notes and its run record, and the tables below were not yet rebuilt from it. Figures marked run 9 come from the layout of run 9, built by ``make signoff`` from a clean checkout with the flow of commit 9869f9e up to the ECO and of commit 33dfc78 for the finish stage and the views (see the run record). The make targets named with them rebuild them for another layout, given its final database, parasitics and sign-off run in ``CHECKS_FINAL_DB``, ``CHECKS_FINAL_SPEF`` and ``CHECKS_POWER_RUN`` (``CHECKS_CLOCK_DB`` and ``CHECKS_CLOCK_SPEF`` for the clock report). ``make integration-figures`` runs all of them but the clock report.
 
 Tiling
 ------

@@ -4,16 +4,17 @@ Tetrahedrite-LLR Release Notes
 Release 1.0
 -----------
 
-Release 1.0 is the port tile of run 9. It was built from a clean checkout with ``make signoff
+Release 1.0 is the port tile of run 10. It was built from a clean checkout with ``make signoff
 SIGNOFF_ARGS=--record``, which ran the flow from the RTL to the GDS and the hand-off views, the project's
-own checks on the final layout, and ``signoff run signoff/llr.toml --record``. The stages up to the ECO
-ran with the scripts of commit ``9869f9e``, and the finish stage and views with those of ``33dfc78``,
-after three faults of the finish stage were fixed and the run resumed. The release commit is the one
+own checks on the final layout, and ``signoff run signoff/llr.toml --record``. The stages up to routing
+ran with the scripts of commit ``bf91a69``; the ECO stage stopped three times on faults of its new reroute
+and ran to its end with the scripts of ``1d013d3``, partly by hand after a wrapper was ended by mistake;
+finish, views, own checks and sign-off ran with ``1d013d3`` (run record). The release commit is the one
 that carries these notes with the run's record.
 
-The release is not signed off. Its sign-off run ends in SIGNOFF FAIL: 25 checks pass, slack fails,
-and clocks and electrical are open. ``signoff run --release`` was not run, because it requires every
-check to pass. Each miss is listed below and in ``signoff/pending``.
+The release is not signed off. Its sign-off run ends in SIGNOFF FAIL: slack and clocks fail and
+electrical is open. ``signoff run --release`` was not run, because it requires every check to pass. Each
+miss is listed below and in ``signoff/pending``.
 
 Contents
 --------
@@ -63,43 +64,44 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - Run 9
+     - Run 10
    * - cells, routed (without taps, decaps and fill)
-     - 65,443, of which 13,596 registers, 1,029 clock-tree cells, 2,789 hold buffers, 1,031 ties
+     - 65,032, of which 13,596 registers, 1,040 clock-tree cells, 2,391 hold buffers, 1,031 ties
    * - utilization, final
-     - 59.4% of a 34,753.0 um2 core; die 36,546.9 um2
-   * - setup WNS, slow corner
-     - -62.9 ps, 66 endpoints
-   * - hold WNS, fast corner
-     - -17.0 ps (functional), -18.4 ps (shift)
+     - 59.3% of a 34,753.0 um2 core; die 36,546.9 um2
+   * - setup, slow corner
+     - passes in sign-off; +13.0 ps in the flow's own timing
+   * - hold, functional mode
+     - passes in sign-off at every corner; +7.8 ps at the fast corner in the flow's own timing
+   * - hold, shift mode
+     - -13.9 ps at 7 input-port endpoints at the fast corner (sign-off)
    * - clk_link insertion delay, slow / typical / fast
-     - 343.3 / 263.1 / 219.5 ps
+     - 337.5 / 257.8 / 214.4 ps
    * - skew within a domain, slow corner
-     - 76.6 / 74.5 / 27.4 ps (clk_link / clk_fab / clk_cfg)
+     - 80.5 / 73.7 / 87.1 ps (clk_link / clk_fab / clk_cfg)
    * - IR drop
-     - 1.49% VDD, 1.70% VSS
-   * - power at the workload
-     - 190.6 mW, of which 147.9 mW in the macros
+     - IR_LINE
    * - SLVT share
-     - 2.06%
+     - 2.05%
    * - DRC, LVS, routing
      - no violation
 
-The figures come from the run's sign-off report, ``make check-clocks``, ``make release-figures`` and
-the power figures of the integration notes.
+The figures come from the run's sign-off report, the flow's own timing of the final database, ``make
+check-clocks`` and ``make release-figures``. The integration notes still give run 9's figures where they
+name run 9.
 
 Open items
 ----------
 
-- Setup at the slow corner, -62.9 ps, on paths through hold buffers that the ECO places at the ports.
-- Hold at the fast and typical corners in both modes after the ECO's full reroute, and at the slow corner
-  in shift mode at one endpoint.
-- Signal slew, 148 pins over 320 ps at the slow corner.
-- Clock slew on 16 configuration registers behind one top-level clock buffer, and the clk_link to
-  clk_fab crossing skew of -89.9 ps at a queue macro's read clock in the clock report.
-- ``make signoff`` resumed three times at the finish stage, so the run was not one piece.
+- Shift-mode hold at input ports at every corner, worst -13.9 ps at the fast corner.
+- Signal slew, 10 pins over 320 ps at the slow corner, 1 at the typical corner.
+- Clock slew on 11 sinks at the typical corner, and sign-off's port skew at clk_link (54.0 ps against
+  47.1 ps) at a register behind a far-pin clock buffer.
+- In the clock report: the spread of clk_link (80.5 ps) and clk_cfg (87.1 ps) and the clk_cfg to clk_link
+  crossing (130.0 ps) at the slow corner.
+- ``make signoff`` did not run in one piece, and its sign-off step read run 9's pending list.
 
-The run record ``runs/records/r09_run_of_record.rst`` gives the causes and the next attempt for each.
+The run record ``runs/records/r10_run_of_record.rst`` gives the causes and the next attempt for each.
 
 Rebuilding
 ----------

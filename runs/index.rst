@@ -99,3 +99,12 @@ Overflow is from the global route of that run. The records under ``records/`` gi
      - 3 edges
      - 0 router
      - 65,443 cells, 59.4%; IR 1.49% / 1.70%
+   * - 10
+     - bf91a69 to routing, ECO at 1d013d3 (resumed), finish, views and sign-off at 1d013d3
+     - GDS and views by ``make signoff``, full sign-off run with ``--record``
+     - setup +13.0; hold +7.8 (FF); sign-off passes both
+     - 0 setup
+     - +4.7 ps (SS), +7.8 ps (FF); shift -13.9 ps (FF, sign-off)
+     - not read
+     - 0 router
+     - 65,032 cells, 59.3%
