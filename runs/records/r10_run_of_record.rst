@@ -214,6 +214,10 @@ What failed or went unchecked
 - The sign-off run read run 9's pending list, so its slack check fails on three rows that nothing fails
   under. The record (``runs/signoff.csv``) is that run's.
 - Shift-mode hold at the ports fails in sign-off at every corner while the flow's own timing with the shift
-  constraints reads +7.8 ps at the fast corner; the cause was not traced.
+  constraints reads +7.8 ps at the fast corner. In sign-off's resolved constraints (``effective.sdc``) the
+  functional inputs held in shift mode arrive at a clk_link register's clock pin
+  (``u_rx_check.beat_data[314]/CLK``, 313 ps at the fast corner), and configuration registers that the
+  clk_cfg tree clocks later capture them; the flow's constraints time them differently, so the ECO did
+  not see these misses. The flow's shift constraints should take the same reference.
 - The far-pin clock buffers made the clock report and sign-off's port skew worse.
 - The credit-return path's own slack was not read out.
