@@ -12,8 +12,8 @@ and ran to its end with the scripts of ``1d013d3``, partly by hand after a wrapp
 finish, views, own checks and sign-off ran with ``1d013d3`` (run record). The release commit is the one
 that carries these notes with the run's record.
 
-The release is not signed off. Its sign-off run ends in SIGNOFF FAIL: slack and clocks fail and
-electrical is open. ``signoff run --release`` was not run, because it requires every check to pass. Each
+The release is not signed off. Its sign-off run ends in SIGNOFF FAIL: 25 checks pass, slack and clocks
+fail and electrical is open. ``signoff run --release`` was not run, because it requires every check to pass. Each
 miss is listed below and in ``signoff/pending``.
 
 Contents
@@ -70,7 +70,7 @@ Figures
    * - utilization, final
      - 59.3% of a 34,753.0 um2 core; die 36,546.9 um2
    * - setup, slow corner
-     - passes in sign-off; +13.0 ps in the flow's own timing
+     - +5.3 ps in sign-off; +13.0 ps in the flow's own timing
    * - hold, functional mode
      - passes in sign-off at every corner; +7.8 ps at the fast corner in the flow's own timing
    * - hold, shift mode
@@ -80,7 +80,7 @@ Figures
    * - skew within a domain, slow corner
      - 80.5 / 73.7 / 87.1 ps (clk_link / clk_fab / clk_cfg)
    * - IR drop
-     - IR_LINE
+     - 1.44% VDD, 1.63% VSS
    * - SLVT share
      - 2.05%
    * - DRC, LVS, routing

@@ -1,16 +1,16 @@
 name,figure,value
 llr,bench_rx_beat_rate_pct,100
 llr,bench_tx_beat_rate_pct,100
-llr,cell_area_um2,10522.8
+llr,cell_area_um2,10481.2
 llr,core_area_um2,34753
 llr,die_area_um2,36546.9
 llr,excepted_endpoints,12
 llr,exceptions,11
-llr,hold_slack_ns,-0.018416
+llr,hold_slack_ns,-0.013909
 llr,max_delays_ns,0.941
 llr,period_ns,0.941176
-llr,power_mw,190.624
-llr,setup_slack_ns,-0.062865
+llr,power_mw,190.61
+llr,setup_slack_ns,0.005294
 llr,synth_cells,55663
 llr,timed_endpoints,61588
-llr,wire_length_um,891703
+llr,wire_length_um,888111

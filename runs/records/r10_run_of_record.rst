@@ -133,7 +133,10 @@ Sign-off
 --------
 
 The sign-off command of ``make signoff`` (``signoff run signoff/llr.toml --record``) read the pending
-list of run 9, which the clone carried. VERDICT_LINE
+list of run 9, which the clone carried. It ends in SIGNOFF FAIL: 25 checks pass, slack and clocks fail, electrical is open,
+and frozen, antenna, rebuilt, levels, faults and record have nothing to judge (77 minutes). Sign-off reads
+the slow-corner setup slack as +5.3 ps, 7.7 ps below the flow's own +13.0 ps. ``runs/signoff.csv`` is
+its record.
 
 .. code-block:: text
 
@@ -148,7 +151,8 @@ list of run 9, which the clone carried. VERDICT_LINE
                      slew/func/TT: 79.8 ps (at most 60), u_replay_buffer.tag[101][1]/CLK; 11 pins over
    PASS  lock, design, placement, bench, size, structure, grid, coverage, macros, crossings, equiv,
          parasitics, corners, lvs, mutants, power, gatesim, drc, ir, routing, exceptions, constrained, sdc
-RTL_LINE
+   PASS  rtl     13,369 of 13,628 registers proved, the rest without a difference in 64 random runs
+   PASS  ir      1.44% VDD, 1.63% VSS
 
 ``signoff/pending`` at the commit that carries this record lists what stays open, from this run's figures.
 
@@ -157,12 +161,14 @@ Against run 9:
 .. code-block:: text
 
    figure                        run 9        run 10
-   setup WNS, slow              -62.9 ps     +13.0 ps (sign-off: passes)
+   setup WNS, slow              -62.9 ps     +5.3 ps (sign-off), +13.0 ps (flow)
    hold WNS, fast, func         -17.0 ps      +7.8 ps (sign-off: passes)
    hold WNS, fast, shift        -18.4 ps     -13.9 ps at 7 endpoints (sign-off)
    slew misses, slow                148           10
    clock slew misses, typical        16           11
    ECO reroute                   every net   1,019 nets
+   IR drop, VDD / VSS        1.49 / 1.70%  1.44 / 1.63%
+   power at the workload       190.6 mW     190.6 mW
 
 
 Hold buffers by class (``make hold-classes``), run 9 against run 10:
