@@ -8,7 +8,7 @@ Release 1.0 is the port tile of run 10. It was built from a clean checkout with 
 SIGNOFF_ARGS=--record``, which ran the flow from the RTL to the GDS and the hand-off views, the project's
 own checks on the final layout, and ``signoff run signoff/llr.toml --record``. The stages up to routing
 ran with the scripts of commit ``bf91a69``; the ECO stage stopped three times on faults of its new reroute
-and ran to its end with the scripts of ``1d013d3``, partly by hand after a wrapper was ended by mistake;
+and ran to its end with the scripts of ``1d013d3``, partly outside make after its wrapper was ended by mistake;
 finish, views, own checks and sign-off ran with ``1d013d3`` (run record). The release commit is the one
 that carries these notes with the run's record.
 

@@ -21,7 +21,7 @@ stopped three times on faults of its new reroute, and after each fix the clone w
 In the fourth start, the wrapper ``flow/eco_detail.sh`` was ended by mistake while its first attempt
 ran (a command meant for a trial copy matched it), so ``make`` stopped. The first attempt went on and
 ended as the first start's had, on DRT-1231 at the same pin, with that net's wires removed. The second
-attempt (``flow/eco_detail.tcl``) and the threshold swaps (``flow/eco_vt.tcl``) were then run by hand
+attempt (``flow/eco_detail.tcl``) and the threshold swaps (``flow/eco_vt.tcl``) were then run outside make
 with the commands of the stage, their output appended to the stage's log, the stage's stamp written
 from its inputs as ``flow/stage.sh`` does, and ``make signoff`` started again from the finish stage.
 
@@ -215,7 +215,7 @@ What failed or went unchecked
 -----------------------------
 
 - The ECO stage did not run in one piece (above), and its log of the fourth start was overwritten by a
-  stamp test run by hand against the live build; its figures here come from the stage's reports
+  stamp test run outside make against the live build; its figures here come from the stage's reports
   (``build/flow/reports/eco_*``) and from the console output read while it ran.
 - The sign-off run read run 9's pending list, so its slack check fails on three rows that nothing fails
   under. The record (``runs/signoff.csv``) is that run's.
