@@ -35,17 +35,16 @@ if {[info exists env(CLOCKS_DAMAGE)] && $env(CLOCKS_DAMAGE) ne ""} {
   source $env(CLOCKS_DAMAGE)
 }
 
-# constraints against the built tree
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-set_propagated_clock [all_clocks]
-
+# parasitics, then the constraints against the built tree, whose port budgets depend on the wires
 if {$spef ne ""} {
   read_spef $spef
 } else {
   set_parasitics
   estimate_parasitics -placement
 }
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
 
 # arrival at every sink
 # The skip list is left empty so that the macro clock pins count as sinks, as they hang on the register

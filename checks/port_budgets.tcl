@@ -25,6 +25,8 @@ foreach lib [concat [layout_libs $corner_tag] [macro_libs]] {
   read_liberty -corner $corner $lib
 }
 read_db $database
+# The budgets name the register clock pin nearest the mean arrival, so the wires come first.
+read_spef $spef
 
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -37,7 +39,6 @@ set groups {mac_ {mac_*} os_ {os_*} fab_ {fab_*} cfg_ {cfg_*} div_sync {div_sync
 if {[info exists env(BUDGETS_DAMAGE)] && $env(BUDGETS_DAMAGE) ne ""} {
   source $env(BUDGETS_DAMAGE)
 }
-read_spef $spef
 
 proc worst {side args} {
   set worst ""

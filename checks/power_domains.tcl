@@ -15,6 +15,9 @@ foreach file [list $run/power/instances.tsv $database] {
 }
 read_views TT
 read_db $database
+# Only the clock network is read here; the placement estimate stands in for the wires the constraints need.
+set_parasitics
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]

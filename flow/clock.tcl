@@ -125,10 +125,177 @@ foreach {iterm name} $macro_clock_pins {
   $buffer setPlacementStatus PLACED
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $buffer_name from [$feed getName]"
 }
+# register clock pins far from their buffer
+# Run 9's clock slew misses (16 pins, worst 98.9 ps at the typical corner) were registers that one buffer
+# drove across 90 to 130 um of wire, where the builder's clusters of 40 um had left a few outliers. Run 10
+# gave each group of them a buffer below their leaf: one stage deeper than every other register, they
+# arrived up to 65 ps after their domain's mean and failed the port skew and the clk_cfg crossing. Now a
+# register clock pin more than 50 um from its buffer moves to the nearest leaf net of the same subtree and
+# depth when that leaf's buffer is within 50 um. Where none is (configuration registers and the clk_cfg
+# reset synchronizer, 60 to 115 um from the two leaves of their tree), each group within 30 um gets a leaf
+# buffer of its own beside it, fed by the net that feeds their leaf buffer, so that it stands at the depth
+# of the other leaves. This runs ahead of the root balancing, which then counts the longer feed wire.
+# Clock gates stay where they are: in a trial on run 10's placement, a gate moved to a leaf of the register
+# tree made the registers behind it 80 ps late. That trial gave clk_cfg a spread of 31.5 ps and a mean
+# 1.1 ps from clk_link's at the slow corner (estimated wires), against 51.9 and 33.1 ps in run 10.
+
+# the net that a clock gate or the root drives above a clock net, through the tree's buffers
+proc subtree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# the number of buffers between a clock net and its subtree's root
+proc buffer_depth {net} {
+  set depth 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $depth
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $depth
+    }
+    incr depth
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# whether a leaf net clocks a macro, whose leaf buffer is its own
+proc has_macro_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc reattach_far_sinks {limit_um group_um} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_buffer]
+  set limit [dbu $limit_um]
+  set group [dbu $group_um]
+  set moved 0
+  set buffered 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+    lassign [$driver_inst getLocation] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set inst_master [$inst getMaster]
+      # a clock gate heads a subtree that the builder balanced from where the gate is, so it stays
+      if {[$inst_master isBlock] || [string match BUF* [$inst_master getName]]
+          || [string match ICG* [$inst_master getName]]} continue
+      lassign [$inst getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    if {![llength $far]} continue
+    # only leaves as many buffers below the subtree's root as this one
+    set depth [buffer_depth $net]
+    set leaves {}
+    foreach leaf [leaf_nets [subtree_root $net]] {
+      if {[buffer_depth $leaf] == $depth} {
+        lappend leaves $leaf
+      }
+    }
+    set stay {}
+    foreach entry $far {
+      lassign $entry iterm x y
+      set nearest NULL
+      set best inf
+      foreach leaf $leaves {
+        if {$leaf eq $net || [has_macro_pin $leaf]} continue
+        set leaf_driver [$leaf getFirstOutput]
+        if {$leaf_driver eq "NULL"} continue
+        set leaf_inst [$leaf_driver getInst]
+        if {![string match BUF* [[$leaf_inst getMaster] getName]]} continue
+        lassign [$leaf_inst getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $leaf
+        }
+      }
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {$nearest eq "NULL" || $best > $limit} {
+        puts [format "far clock pin %s has no leaf within reach (nearest %.1f um)" $name [expr {$best / 1000.0}]]
+        lappend stay $entry
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $nearest
+      puts [format "far clock pin %s moved from %s to %s (%.1f um)" $name [$net getName] [$nearest getName] \
+        [expr {$best / 1000.0}]]
+      incr moved
+    }
+    # a leaf of their own, beside each group within 30 um, fed by the net that feeds their leaf buffer
+    set feed [[$driver_inst findITerm A] getNet]
+    while {[llength $stay]} {
+      lassign [lindex $stay 0] seed seed_x seed_y
+      set members {}
+      set rest {}
+      foreach entry $stay {
+        lassign $entry iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $group} {
+          lappend members $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set stay $rest
+      set sum_x 0
+      set sum_y 0
+      foreach entry $members {
+        incr sum_x [lindex $entry 1]
+        incr sum_y [lindex $entry 2]
+      }
+      set name clkbuf_far_[incr ::far_index]
+      set buffer [odb::dbInst_create $block $master $name]
+      set far_net [odb::dbNet_create $block ${name}_clock]
+      $far_net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $far_net
+      foreach entry $members {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $far_net
+      }
+      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      puts "$name drives [llength $members] clock pins of [$net getName] from [$feed getName]"
+      incr buffered
+    }
+  }
+  return [list $moved $buffered]
+}
+set far_index 0
+lassign [reattach_far_sinks 50 30] moved buffered
+puts "far clock pins moved $moved, buffers for far groups $buffered"
+
 detailed_placement
 check_placement -verbose
 
 # constraints against the built tree
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -169,93 +336,22 @@ set delays [root_delays]
 puts "root delays before balancing $delays"
 set target [tcl::mathfunc::max {*}[dict values $delays]]
 set delay_index 0
+# Stages are added one at a time with the arrival measured after each, while the gap is at least half of the
+# last stage's delay: run 10 sized the chain from its first stage, whose delay was lower than the later
+# ones', and clk_cfg came out 22 ps after clk_link.
 foreach {clock domain} {clk_link link clk_fab fabric clk_cfg config} {
   set gate [dict get $root_gates $domain]
-  set gap [expr {$target - [dict get $delays $clock]}]
-  if {$gap < 15} continue
-  delay_gate $domain $gate 1
-  set stage [expr {max(5.0, [mean_clock_arrival $clock slow] - [dict get $delays $clock])}]
-  set more [expr {round($gap / $stage) - 1}]
-  if {$more > 0} {
-    delay_gate $domain $gate $more
+  set stage 30.0
+  for {set count 0} {$count < 12} {incr count} {
+    set now [mean_clock_arrival $clock slow]
+    if {$target - $now < $stage / 2} break
+    delay_gate $domain $gate 1
+    set stage [expr {max(5.0, [mean_clock_arrival $clock slow] - $now)}]
   }
 }
 set_dont_touch [get_cells $root_clock_cells]
 puts "root delays after balancing [root_delays]"
 
-# register clock pins far from their buffer
-# Run 9's clock slew misses (16 pins, worst 98.9 ps at the typical corner) were configuration registers
-# and synchronizers that one buffer drove across 90 to 130 um of wire, where the builder's clusters of
-# 40 um had left a few outliers. Clock pins more than 50 um from the buffer that drives them get a buffer
-# of their own beside them, one for each group within 30 um.
-proc split_far_sinks {limit_um group_um} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::clock_buffer]
-  set limit [dbu $limit_um]
-  set group [dbu $group_um]
-  set added 0
-  set nets [$block getNets]
-  foreach net $nets {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set driver_inst [$driver getInst]
-    if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
-    lassign [$driver_inst getLocation] driver_x driver_y
-    set far {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set inst_master [$inst getMaster]
-      if {[$inst_master isBlock] || [string match BUF* [$inst_master getName]]} continue
-      lassign [$inst getLocation] x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
-        lappend far [list $iterm $x $y]
-      }
-    }
-    while {[llength $far]} {
-      lassign [lindex $far 0] seed seed_x seed_y
-      set members {}
-      set rest {}
-      foreach entry $far {
-        lassign $entry iterm x y
-        if {abs($x - $seed_x) + abs($y - $seed_y) <= $group} {
-          lappend members $entry
-        } else {
-          lappend rest $entry
-        }
-      }
-      set far $rest
-      set sum_x 0
-      set sum_y 0
-      foreach entry $members {
-        lassign $entry iterm x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set name clkbuf_far_[incr ::far_index]
-      set buffer [odb::dbInst_create $block $master $name]
-      set far_net [odb::dbNet_create $block ${name}_clock]
-      $far_net setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $far_net
-      foreach entry $members {
-        set iterm [lindex $entry 0]
-        $iterm disconnect
-        $iterm connect $far_net
-      }
-      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-      $buffer setPlacementStatus PLACED
-      puts "$name drives [llength $members] clock pins of [$net getName]"
-      incr added
-    }
-  }
-  return $added
-}
-set far_index 0
-puts "buffers for far clock pins [split_far_sinks 50 30]"
-detailed_placement
-estimate_parasitics -placement
 
 # leaf buffers sized to the mean
 # A few leaves with long wires or heavy clusters arrive 40 to 50 ps after their domain's mean, which sets

@@ -1,9 +1,6 @@
 source flow/corners.tcl
 set corners {fast FF}
 open_corners eco_hold_shift
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-set_propagated_clock [all_clocks]
 set_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use

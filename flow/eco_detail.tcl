@@ -1,9 +1,6 @@
 source flow/corners.tcl
 set corners {fast FF}
 open_corners [expr {[file exists $build/eco_no_reroute] ? "eco_route" : "eco_guides"}]
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-set_propagated_clock [all_clocks]
 set_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
@@ -66,5 +63,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_route.spef
 read_spef -corner fast $build/eco_route.spef
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
 report_tree eco_route
 report_corners eco_route

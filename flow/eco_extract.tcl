@@ -3,9 +3,6 @@ set corners {slow SS}
 # the routed design, or an ECO session's database before the next session
 set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "route"}]
 open_corners $stage
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-set_propagated_clock [all_clocks]
 set_parasitics
 
 # parasitics for the ECO's next repair session
@@ -15,4 +12,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/${stage}_extracted.spef
 read_spef -corner slow $build/${stage}_extracted.spef
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
 report_corners ${stage}_extracted

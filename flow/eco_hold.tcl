@@ -5,9 +5,6 @@ set mode $::env(ECO_MODE)
 set stages {func {eco_setup eco_hold_func} shift {eco_hold_func eco_hold_shift}}
 lassign [dict get $stages $mode] input output
 open_corners $input
-set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
-set_propagated_clock [all_clocks]
 set_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
@@ -19,6 +16,9 @@ if {![file exists $build/${input}_extracted.spef]} {
   fail "no parasitics of $input"
 }
 read_spef -corner fast $build/${input}_extracted.spef
+set ::clock_tree_built 1
+read_constraints constraints/$mode.sdc
+set_propagated_clock [all_clocks]
 report_corners ${output}_before
 
 set before_cells {}

@@ -1,9 +1,6 @@
 source flow/corners.tcl
 set corners {slow SS}
 open_corners route
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-set_propagated_clock [all_clocks]
 set_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
@@ -14,6 +11,9 @@ if {![file exists $build/route_extracted.spef]} {
   fail "no parasitics of the routed design"
 }
 read_spef -corner slow $build/route_extracted.spef
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
 report_corners eco_setup_before
 
 set before_cells {}

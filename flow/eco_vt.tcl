@@ -1,9 +1,6 @@
 source flow/corners.tcl
 set corners {slow SS}
 open_corners eco_route
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-set_propagated_clock [all_clocks]
 set_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
@@ -15,6 +12,9 @@ if {![file exists $build/eco_route.spef]} {
   fail "no parasitics of the rerouted design"
 }
 read_spef -corner slow $build/eco_route.spef
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
 report_corners eco_vt_before
 
 # last setup misses by threshold swaps

@@ -96,13 +96,13 @@ write_db $build/final.odb
 write_def $build/final.def
 
 # setup at the slow corner on the extracted layout
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-set_propagated_clock [all_clocks]
 set_parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef -corner slow $build/final.spef
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
 report_tree final
 report_corners final

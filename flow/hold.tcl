@@ -1,13 +1,13 @@
 source flow/corners.tcl
 set corners {fast FF}
 open_corners clock
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-set_propagated_clock [all_clocks]
 set_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
 
 # hold repair at the fast corner
 derate_setup_to_slow

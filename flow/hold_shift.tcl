@@ -1,13 +1,13 @@
 source flow/corners.tcl
 set corners {fast FF}
 open_corners cts
-set ::clock_tree_built 1
-read_constraints constraints/shift.sdc
-set_propagated_clock [all_clocks]
 set_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints constraints/shift.sdc
+set_propagated_clock [all_clocks]
 
 # hold repair of the shift paths at the fast corner
 # Every register shifts on scan_clk through the same tree, so a chain link between two leaves can miss hold

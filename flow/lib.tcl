@@ -8,6 +8,17 @@ set_thread_count $thread_count
 suppress_message STA 1212
 suppress_message ODB 0220
 
+# whether the session has read or estimated parasitics, which read_constraints needs after the tree
+set ::flow_parasitics 0
+foreach command {read_spef estimate_parasitics} {
+  if {[info commands ::flow_parasitics_$command] ne ""} continue
+  rename ::$command ::flow_parasitics_$command
+  proc ::$command {args} [string map [list COMMAND $command] {
+    set ::flow_parasitics 1
+    uplevel 1 [list ::flow_parasitics_COMMAND {*}$args]
+  }]
+}
+
 proc fail {message} {
   puts "FLOW FAIL: $message"
   exit 1
@@ -52,6 +63,12 @@ proc read_constraints {file} {
       }
       return $found
     }]
+  }
+  # Port budgets name the register clock pin nearest the mean arrival when the file is read, so a session
+  # after the tree reads its parasitics first: without wires, run 10's shift constraints took a pin 21 ps
+  # earlier at the fast corner than sign-off's, and the ECO missed -13.9 ps of port hold.
+  if {[info exists ::clock_tree_built] && $::clock_tree_built && !$::flow_parasitics} {
+    fail "$file read after the tree but before the session's parasitics"
   }
   set status [catch {read_sdc $file} message]
   foreach query $queries {

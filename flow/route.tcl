@@ -1,12 +1,13 @@
 source flow/corners.tcl
 set corners {slow SS}
 open_corners cts
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-set_propagated_clock [all_clocks]
 set_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
 set reports $build/reports
 file mkdir $reports
 

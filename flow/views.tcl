@@ -10,6 +10,14 @@ file mkdir $views
 open_stage final $tag
 set block [ord::get_db_block]
 
+# parasitics
+# The kit's rule file holds a single RC model, so the three corners' files carry the same parasitics.
+set_parasitics
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/llr_$corner.spef
+read_spef $views/llr_$corner.spef
+
 # constraints
 rename ::set_driving_cell ::flow_set_driving_cell
 proc ::set_driving_cell {args} {}
@@ -26,14 +34,6 @@ file delete $views/llr_${corner}_model.sdc
 if {$driven} {
   fail "a port driving cell is left in the timing model's constraints"
 }
-
-# parasitics
-# The kit's rule file holds a single RC model, so the three corners' files carry the same parasitics.
-set_parasitics
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/llr_$corner.spef
-read_spef $views/llr_$corner.spef
 
 write_timing_model -library_name llr_$corner -cell_name $design $views/llr_$corner.lib
 

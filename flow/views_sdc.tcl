@@ -5,6 +5,10 @@ set mode $::env(VIEW_MODE)
 set views $build/views
 file mkdir $views
 open_stage final
+# The port budgets name the register clock pin nearest the mean arrival, which needs the wires: the slow
+# corner's extracted parasitics from the timing-model sessions.
+set_parasitics
+read_spef $views/llr_slow.spef
 
 set ::clock_tree_built 1
 read_constraints constraints/$mode.sdc
