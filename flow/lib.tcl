@@ -285,14 +285,17 @@ proc repair_setup {setup_margin args} {
 
 # Case analysis holds the test ports in the functional constraints, which hides their nets from repair,
 # so the holds are lifted while repair_design buffers them and set again afterwards. The root clock
-# cells, which must not be touched, see these ports only through buffers of their own.
+# cells, which must not be touched, see these ports only through buffers of their own. The scan inputs
+# are among them: held, their port buffers' long wires to the first register of each chain kept slews
+# up to the limit at placement (316 and 322 ps), which routing took to 347 ps at the slow corner.
+# Repair keeps a slew margin for the same growth from estimated to extracted wires.
 proc repair_design_all {} {
-  set held {scan_en scan_mode scan_clk}
+  set held [get_ports {scan_en scan_mode scan_clk scan_in*}]
   foreach port $held {
-    unset_case_analysis [get_ports $port]
+    unset_case_analysis $port
   }
-  repair_design
+  repair_design -slew_margin $::repair_slew_margin
   foreach port $held {
-    set_case_analysis 0 [get_ports $port]
+    set_case_analysis 0 $port
   }
 }

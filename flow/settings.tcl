@@ -88,6 +88,9 @@ set clock_layers {M4 M7}
 
 # placement
 set place_density 0.62
+# Slew margin of repair_design, in percent of the limit: run 10's worst slow-corner slew miss (347 ps on a
+# scan input's wire, 8.4% over the 320 ps limit) had been within the limit on the placement estimate.
+set repair_slew_margin 15
 set thread_count 8
 # Slow-to-fast ratio of data path delay, from run 9's worst setup path (u_rx_queue.cursor[5][3]: 955 ps of
 # data path at the slow corner, 468 ps at the fast one, both on extracted wires), taken up to 2.1.
