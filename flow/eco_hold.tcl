@@ -19,6 +19,9 @@ read_spef -corner fast $build/${input}_extracted.spef
 set ::clock_tree_built 1
 read_constraints constraints/$mode.sdc
 set_propagated_clock [all_clocks]
+if {$mode eq "shift"} {
+  time_register_paths_at_link_period
+}
 report_corners ${output}_before
 
 set before_cells {}

@@ -138,6 +138,17 @@ proc repair_hold {hold_margin setup_margin} {
 # at the corners that it has loaded, so the data paths' late delays are scaled here by the slow-to-fast ratio
 # of the kit's cells, and the repair then declines a hold buffer that would break setup at the slow corner.
 # Clock paths and early delays are left as they are, so the hold checks themselves do not change.
+# Shift-mode hold repair sees functional setup at the link period
+# repair_hold buffers the first net of a failing path whose setup allows it, and the shift constraints time
+# functional register paths at the 10 ns scan period, so in shift mode that is the launching register's
+# output net, ahead of its functional fanout: run 12's shift session put a 125 ps hold buffer (slow corner)
+# between u_rx_queue.issue_slot[1] and its fanout, and setup at the slow corner missed by 43.4 ps. The shift
+# sessions therefore time every register-to-register path at the link period too, so that the setup guard
+# keeps their hold buffers off functional paths; scan links are short and keep their room.
+proc time_register_paths_at_link_period {} {
+  set_max_delay $::link_period -from [all_registers -clock_pins] -to [all_registers -data_pins]
+}
+
 proc derate_setup_to_slow {} {
   set_timing_derate -late -data -cell_delay $::slow_fast_ratio
   set_timing_derate -late -data -net_delay $::slow_fast_ratio

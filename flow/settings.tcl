@@ -95,6 +95,8 @@ set thread_count 8
 # Slow-to-fast ratio of data path delay, from run 9's worst setup path (u_rx_queue.cursor[5][3]: 955 ps of
 # data path at the slow corner, 468 ps at the fast one, both on extracted wires), taken up to 2.1.
 set slow_fast_ratio 2.1
+# link clock period in ps, as in the functional constraints
+set link_period 941.176
 # hold margin of the ECO at the fast corner: 5 ps kept for the chip and 3 ps for the new wires
 set eco_hold_margin 8
 # The hold repair checks a buffer's own fast-corner delay against the derated setup slack, while the buffer
