@@ -108,3 +108,21 @@ Overflow is from the global route of that run. The records under ``records/`` gi
      - not read
      - 0 router
      - 65,032 cells, 59.3%
+   * - 11
+     - 588ac49, in one piece
+     - GDS and views by ``make signoff``, full sign-off run with ``--record``
+     - setup +6.5; hold +7.3 (FF); sign-off passes both, shift hold too
+     - 0 setup
+     - +28.0 ps (SS), +7.3 ps (FF); shift +3.8 ps (SS), +7.3 ps (FF)
+     - 25 (global route after repair)
+     - 0 router
+     - 65,437 cells, 59.4%; 16 slew pins; clock report fails
+   * - 12
+     - ec418d1, in one piece (pending list moved forward before sign-off)
+     - GDS and views by ``make signoff``, full sign-off run with ``--record``
+     - setup -43.4; hold +6.2 (FF)
+     - -396 setup (16 endpoints, sign-off)
+     - +14.2 ps (SS), +6.2 ps (FF); shift +2.7 ps (SS), +6.2 ps (FF)
+     - 16 (global route after repair)
+     - 0 router
+     - 66,092 cells, 59.5%; 3 slew pins; clock report passes
