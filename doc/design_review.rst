@@ -78,7 +78,7 @@ The last column names the bench run (``test=`` name), the flow step or the model
      - Aiming clk_link at 350 ps and the divided clocks at 420 ps, with a gate only on the divided branches, uses 70 of the 80 ps crossing-skew limit before any spread within a domain.
      - serious
      - Three identical root gates, one skew group to one target at or below 350 ps. 420 ps is only a ceiling.
-     - clock report (``make check-clocks``) on the routed database with its extracted parasitics, one session for each of the slow, fast and typical corners. It measures each clock's mean register arrival against the insertion target, the spread of arrivals within each domain, the skew between the launch and capture clock pins of every crossing path between clk_link and a divided clock, and the clock slew at every sink. Run 10, slow corner: insertion 337.5 / 332.1 / 377.4 ps (clk_link / clk_fab / clk_cfg), spread 80.5 / 73.7 / 87.1 ps, worst crossing 130.0 ps (clk_cfg to clk_link, from configuration registers behind far-pin clock buffers), 13 sinks over the 63 ps slew bar; the clk_link to clk_fab crossing passes at -63.3 ps. At the fast and typical corners insertion and spread pass, and the clk_cfg to clk_link crossing (97.8 / 108.7 ps) and clock slew miss.
+     - clock report (``make check-clocks``) on the routed database with its extracted parasitics, one session for each of the slow, fast and typical corners. It measures each clock's mean register arrival against the insertion target, the spread of arrivals within each domain, the skew between the launch and capture clock pins of every crossing path between clk_link and a divided clock, and the clock slew at every sink. Run 11 (the run of record), slow corner: insertion 342.6 / 332.5 / 344.5 ps (clk_link / clk_fab / clk_cfg), spread 111.3 / 76.5 / 85.9 ps, worst crossing 96.8 ps (clk_cfg to clk_link), 11 sinks over the 63 ps slew bar; it fails at every corner, on four receive-queue write-clock leaves fed from one late net and on two configuration registers behind a far-pin leaf buffer. Run 12, on another placement, passes at every corner: at the slow corner 343.3 / 329.3 / 352.5 ps, spread 68.1 / 68.9 / 44.1 ps, worst crossing 59.7 ps, worst clock slew 52.9 ps. Run 13, with run 12's tree, misses again on the same configuration registers (clk_cfg spread 84.3 ps, crossing 98.1 ps at the slow corner) and on one fabric register's clock slew (81.5 ps at the typical corner).
    * - DR14
      - Router inputs that end at link-domain registers (the scheduler reading ``fab_rx_ready``, admissions into link counters) have about -158 ps of slack, because the budget counts from clk_fab and the path is timed at the link period.
      - serious

@@ -4,17 +4,24 @@ Tetrahedrite-LLR Release Notes
 Release 1.0
 -----------
 
-Release 1.0 is the port tile of run 10. It was built from a clean checkout with ``make signoff
-SIGNOFF_ARGS=--record``, which ran the flow from the RTL to the GDS and the hand-off views, the project's
-own checks on the final layout, and ``signoff run signoff/llr.toml --record``. The stages up to routing
-ran with the scripts of commit ``bf91a69``; the ECO stage stopped three times on faults of its new reroute
-and ran to its end with the scripts of ``1d013d3``, partly outside make after its wrapper was ended by mistake;
-finish, views, own checks and sign-off ran with ``1d013d3`` (run record). The release commit is the one
-that carries these notes with the run's record.
+Release 1.0 is the port tile of run 11. It was built from a clean checkout at commit ``588ac49`` with
+``make signoff SIGNOFF_ARGS=--record`` on 8 threads, which ran the flow from the RTL to the GDS and the
+hand-off views, the project's own checks on the final layout and ``signoff run signoff/llr.toml --record``,
+all in one piece. That sign-off step read the pending list of run 10, so ``signoff run signoff/llr.toml
+--record`` was run once more on the same build with the pending list of the release commit; its record is
+``runs/signoff.csv``. The release commit is the one that carries these notes with the run's record.
 
-The release is not signed off. Its sign-off run ends in SIGNOFF FAIL: 25 checks pass, slack and clocks
-fail and electrical is open. ``signoff run --release`` was not run, because it requires every check to pass. Each
-miss is listed below and in ``signoff/pending``.
+The release is not signed off. Its sign-off run ends in SIGNOFF FAIL: signal slew and clock slew at the
+typical corner miss, and both stand in ``signoff/pending``. ``signoff run --release`` was not run, because
+it requires every check to pass.
+
+The flow at the release commit is not the flow that built the release. It carries two later changes,
+each made for a cause that run 11 and run 12 showed: the slew repair sees the scan inputs and keeps a 15%
+margin (``ec418d1``), and the shift-mode hold repair times register paths at the link period
+(``df3158f``). Run 12 (with the first change) and run 13 (with both), on 6 threads, closed the slew misses
+to 3 and 1 pins, and run 12 passed the clock report, but both missed setup at the slow corner (-43.4 and
+-35.3 ps) behind shift-mode hold buffers. Run 11 is released because it is the run that meets setup and hold. To rebuild the release
+itself, check out ``588ac49`` and run ``make signoff THREADS=8``.
 
 Contents
 --------
@@ -64,44 +71,51 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - Run 10
+     - Run 11
    * - cells, routed (without taps, decaps and fill)
-     - 65,032, of which 13,596 registers, 1,040 clock-tree cells, 2,391 hold buffers, 1,031 ties
+     - 65,437, of which 13,596 registers, 1,031 clock-tree cells, 2,756 hold buffers, 1,031 ties
    * - utilization, final
-     - 59.3% of a 34,753.0 um2 core; die 36,546.9 um2
+     - 59.4% of a 34,753.0 um2 core; die 36,546.9 um2
    * - setup, slow corner
-     - +5.3 ps in sign-off; +13.0 ps in the flow's own timing
+     - +6.5 ps, in sign-off and in the flow's own timing
    * - hold, functional mode
-     - passes in sign-off at every corner; +7.8 ps at the fast corner in the flow's own timing
+     - passes in sign-off at every corner; +7.3 ps at the fast corner
    * - hold, shift mode
-     - -13.9 ps at 7 input-port endpoints at the fast corner (sign-off)
+     - passes in sign-off at every corner; +3.8 ps at the slow corner, +7.3 ps at the fast corner
    * - clk_link insertion delay, slow / typical / fast
-     - 337.5 / 257.8 / 214.4 ps
+     - 342.6 / 261.4 / 217.5 ps
    * - skew within a domain, slow corner
-     - 80.5 / 73.7 / 87.1 ps (clk_link / clk_fab / clk_cfg)
+     - 111.3 / 76.5 / 85.9 ps (clk_link / clk_fab / clk_cfg)
+   * - signal slew, slow corner
+     - 16 pins over 320 ps, worst 563.3 ps
+   * - clock slew, typical corner
+     - 10 sinks over 60 ps, worst 61.4 ps
    * - IR drop
-     - 1.44% VDD, 1.63% VSS
+     - 1.56% VDD, 1.75% VSS
+   * - power at the workload
+     - 190.8 mW
    * - SLVT share
-     - 2.05%
+     - 2.10%
    * - DRC, LVS, routing
      - no violation
 
 The figures come from the run's sign-off report, the flow's own timing of the final database, ``make
-check-clocks`` and ``make release-figures``. The integration notes still give run 9's figures where they
-name run 9.
+check-clocks`` and ``make release-figures``, and the integration notes give run 11's port, pin, scan, grid,
+IR and power figures.
 
 Open items
 ----------
 
-- Shift-mode hold at input ports at every corner, worst -13.9 ps at the fast corner.
-- Signal slew, 10 pins over 320 ps at the slow corner, 1 at the typical corner.
-- Clock slew on 11 sinks at the typical corner, and sign-off's port skew at clk_link (54.0 ps against
-  47.1 ps) at a register behind a far-pin clock buffer.
-- In the clock report: the spread of clk_link (80.5 ps) and clk_cfg (87.1 ps) and the clk_cfg to clk_link
-  crossing (130.0 ps) at the slow corner.
-- ``make signoff`` did not run in one piece, and its sign-off step read run 9's pending list.
+- Signal slew, 16 pins over 320 ps at the slow corner, worst 563.3 ps on a scan-input wire; 1 pin at the
+  typical and fast corners.
+- Clock slew on 10 sinks at the typical corner, 61.4 ps against 60 ps.
+- In the project's clock report: the spread of clk_link (111.3 ps) and clk_cfg (85.9 ps) and the clk_cfg to
+  clk_link crossing (96.8 ps) at the slow corner.
+- In the flow at the release commit: setup at the slow corner behind shift-mode hold buffers (runs 12
+  and 13).
 
-The run record ``runs/records/r10_run_of_record.rst`` gives the causes and the next attempt for each.
+The run records ``runs/records/r11_run_of_record.rst``, ``r12_scan_input_slew.rst`` and
+``r13_shift_hold_guard.rst`` give the causes and the next attempt for each.
 
 Rebuilding
 ----------

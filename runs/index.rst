@@ -109,8 +109,9 @@ Overflow is from the global route of that run. The records under ``records/`` gi
      - 0 router
      - 65,032 cells, 59.3%
    * - 11
-     - 588ac49, in one piece
-     - GDS and views by ``make signoff``, full sign-off run with ``--record``
+     - 588ac49, in one piece; the run of record
+     - GDS and views by ``make signoff``, full sign-off run with ``--record``, run again with its own
+       pending list
      - setup +6.5; hold +7.3 (FF); sign-off passes both, shift hold too
      - 0 setup
      - +28.0 ps (SS), +7.3 ps (FF); shift +3.8 ps (SS), +7.3 ps (FF)
@@ -126,3 +127,12 @@ Overflow is from the global route of that run. The records under ``records/`` gi
      - 16 (global route after repair)
      - 0 router
      - 66,092 cells, 59.5%; 3 slew pins; clock report passes
+   * - 13
+     - df3158f, in one piece
+     - GDS and views by ``make signoff``, full sign-off run with ``--record``
+     - setup -35.3; hold +7.9 (FF)
+     - not read
+     - +14.4 ps (SS), +7.9 ps (FF); shift +7.1 ps (SS), +7.9 ps (FF)
+     - 8 (global route after repair)
+     - 0 router
+     - 65,759 cells, 59.4%; 1 slew pin; clock report fails

@@ -91,4 +91,20 @@ The clock report passes at every corner:
 Sign-off
 --------
 
-SIGNOFF_VERDICT_B
+The sign-off step ends in SIGNOFF FAIL: 25 checks pass, clocks fails and slack and electrical are open.
+It read the pending list of ``7894501``: the second move of the clone came after the sign-off had read
+it, so the clock rows of that list stood, and nothing failed under them.
+
+.. code-block:: text
+
+   FAIL  clocks      pending rows slew/* and port_skew/func/SS/clk_link with nothing under them: clock
+                     slew and port skew pass at every corner
+   OPEN  slack       setup/func/SS: -43.4 ps, u_rx_queue.issue_slot[1]/QN to u_rx_queue.cursor[2][6]/D;
+                     16 of 29,071 endpoints miss, by 396 ps in all; hold passes at every corner in both modes
+   OPEN  electrical  slew/func/SS and slew/shift/SS: 3 pins over, worst output11832/A 327.7 ps
+   PASS  lock, design, bench, placement, size, structure, grid, crossings, coverage, macros, equiv,
+         parasitics, corners, lvs, mutants, power (190.74 mW), gatesim, ir (1.52% VDD, 1.71% VSS), routing,
+         drc, exceptions, constrained, sdc, rtl, goals
+
+The scan-input slew misses are gone, and the clock arrangement that this placement gave passes both the
+clock report and sign-off's clock checks.

@@ -1,5 +1,5 @@
-Run 11: far clock pins on leaves of their own depth, parasitics before constraints
-==================================================================================
+Run 11: the run of record, with far clock pins on leaves of their own depth
+===========================================================================
 
 Run 11 was built by ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone of the repository
 at commit ``588ac49`` with an empty ``build/``, in one piece: every stage from synthesis to the views, the
