@@ -8,8 +8,9 @@ Release 1.0 is the port tile of run 11. It was built from a clean checkout at co
 ``make signoff SIGNOFF_ARGS=--record`` on 8 threads, which ran the flow from the RTL to the GDS and the
 hand-off views, the project's own checks on the final layout and ``signoff run signoff/llr.toml --record``,
 all in one piece. That sign-off step read the pending list of run 10, so ``signoff run signoff/llr.toml
---record`` was run once more on the same build with the pending list of the release commit; its record is
-``runs/signoff.csv``. The release commit is the one that carries these notes with the run's record.
+--record`` was run once more on the same build with the pending list of commit ``43bf4e7``; its record is
+``runs/signoff.csv``. The release commit's list adds only a row for the project's clock report, which
+sign-off does not judge. The release commit is the one that carries these notes with the run's record.
 
 The release is not signed off. Its sign-off run ends in SIGNOFF FAIL: signal slew and clock slew at the
 typical corner miss, and both stand in ``signoff/pending``. ``signoff run --release`` was not run, because
