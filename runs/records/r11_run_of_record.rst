@@ -63,8 +63,62 @@ The flow's own timing of the final database, one corner and mode a session with 
    shift  typical      381.4         11.8        1
    shift  fast         473.5          7.3        1
 
-Cells (``make release-figures``): 65,437 standard cells without taps, decaps and fillers, 2,756 of them hold
-buffers (``make hold-classes``: 351 on scan shift paths); utilization 59.4%; SLVT share 2.10% (1,376 cells).
+Release figures
+---------------
+
+Cells by kind and utilization (``make release-figures`` on the final database; utilization counts the
+standard cells without taps, decaps and fillers against the 34,753.0 um2 core):
+
+.. code-block:: text
+
+   kind                                         count   area um2
+   logic                                       38,795     4053.0
+   registers                                   13,596     4955.7
+   clock gates                                     64       17.8
+   clock tree buffers and root mux              1,031      240.4
+   hold buffers                                 2,756      281.3
+   buffers and inverters from repair and flow   4,730      579.9
+   port buffers                                 3,434      350.5
+   tie cells                                    1,031       45.1
+   standard cells without taps, decaps, fill   65,437    10523.7   utilization 59.4%
+   macros                                          20    10112.3
+   taps / decaps / fillers               5,535 / 53,887 / 36,209
+
+   threshold voltage   LVT 20,102   RVT 43,959   SLVT 1,376 (2.10%, limit 25%)
+
+Hold buffers by class (``make hold-classes``):
+
+.. code-block:: text
+
+   class                              run 10   run 11
+   within clk_link                       163      269
+   within clk_link, from input ports     640      687
+   within clk_fab, from input ports    1,034    1,041
+   within clk_cfg, from input ports       83       84
+   crossings                              44      106
+   scan shift                            351      351
+   macro inputs                           76      218
+   total                               2,391    2,756
+
+Power at the workload by clock (``make power-domains`` on the sign-off run's ``power/instances.tsv``,
+typical corner), in mW:
+
+.. code-block:: text
+
+   part                                   cells   internal  switching   total
+   clk_link logic and registers          47,737      16.13      13.27   29.44
+   clk_link tree                            835       3.88       3.65    7.57
+   clk_fab logic and registers            8,310       2.45       1.07    3.54
+   clk_fab tree                             210       0.61       0.56    1.18
+   logic between clk_fab and clk_link     4,812       0.33       0.74    1.06
+   clk_cfg logic, registers and tree        724       0.04       0.03    0.08
+   replay and queue macros, Liberty          20      80.10       1.21   83.89
+   standard cells and macros by Liberty                                126.77
+   fixed macro power added                                              64.00
+   tile                                                                190.77
+
+IR drop (sign-off ``ir`` check, static, typical corner): 1.56% on VDD (10.9 mV), 1.75% on VSS (12.2 mV),
+both worst at the receive-queue clock leaf buffers near (198.0, 67.6) um.
 
 Clocks
 ------
