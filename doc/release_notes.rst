@@ -12,8 +12,8 @@ all in one piece. That sign-off step read the pending list of run 10, so ``signo
 ``runs/signoff.csv``. The release commit's list adds only a row for the project's clock report, which
 sign-off does not judge. The release commit is the one that carries these notes with the run's record.
 
-The release is not signed off. Its sign-off run ends in SIGNOFF FAIL: signal slew and clock slew at the
-typical corner miss, and both stand in ``signoff/pending``. ``signoff run --release`` was not run, because
+The release is not signed off. Its sign-off run ends in SIGNOFF OPEN: 26 checks pass, and signal slew and
+clock slew at the typical corner miss; both stand in ``signoff/pending``. ``signoff run --release`` was not run, because
 it requires every check to pass.
 
 The flow at the release commit is not the flow that built the release. It carries two later changes,

@@ -165,6 +165,15 @@ pending list, which the clone carried.
 Run 10's shift-mode hold misses at the ports (parasitics before constraints) and its port-skew miss at
 ``u_tx_egress.s2_data[139]`` (far pins on a leaf of their own depth) are gone.
 
+Second sign-off run
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/llr.toml --record`` was then run once more in the same clone and build, with the
+pending list of commit ``43bf4e7`` (signal slew and clock slew, from the figures above) put in place of the
+clone's. It ends in SIGNOFF OPEN: 26 checks pass (slack now among them), and clocks (clock slew, 10 pins at
+61.4 ps at the typical corner) and electrical (16 slew pins at the slow corner, worst 563.3 ps) are open
+under their pending rows (64 minutes). ``runs/signoff.csv`` is this run's record.
+
 Causes found in this run
 ------------------------
 
