@@ -106,4 +106,21 @@ wire lengths of the two runs were not compared.
 Sign-off
 --------
 
-SIGNOFF_VERDICT_C
+The sign-off step ends in SIGNOFF OPEN: 25 checks pass, and slack, clocks and electrical are open under
+the rows of run 12's pending list, whose texts give run 12's figures. The project's clock report failed
+before it (above), so ``make signoff`` ended with an error.
+
+.. code-block:: text
+
+   OPEN  slack       setup/func/SS: -35.3 ps, mac_tx_tready to _92591_/ENA; 3 of 29,071 endpoints miss, by
+                     89.6 ps in all; hold passes at every corner in both modes
+   OPEN  clocks      port_skew/func/SS/clk_link: 47.8 ps (at most 47.1), u_rx_check.beat_data[62]/CLK at
+                     392.7 ps against a mean of 344.9 ps; 3 of 1,296 port registers over
+                     slew/func/TT and slew/shift/TT: 81.5 ps (at most 60), u_rx_egress.fab_rx_data[205]/CLK
+   OPEN  electrical  slew/func/SS and slew/shift/SS: 1 pin, u_tx_egress.skid_data[5][239]/SI 336.9 ps
+   PASS  lock, design, bench, placement, size, structure, grid, crossings, coverage, macros, equiv,
+         parasitics, corners, lvs, mutants, power (190.67 mW), gatesim, ir (1.56% VDD, 1.77% VSS), routing,
+         drc, exceptions, constrained, sdc, rtl, goals
+
+Run 13 confirms the cause it addressed (no hold buffer on a register's functional fanout) and shows the
+second half of it at the input ports. Its record is not ``runs/signoff.csv``, which holds run 11's.
