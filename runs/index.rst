@@ -131,7 +131,7 @@ Overflow is from the global route of that run. The records under ``records/`` gi
      - df3158f, in one piece
      - GDS and views by ``make signoff``, full sign-off run with ``--record``
      - setup -35.3; hold +7.9 (FF)
-     - not read
+     - -90 setup (3 endpoints, sign-off)
      - +14.4 ps (SS), +7.9 ps (FF); shift +7.1 ps (SS), +7.9 ps (FF)
      - 8 (global route after repair)
      - 0 router
