@@ -6,7 +6,7 @@ FLOW_OPENROAD := openroad -exit -no_init
 FLOW_STAGE := flow/stage.sh
 NUM_VC ?=
 export NUM_VC
-export FLOW_STAMP_VARIABLES := NUM_VC=$(NUM_VC)
+export FLOW_STAMP_VARIABLES := NUM_VC=$(NUM_VC) THREADS=$(THREADS)
 
 FLOW_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 

@@ -1,8 +1,9 @@
 source flow/settings.tcl
 
-# Runs that share the machine lower the thread count with FLOW_THREADS.
-if {[info exists ::env(FLOW_THREADS)]} {
-  set thread_count $::env(FLOW_THREADS)
+# Placement and repair results follow the thread count, which make passes down as THREADS. Runs 12 and 13,
+# started with THREADS=6, ran at the default of 8 because the flow read another variable.
+if {[info exists ::env(THREADS)]} {
+  set thread_count $::env(THREADS)
 }
 set_thread_count $thread_count
 suppress_message STA 1212
