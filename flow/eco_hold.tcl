@@ -21,6 +21,7 @@ read_constraints constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 if {$mode eq "shift"} {
   time_register_paths_at_link_period
+  puts "shift hold repair leaves [repair_hold_on_scan_paths_only] functional data pins to the functional session"
 }
 report_corners ${output}_before
 

@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 read_constraints constraints/shift.sdc
 set_propagated_clock [all_clocks]
 time_register_paths_at_link_period
+puts "shift hold repair leaves [repair_hold_on_scan_paths_only] functional data pins to the functional session"
 
 # hold repair of the shift paths at the fast corner
 # Every register shifts on scan_clk through the same tree, so a chain link between two leaves can miss hold

@@ -150,6 +150,27 @@ proc time_register_paths_at_link_period {} {
   set_max_delay $::link_period -from [all_registers -clock_pins] -to [all_registers -data_pins]
 }
 
+# Shift-mode hold repair on the scan paths alone
+# In shift mode a functional data pin is timed on the same tree, from the same registers, as in functional
+# mode, where hold has been repaired already, and the scan enable keeps its value out of the register. The
+# ECO's shift session, which reads the functional session's new nets without wires, saw them as hold misses
+# and added 34 delay cells on functional paths in a trial on run 13's database. The shift sessions therefore
+# leave every register data pin but the scan input and scan enable to the functional session; sign-off
+# still checks them in both modes.
+proc repair_hold_on_scan_paths_only {} {
+  set functional {}
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin lib_pin_name] ni {SI SE}} {
+      lappend functional $pin
+    }
+  }
+  if {![llength $functional]} {
+    fail "no functional register data pins found"
+  }
+  set_false_path -hold -to $functional
+  return [llength $functional]
+}
+
 proc derate_setup_to_slow {} {
   set_timing_derate -late -data -cell_delay $::slow_fast_ratio
   set_timing_derate -late -data -net_delay $::slow_fast_ratio
