@@ -39,13 +39,11 @@ set_output_delay {*}$scan_outside -max 2000 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
 # functional ports
-# The tester holds the functional inputs still while it shifts and changes them, if at all, only at the
-# middle of a scan cycle, so their paths keep a hold check but never need delay on their nets for it. With
-# the scan data's minimum of 0, the shift-mode hold repair had put a 124 ps delay cell (slow corner) on
-# mac_tx_tready, and functional setup at the slow corner then missed by 35 ps (run 13).
+# The tester holds them while it shifts, and gives them the budget of the scan data.
 set held_inputs [get_ports -filter "direction == input" {mac_* os_* fab_* cfg_* div_sync}]
 set held_outputs [get_ports -filter "direction == output" {mac_* os_* fab_* cfg_*}]
-set_input_delay {*}$scan_outside 5000 $held_inputs
+set_input_delay {*}$scan_outside -max 2000 $held_inputs
+set_input_delay {*}$scan_outside -min 0 $held_inputs
 set_output_delay {*}$scan_outside -max 2000 $held_outputs
 set_output_delay {*}$scan_outside -min 0 $held_outputs
 

@@ -151,12 +151,14 @@ proc time_register_paths_at_link_period {} {
 }
 
 # Shift-mode hold repair on the scan paths alone
-# In shift mode a functional data pin is timed on the same tree, from the same registers, as in functional
-# mode, where hold has been repaired already, and the scan enable keeps its value out of the register. The
-# ECO's shift session, which reads the functional session's new nets without wires, saw them as hold misses
-# and added 34 delay cells on functional paths in a trial on run 13's database. The shift sessions therefore
-# leave every register data pin but the scan input and scan enable to the functional session; sign-off
-# still checks them in both modes.
+# In shift mode a functional data pin is timed on the same tree, from the same registers and ports, as in
+# functional mode, where hold is repaired, and the scan enable keeps its value out of the register. Run
+# 13's ECO shift session put 69 of its 95 delay cells on functional port and register paths: the ports
+# have the scan data's budget there, and the functional session's new nets, still without wires, read as
+# hold misses. The shift sessions therefore leave every register data pin but the scan input and scan
+# enable to the functional session. Sign-off still checks them in both modes; a functional input port is
+# timed against the mean of all registers in shift mode and of its own domain's in functional mode, a few
+# ps apart, which the functional session's hold margin covers.
 proc repair_hold_on_scan_paths_only {} {
   set functional {}
   foreach pin [all_registers -data_pins] {
