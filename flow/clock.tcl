@@ -88,43 +88,22 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-# macro clock pins on leaf buffers of their own
-# Joined straight to the nearest register leaf, several macros shared one leaf and arrived up to 200 ps
-# after the registers. Each macro clock pin gets its own BUFx12 beside the macro instead, driven from the
-# net that feeds the nearest leaf buffer, so it arrives with the registers of its domain.
-set block [ord::get_db_block]
-set leaf_master [[ord::get_db] findMaster $clock_buffer]
-set macro_leaf_index 0
-foreach {iterm name} $macro_clock_pins {
-  set net [$block findNet $name]
-  lassign [$iterm getAvgXY] found x y
-  set best_driver NULL
-  set best_distance inf
-  foreach leaf [leaf_nets $net] {
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_driver [$driver getInst]
-      set best_distance $distance
+# the clock nets below a net, through the tree's buffers, with their depth
+proc tree_nets {net {depth 0}} {
+  set found [list $net $depth]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[tree_nets [$output getNet] [expr {$depth + 1}]]
+      }
     }
   }
-  if {$best_driver eq "NULL"} {
-    fail "no register leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  set feed [[$best_driver findITerm A] getNet]
-  set buffer_name clkbuf_macro_[incr macro_leaf_index]
-  set buffer [odb::dbInst_create $block $leaf_master $buffer_name]
-  set leaf_net [odb::dbNet_create $block ${buffer_name}_clock]
-  $leaf_net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $leaf_net
-  $iterm connect $leaf_net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $buffer_name from [$feed getName]"
+  return $found
 }
+
 # register clock pins far from their buffer
 # Run 9's clock slew misses (16 pins, worst 98.9 ps at the typical corner) were registers that one buffer
 # drove across 90 to 130 um of wire, where the builder's clusters of 40 um had left a few outliers. Run 10
@@ -301,6 +280,148 @@ read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# macro clock pins on branches of their own
+# Joined straight to the nearest register leaf, several macros shared one leaf and arrived up to 200 ps
+# after the registers, and with a leaf buffer each on the feed net of the nearest register leaf, four
+# receive queue leaves hung on one feed net driven from 108 um away and arrived 88 ps late (run 11). The
+# pins of each clock that face one macro channel now get a branch buffer at their centre and a leaf buffer
+# each beside the pin, so that a macro sees two buffers of its own. The branch is fed by the tree net whose
+# arrival, with the wire to the branch, leaves two such stages to the mean of the domain's registers.
+# the clock of a net, from the root gate above it
+proc clock_of_net {net} {
+  set gates {u_clocks.u_gate_link clk_link u_clocks.u_gate_fabric clk_fab u_clocks.u_gate_config clk_cfg}
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      fail "no root clock gate above [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {[dict exists $gates [$inst getName]]} {
+      return [dict get $gates [$inst getName]]
+    }
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      fail "clock net [$net getName] traced to [$inst getName], which has no clock input"
+    }
+    set net [$input getNet]
+  }
+}
+
+proc pin_arrival {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict size $times]} {
+    fail "no clock arrival at [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [dict get [lindex [dict values $times] 0] slow]]
+}
+
+set block [ord::get_db_block]
+set leaf_master [[ord::get_db] findMaster $clock_buffer]
+set macro_groups {}
+foreach {iterm name} $macro_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set placed 0
+  foreach key [dict keys $macro_groups] {
+    lassign $key group_name group_x
+    if {$group_name eq $name && abs($group_x - $x) <= [dbu 20]} {
+      dict lappend macro_groups $key [list $iterm $x $y]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    dict lappend macro_groups [list $name $x] [list $iterm $x $y]
+  }
+}
+
+# a leaf stage: register arrival less the arrival at its leaf buffer's input
+set register_latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set domain_means {}
+set stage_delays {}
+dict for {clock pins} $register_latencies {
+  set times {}
+  dict for {pin corner_times} $pins {
+    set time [sta::time_sta_ui [dict get $corner_times slow]]
+    lappend times $time
+    set leaf_driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} continue
+    set input [get_pins [[$leaf_driver getInst] getName]/A]
+    dict set stage_delays [[$leaf_driver getInst] getName] [expr {$time - [pin_arrival $input]}]
+  }
+  dict set domain_means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set stage_delay [expr {[tcl::mathop::+ {*}[dict values $stage_delays]] / [dict size $stage_delays]}]
+puts [format "leaf stage %.1f ps at the slow corner, from %d leaves" $stage_delay [dict size $stage_delays]]
+
+# The feed's wire to the branch counts 0.25 ps a um, and a further 0.05 ps a um prefers a near feed: with
+# 0.15 and no preference, branches fed from 90 to 135 um away arrived 18 to 28 ps late on run 11's placement
+# with the configuration region.
+set wire_delay_per_um 0.25
+set feed_distance_weight 0.05
+set branch_index 0
+set macro_leaf_index 0
+dict for {key members} $macro_groups {
+  set net [$block findNet [lindex $key 0]]
+  set clock [clock_of_net $net]
+  set target [expr {[dict get $domain_means $clock] - 2.0 * $stage_delay}]
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 1]
+    incr sum_y [lindex $member 2]
+  }
+  set centre_x [expr {$sum_x / [llength $members]}]
+  set centre_y [expr {$sum_y / [llength $members]}]
+
+  set feed NULL
+  set best inf
+  foreach candidate [dict keys [tree_nets $net]] {
+    set driver [$candidate getFirstOutput]
+    if {$driver eq "NULL" || [regexp {^clkbuf_(branch|macro)_} [[$driver getInst] getName]]} continue
+    if {[llength [leaf_nets $candidate]] == 1 && [lindex [leaf_nets $candidate] 0] eq $candidate} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [microns [expr {abs($driver_x - $centre_x) + abs($driver_y - $centre_y)}]]
+    set output [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set arrival [expr {[pin_arrival $output] + $wire_delay_per_um * $distance}]
+    set cost [expr {abs($arrival - $target) + $feed_distance_weight * $distance}]
+    if {$cost < $best} {
+      set best $cost
+      set feed $candidate
+      set feed_arrival $arrival
+      set feed_distance $distance
+    }
+  }
+  if {$feed eq "NULL"} {
+    fail "no tree net below [$net getName] for the macro clock pins at [microns $centre_x] [microns $centre_y]"
+  }
+
+  set branch_name clkbuf_branch_[incr branch_index]
+  set branch [odb::dbInst_create $block $leaf_master $branch_name]
+  set branch_net [odb::dbNet_create $block ${branch_name}_clock]
+  $branch_net setSigType CLOCK
+  [$branch findITerm A] connect $feed
+  [$branch findITerm Y] connect $branch_net
+  $branch setLocation $centre_x $centre_y
+  $branch setPlacementStatus PLACED
+  puts [format "%s at %.1f %.1f: %d %s pins, fed by %s %.1f um away at %.1f ps (target %.1f ps)" $branch_name \
+    [microns $centre_x] [microns $centre_y] [llength $members] $clock [$feed getName] $feed_distance \
+    $feed_arrival $target]
+
+  foreach member $members {
+    lassign $member iterm x y
+    set buffer_name clkbuf_macro_[incr macro_leaf_index]
+    set buffer [odb::dbInst_create $block $leaf_master $buffer_name]
+    set leaf_net [odb::dbNet_create $block ${buffer_name}_clock]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $branch_net
+    [$buffer findITerm Y] connect $leaf_net
+    $iterm connect $leaf_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+estimate_parasitics -placement
+
 proc root_delays {} {
   set delays {}
   foreach clock {clk_link clk_fab clk_cfg} {
@@ -381,6 +502,41 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     puts [format "leaf sizing round %d: %s mean %.1f ps, %d leaves resized" $round $clock $mean $resized]
   }
+  estimate_parasitics -placement
+}
+
+# macro branches against their domain's registers
+# A branch whose macros arrive more than 10 ps after the registers' mean gets the larger leaf buffer.
+for {set round 1} {$round <= 2} {incr round} {
+  set registers [::clock_arrival::latencies [::clock_arrival::macros]]
+  set means {}
+  dict for {clock pins} $registers {
+    set times {}
+    dict for {pin corner_times} $pins {
+      lappend times [sta::time_sta_ui [dict get $corner_times slow]]
+    }
+    dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  set offsets {}
+  foreach {iterm name} $macro_clock_pins {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set clock [clock_of_net [$block findNet $name]]
+    set leaf_buffer [[[$iterm getNet] getFirstOutput] getInst]
+    set branch [[[$leaf_buffer findITerm A] getNet] getFirstOutput]
+    dict lappend offsets [[$branch getInst] getName] [expr {[pin_arrival $pin] - [dict get $means $clock]}]
+  }
+  set resized 0
+  dict for {name branch_offsets} $offsets {
+    set inst [$block findInst $name]
+    set late [tcl::mathfunc::max {*}$branch_offsets]
+    puts [format "macro branch %s round %d: %d pins, %.1f to %.1f ps from the registers' mean" $name $round \
+      [llength $branch_offsets] [tcl::mathfunc::min {*}$branch_offsets] $late]
+    if {$late > 10 && [[$inst getMaster] getName] eq $clock_buffer} {
+      $inst swapMaster $late_master
+      incr resized
+    }
+  }
+  if {!$resized} break
   estimate_parasitics -placement
 }
 

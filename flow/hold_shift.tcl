@@ -14,9 +14,14 @@ puts "shift hold repair leaves [repair_hold_on_scan_paths_only] functional data 
 # hold repair of the shift paths at the fast corner
 # Every register shifts on scan_clk through the same tree, so a chain link between two leaves can miss hold
 # where the functional constraints see no path at all.
+set before_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before_cells [$inst getName] [[$inst getMaster] getName]
+}
 derate_setup_to_slow
 repair_hold_keep_setup 5 10
 unset_timing_derate
+puts "shift hold cells added or resized [write_changed $before_cells $build/cts_shift_changes.txt]"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
