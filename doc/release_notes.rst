@@ -19,7 +19,7 @@ it requires every check to pass.
 The flow at the release commit is not the flow that built the release. It carries two later changes,
 each made for a cause that run 11 and run 12 showed: the slew repair sees the scan inputs and keeps a 15%
 margin (``ec418d1``), and the shift-mode hold repair times register paths at the link period
-(``df3158f``). Run 12 (with the first change) and run 13 (with both), on 6 threads, closed the slew misses
+(``df3158f``). Run 12 (with the first change) and run 13 (with both) closed the slew misses
 to 3 and 1 pins, and run 12 passed the clock report, but both missed setup at the slow corner (-43.4 and
 -35.3 ps) behind shift-mode hold buffers. Run 11 is released because it is the run that meets setup and hold. To rebuild the release
 itself, check out ``588ac49`` and run ``make signoff THREADS=8``.

@@ -21,9 +21,11 @@ Change since run 11
 Stages
 ------
 
-Times on 6 threads: synthesis 69 s, floorplan and grid 63 s, scan 8 s, placement 379 s, clock tree 276 s,
-routing 2,367 s, ECO 1,858 s, finish 101 s, views 411 s. The placement differs from run 11's (6 threads
-against 8, and the extra repair buffers), and the clock tree stage moved 3 far clock pins and gave 3 groups
+The flow of this commit read its thread count from ``FLOW_THREADS``, not from the ``THREADS`` that make
+passes down, so every stage ran at the default of 8 threads (``ORD-0030`` in each stage log); only the
+bench build used 6. Times: synthesis 69 s, floorplan and grid 63 s, scan 8 s, placement 379 s, clock tree 276 s,
+routing 2,367 s, ECO 1,858 s, finish 101 s, views 411 s. The placement differs from run 11's (the repair
+buffers that the slew margin adds), and the clock tree stage moved 3 far clock pins and gave 3 groups
 a leaf buffer of their own.
 
 .. code-block:: text

@@ -4,7 +4,7 @@ Run 13: shift-mode hold repair kept off functional register paths
 Run 13 was built by ``make signoff THREADS=6 SIGNOFF_ARGS=--record`` in a clean clone of the repository at
 commit ``df3158f`` with an empty ``build/``, in one piece: every stage from synthesis to the views, the
 project's own checks and ``signoff run signoff/llr.toml --record`` ran once. Its sign-off step read the
-pending list of that commit, which had been written for run 12. It ran at 6 threads, as run 12 did: its
+pending list of that commit, which had been written for run 12. Its flow ran at 8 threads, as run 12's did (the flow read ``FLOW_THREADS``, not ``THREADS``): its
 placement matches run 12's to 0.5 um of 675,249 um of legalized wire length, and its clock tree gives the
 same arrivals to 0.1 ps on the placement estimate.
 
@@ -24,7 +24,7 @@ Trial on run 12's database
 --------------------------
 
 The ECO's shift session, reroute and threshold swaps were run again on run 12's databases with the change
-(the slow and functional hold sessions' databases and parasitics as run 12 left them, 6 threads). The shift
+(the slow and functional hold sessions' databases and parasitics as run 12 left them). The shift
 session again added 251 buffers and met shift hold at the fast corner with 10.7 ps, but none on
 ``u_rx_queue.issue_slot[1]``'s output net. After the reroute, hold at the fast corner held at +6.3 ps, and
 setup at the slow corner read +4.6 ps before the threshold swaps (run 12: -73.9 ps) and +10.7 ps after one
@@ -33,7 +33,7 @@ swap (run 12: -43.4 ps after 60). Two slew pins stayed over at the slow corner (
 Stages
 ------
 
-Times on 6 threads: synthesis 82 s, floorplan and grid 68 s, scan 8 s, placement 478 s, clock tree 315 s,
+Times on 8 threads: synthesis 82 s, floorplan and grid 68 s, scan 8 s, placement 478 s, clock tree 315 s,
 routing 2,116 s, ECO 2,771 s, finish 87 s, views 359 s. The ECO's detailed route ran three times: the first
 two attempts stopped on pins without an access point (``u_tx_egress.skid_data[0][355]/D`` and
 ``u_tx_egress.skid_data[2][321]/SE``).
