@@ -551,7 +551,7 @@ repair_design_all
 repair_setup 10
 repair_hold 5 5
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 estimate_parasitics -placement

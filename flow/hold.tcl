@@ -14,7 +14,7 @@ derate_setup_to_slow
 repair_hold_keep_setup 5 10
 unset_timing_derate
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_connect
 

@@ -23,7 +23,7 @@ repair_hold_keep_setup 5 10
 unset_timing_derate
 puts "shift hold cells added or resized [write_changed $before_cells $build/cts_shift_changes.txt]"
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_connect
 

@@ -334,3 +334,87 @@ proc repair_design_all {} {
     set_case_analysis 0 $port
   }
 }
+
+# Mirroring of cells about their vertical axis where that shortens their nets
+# optimize_mirroring takes its candidates in the order of a hash table keyed by net address, which changes
+# from one session to the next, and where two cells on one net gain the same by mirroring, the first one taken
+# wins. Runs 12 and 13 placed every cell alike and then mirrored different cells of two such pairs
+# (u_rx_queue.next_slot[3][6] or _77300_). Here the nets are taken longest first and by id among equal
+# lengths, and a cell is mirrored only for a gain.
+proc mirror_cells {} {
+  set block [ord::get_db_block]
+  set lengths {}
+  set ordered {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] > 100} continue
+    set box [$net getTermBBox]
+    set length [expr {[$box dx] + [$box dy]}]
+    dict set lengths $net $length
+    lappend ordered [list $length [$net getId] $net $iterms]
+  }
+  set ordered [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $ordered]]
+
+  # cells with a pin on the edge of a net's box
+  set candidates {}
+  foreach entry $ordered {
+    lassign $entry - - net iterms
+    set box [$net getTermBBox]
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      if {[dict exists $candidates $inst] || ![$inst isCore] || [$inst isFixed]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {$found && ($x == [$box xMin] || $x == [$box xMax] || $y == [$box yMin] || $y == [$box yMax])} {
+        dict set candidates $inst 1
+      }
+    }
+  }
+
+  set mirror {R0 MY MY R0 MX R180 R180 MX}
+  set before_total 0
+  dict for {net length} $lengths {
+    incr before_total $length
+  }
+  set mirrored 0
+  foreach inst [dict keys $candidates] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $lengths $net] && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+    set before 0
+    foreach net $nets {
+      incr before [dict get $lengths $net]
+    }
+    set orient [$inst getOrient]
+    if {![dict exists $mirror $orient]} {
+      fail "[$inst getName] stands in orientation $orient"
+    }
+    $inst setLocationOrient [dict get $mirror $orient]
+    set after 0
+    set changed {}
+    foreach net $nets {
+      set box [$net getTermBBox]
+      set length [expr {[$box dx] + [$box dy]}]
+      incr after $length
+      lappend changed $net $length
+    }
+    if {$after < $before} {
+      foreach {net length} $changed {
+        dict set lengths $net $length
+      }
+      incr mirrored
+    } else {
+      $inst setLocationOrient $orient
+    }
+  }
+  set after_total 0
+  dict for {net length} $lengths {
+    incr after_total $length
+  }
+  puts [format "mirrored %d cells, half-perimeter of nets up to 100 pins %.1f um before, %.1f um after" $mirrored \
+    [microns $before_total] [microns $after_total]]
+}

@@ -70,7 +70,7 @@ estimate_parasitics -placement
 repair_design_all
 repair_setup 20
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_connect
 

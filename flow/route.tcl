@@ -28,7 +28,7 @@ repair_design_all
 repair_setup 35
 repair_hold 5 0
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repaired.rpt
 estimate_parasitics -global_routing
