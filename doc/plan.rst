@@ -375,7 +375,20 @@ Routing and ECO
 ---------------
 
 Global routing uses M2 to M7 with a 25% capacity reserve, and setup and hold are repaired at the slow
-corner on its estimate before detailed routing. The ECO works on the routed and extracted layout in two
+corner on its estimate before detailed routing.
+
+Routing moves the clock arrivals that the tree was balanced on, most of all where a leaf buffer hangs at the
+end of a long feed wire. The routed layout is therefore extracted and every clock leaf is measured at the
+slow corner against its domain's mean sink arrival, macro clock pins included. A leaf is changed when its
+latest sink is more than 35 ps after that mean, which is half of the 70 ps spread aimed at, or when one of
+its sinks sees more than 58 ps of clock slew. A leaf whose own input is late moves to the feed of a nearer
+leaf that is on time, or else halfway towards the driver of its feed. Any other leaf that is a BUFx12
+becomes a BUFx16f, and a BUFx16f moves to the centre of its sinks. Only the changed leaves are legalised,
+their clock nets are routed again, and the layout is extracted and measured again, for at most three
+rounds. A round that does not lower the spreads and the slew over their aims, or that leaves a DRC
+violation, is dropped, and the ECO starts from the best round.
+
+The ECO works on the routed and extracted layout in two
 sessions. The first resizes cells for setup and inserts hold buffers at the slow corner, and the second
 inserts hold buffers at the fast corner. The design is then routed again inside new global guides,
 because a detailed route over the old wires did not converge. Fill follows, and the database is written

@@ -1,13 +1,14 @@
 source flow/corners.tcl
 set corners {slow SS}
-# the routed design, or an ECO session's database before the next session
+# the routed design, a clock round's database, or an ECO session's database before the next session
 set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "route"}]
 open_corners $stage
 set_parasitics
 
-# parasitics for the ECO's next repair session
+# parasitics for the next repair session or clock round
 # Extraction drops the router's patch wires from the session's copy of the database, so it runs in a
-# session of its own that saves nothing, and the repair sessions read its parasitics and keep every wire.
+# session of its own that must never save it, and the sessions that edit read its parasitics and keep every
+# wire.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/${stage}_extracted.spef

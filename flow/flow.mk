@@ -74,8 +74,9 @@ cts: place
 
 route: cts
 	@$(FLOW_STAGE) route $(FLOW_BUILD)/route.odb \
-	  "$(FLOW_BUILD)/cts.stamp $(FLOW_BACK) flow/route.tcl" \
-	  "$(FLOW_OPENROAD) flow/route.tcl"
+	  "$(FLOW_BUILD)/cts.stamp $(FLOW_BACK) flow/route.tcl flow/eco_extract.tcl flow/route_clock.tcl flow/route_clock_detail.tcl flow/route_clock.sh" \
+	  "$(FLOW_OPENROAD) flow/route.tcl && flow/route_clock.sh"
+	@cat $(FLOW_BUILD)/reports/route_clock.txt
 
 eco: route
 	@$(FLOW_STAGE) eco $(FLOW_BUILD)/eco.odb \
