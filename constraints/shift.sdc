@@ -39,11 +39,19 @@ set_output_delay {*}$scan_outside -max 2000 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
 # functional ports
-# The tester holds them while it shifts, and gives them the budget of the scan data.
-set held_inputs [get_ports -filter "direction == input" {mac_* os_* fab_* cfg_* div_sync}]
+# The tester holds them while it shifts. A held input's latest arrival leaves it the setup room that its
+# functional budget leaves it at its own clock's period and uncertainty, less 40 ps for the shorter common
+# clock path to a reference register of another domain, so that shift-mode hold repair puts its delay cells
+# only where functional setup allows them. With the scan data's 2 ns, it put a 124 ps delay cell on
+# mac_tx_tready and functional setup missed by 35 ps (run 13).
 set held_outputs [get_ports -filter "direction == output" {mac_* os_* fab_* cfg_*}]
-set_input_delay {*}$scan_outside -max 2000 $held_inputs
-set_input_delay {*}$scan_outside -min 0 $held_inputs
+set scan_room [expr {10000 - 200 - 40}]
+foreach {pattern period uncertainty budget} {{mac_* os_* div_sync} 941.176 30 376 fab_* 3764.704 50 941
+                                             cfg_* 7529.408 80 2070} {
+  set held_inputs [get_ports -filter "direction == input" $pattern]
+  set_input_delay {*}$scan_outside -max [expr {$scan_room - ($period - $uncertainty - $budget)}] $held_inputs
+  set_input_delay {*}$scan_outside -min 0 $held_inputs
+}
 set_output_delay {*}$scan_outside -max 2000 $held_outputs
 set_output_delay {*}$scan_outside -min 0 $held_outputs
 

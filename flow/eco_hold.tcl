@@ -21,7 +21,7 @@ read_constraints constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 if {$mode eq "shift"} {
   time_register_paths_at_link_period
-  puts "shift hold repair leaves [repair_hold_on_scan_paths_only] functional data pins to the functional session"
+  puts "shift hold repair leaves register paths to [keep_hold_repair_off_register_paths] functional data pins to the functional session"
 }
 report_corners ${output}_before
 
@@ -36,7 +36,9 @@ foreach inst [$block getInsts] {
 derate_setup_to_slow
 report_corners ${output}_derated
 global_route -start_incremental -allow_congestion
-repair_hold_keep_setup $eco_hold_margin $eco_hold_setup_margin
+# The shift constraints give each held input 40 ps more setup room than its functional budget, and the
+# shift session's setup margin takes it back.
+repair_hold_keep_setup $eco_hold_margin [expr {$eco_hold_setup_margin + ($mode eq "shift" ? 40 : 0)}]
 unset_timing_derate
 
 lock_and_legalize $before_cells

@@ -150,16 +150,15 @@ proc time_register_paths_at_link_period {} {
   set_max_delay $::link_period -from [all_registers -clock_pins] -to [all_registers -data_pins]
 }
 
-# Shift-mode hold repair on the scan paths alone
-# In shift mode a functional data pin is timed on the same tree, from the same registers and ports, as in
-# functional mode, where hold is repaired, and the scan enable keeps its value out of the register. Run
-# 13's ECO shift session put 69 of its 95 delay cells on functional port and register paths: the ports
-# have the scan data's budget there, and the functional session's new nets, still without wires, read as
-# hold misses. The shift sessions therefore leave every register data pin but the scan input and scan
-# enable to the functional session. Sign-off still checks them in both modes; a functional input port is
-# timed against the mean of all registers in shift mode and of its own domain's in functional mode, a few
-# ps apart, which the functional session's hold margin covers.
-proc repair_hold_on_scan_paths_only {} {
+# Shift-mode hold repair off functional register paths
+# In shift mode a functional path between registers is timed on the same tree as in functional mode, where
+# hold is repaired, and the scan enable keeps its value out of the register. Run 13's ECO shift session,
+# which reads the functional session's new nets without wires, saw such paths as hold misses and put 35 of
+# its 95 delay cells on them. The shift sessions therefore leave paths from registers to any data pin but the
+# scan input and scan enable to the functional session. Paths from the held input ports stay, because
+# shift mode times them against a reference register that may lie in another domain, 9 to 30 ps harder
+# for hold than functional mode (run 13's final database at the fast corner).
+proc keep_hold_repair_off_register_paths {} {
   set functional {}
   foreach pin [all_registers -data_pins] {
     if {[get_property $pin lib_pin_name] ni {SI SE}} {
@@ -169,7 +168,7 @@ proc repair_hold_on_scan_paths_only {} {
   if {![llength $functional]} {
     fail "no functional register data pins found"
   }
-  set_false_path -hold -to $functional
+  set_false_path -hold -from [all_registers -clock_pins] -to $functional
   return [llength $functional]
 }
 
