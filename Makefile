@@ -94,4 +94,9 @@ release-figures-fails:
 hold-classes:
 	$(FLOW_OPENROAD) scripts/hold_classes.tcl
 
-.PHONY: pictures release-figures release-figures-fails hold-classes
+# the shift-mode hold sessions' cells, at the clock tree and in the ECO
+hold-classes-shift:
+	HOLD_CLASSES_NAMES=$(FLOW_BUILD)/cts_shift_changes.txt $(FLOW_OPENROAD) scripts/hold_classes.tcl
+	HOLD_CLASSES_NAMES=$(FLOW_BUILD)/eco_hold_shift_changes.txt $(FLOW_OPENROAD) scripts/hold_classes.tcl
+
+.PHONY: pictures release-figures release-figures-fails hold-classes hold-classes-shift

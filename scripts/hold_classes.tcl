@@ -32,6 +32,33 @@ if {![llength $holds]} {
   hold_fail "no hold buffers in $database"
 }
 
+# the cells of one repair session, named one a line in a file that the session wrote
+set report_name hold_classes
+if {[info exists ::env(HOLD_CLASSES_NAMES)] && $::env(HOLD_CLASSES_NAMES) ne ""} {
+  set list_file $::env(HOLD_CLASSES_NAMES)
+  if {![file readable $list_file]} {
+    hold_fail "no list of cells at $list_file"
+  }
+  set handle [open $list_file]
+  set named [split [string trim [read $handle]] \n]
+  close $handle
+  set holds {}
+  foreach name $named {
+    if {$name eq ""} continue
+    if {[$block findInst $name] eq "NULL"} {
+      hold_fail "$name, named in $list_file, is not in $database"
+    }
+    if {[get_pins -quiet $name/Y] eq ""} {
+      hold_fail "$name, named in $list_file, is not a buffer"
+    }
+    lappend holds $name
+  }
+  if {![llength $holds]} {
+    hold_fail "no cells named in $list_file"
+  }
+  set report_name hold_classes_[file rootname [file tail $list_file]]
+}
+
 # clock that launches or captures at a port, as the constraints give it
 proc port_clock {name} {
   foreach {pattern clock} {mac_* clk_link os_* clk_link div_sync clk_link rst_link_n clk_link
@@ -162,7 +189,7 @@ lappend order "scan shift" "macro inputs" "to output ports" "no register at one 
 
 set total [llength $holds]
 set lines {}
-lappend lines "hold buffers of $database by the path they sit on"
+lappend lines "hold buffers of $database by the path they sit on[expr {$report_name eq "hold_classes" ? "" : ", those named in $list_file"}]"
 lappend lines ""
 lappend lines [format "%-34s %8s %7s %10s  %s" class buffers share endpoints example]
 foreach class $order {
@@ -181,7 +208,7 @@ lappend lines ""
 lappend lines "Endpoints are the distinct timing endpoints that the class's buffers reach."
 lappend lines "$mixed buffers reach endpoints of more than one kind (macro, scan and data) and are counted once."
 
-set report $build/reports/hold_classes.txt
+set report $build/reports/$report_name.txt
 file mkdir [file dirname $report]
 set file [open $report w]
 puts $file [join $lines \n]
