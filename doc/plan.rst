@@ -391,7 +391,10 @@ violation, is dropped, and the ECO starts from the best round.
 The ECO works on the routed and extracted layout in two
 sessions. The first resizes cells for setup and inserts hold buffers at the slow corner, and the second
 inserts hold buffers at the fast corner. The design is then routed again inside new global guides,
-because a detailed route over the old wires did not converge. Fill follows, and the database is written
+because a detailed route over the old wires did not converge. The new wires have not been seen by any
+repair, so the slew is repaired once more at the slow corner on the extraction of the rerouted layout, and
+the nets that this repair touches are routed again in the same way. Threshold swaps for the last setup
+misses come last, because a swap keeps every pin and wire. Fill follows, and the database is written
 before the final extraction, which would drop the router's patch wires.
 
 Timing risks

@@ -67,3 +67,16 @@ proc report_tree {stage} {
   report_clock_skew -setup -digits 1 >> $::build/reports/${stage}_clocks.txt
   report_clock_skew -hold -digits 1 >> $::build/reports/${stage}_clocks.txt
 }
+
+# slew pins over their limit, reported to a file and counted
+proc slew_violations {file} {
+  report_check_types -max_slew -violators > $file
+  set handle [open $file]
+  set listed [regexp -all -line {\(VIOLATED\)$} [read $handle]]
+  close $handle
+  set count [sta::max_slew_violation_count]
+  if {$listed != $count} {
+    fail "$file lists $listed slew violators, the timer counts $count"
+  }
+  return $count
+}

@@ -1,16 +1,28 @@
 source flow/corners.tcl
 set corners {fast FF}
-open_corners eco_hold_shift
+# The ECO routes twice: once after the setup and hold sessions, and once after the slew repair on the
+# first reroute's extraction. Each reroute names its routed input, the database it starts from and the
+# sessions whose changes it routes.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "eco"}]
+set sources {
+  eco {route eco_hold_shift {eco_setup eco_hold_func eco_hold_shift}}
+  eco_slew {eco_route eco_slew {eco_slew}}
+}
+if {![dict exists $sources $reroute]} {
+  fail "unknown reroute $reroute"
+}
+lassign [dict get $sources $reroute] routed input sessions
+open_corners $input
 set_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set reports $build/reports
-file delete $reports/eco_drc.rpt
+file delete $reports/${reroute}_drc.rpt
 
 # instances that the repair sessions added or resized
 set changed {}
-foreach session {eco_setup eco_hold_func eco_hold_shift} {
+foreach session $sessions {
   set handle [open $build/${session}_changes.txt]
   foreach name [split [string trim [read $handle]] \n] {
     if {$name eq ""} continue
@@ -22,7 +34,7 @@ foreach session {eco_setup eco_hold_func eco_hold_shift} {
   }
   close $handle
 }
-puts "eco cells added or resized [dict size $changed]"
+puts "$reroute cells added or resized [dict size $changed]"
 
 # reroute of the touched nets
 # Only the nets of added or resized cells lose their wires; every other wire stays, the clock wires with
@@ -56,12 +68,12 @@ if {[dict size $changed]} {
       incr destroyed
     }
   }
-  puts "eco nets rerouted [dict size $touched], old wires removed $destroyed, other nets found without wires $unrouted"
-  set handle [open $build/eco_nets.txt w]
+  puts "$reroute nets rerouted [dict size $touched], old wires removed $destroyed, other nets found without wires $unrouted"
+  set handle [open $build/${reroute}_nets.txt w]
   puts $handle [join [lsort [dict keys $touched]] \n]
   close $handle
   set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-  global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $reports/eco_congestion.rpt
+  global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $reports/${reroute}_congestion.rpt
   set unguided 0
   dict for {name net} $touched {
     if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -69,15 +81,15 @@ if {[dict size $changed]} {
     }
   }
   if {$unguided} {
-    fail "eco: $unguided touched nets without guides after the global route"
+    fail "$reroute: $unguided touched nets without guides after the global route"
   }
-  file delete $build/eco_no_reroute
-  save_stage eco_guides
+  file delete $build/${reroute}_no_reroute
+  save_stage ${reroute}_guides
 } else {
   # with nothing changed the routed database is kept as it is
-  file copy -force $build/route.odb $build/eco_route.odb
-  set handle [open $build/eco_no_reroute w]
+  file copy -force $build/$routed.odb $build/${reroute}_route.odb
+  set handle [open $build/${reroute}_no_reroute w]
   puts $handle "no cell added or resized"
   close $handle
-  puts "eco: nothing to repair, routed database kept"
+  puts "$reroute: nothing to repair, routed database kept"
 }

@@ -1,6 +1,8 @@
 source flow/corners.tcl
 set corners {fast FF}
-open_corners [expr {[file exists $build/eco_no_reroute] ? "eco_route" : "eco_guides"}]
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "eco"}]
+set rerouted [expr {![file exists $build/${reroute}_no_reroute]}]
+open_corners [expr {$rerouted ? "${reroute}_guides" : "${reroute}_route"}]
 set_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
@@ -12,10 +14,10 @@ set reports $build/reports
 # the ECO had not touched: a new cell beside it took the pin's access. A second detailed_route in the same
 # session only replays the first one's state, so the wires of such nets are removed, the database is saved
 # and this session ends with status 3, and flow/eco_detail.sh runs it again.
-if {![file exists $build/eco_no_reroute]} {
-  file delete $reports/eco_drc.rpt
+if {$rerouted} {
+  file delete $reports/${reroute}_drc.rpt
   utl::redirectStringBegin
-  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $reports/${reroute}_drc.rpt -verbose 1} message]
   set output [utl::redirectStringEnd]
   puts $output
   if {$failed} {
@@ -38,10 +40,10 @@ if {![file exists $build/eco_no_reroute]} {
       odb::dbWire_destroy [$net getWire]
       puts "eco detailed route: $pin has no access point, wires of [$net getName] removed"
     }
-    save_stage eco_guides
+    save_stage ${reroute}_guides
     exit 3
   }
-  puts "eco DRC violations [detailed_route_num_drvs]"
+  puts "$reroute DRC violations [detailed_route_num_drvs]"
   set unrouted {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
@@ -55,16 +57,16 @@ if {![file exists $build/eco_no_reroute]} {
 
   # database before extraction, which drops the router's patch wires
   global_connect
-  save_stage eco_route
+  save_stage ${reroute}_route
 }
 
 # timing of the result
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_route.spef
-read_spef -corner fast $build/eco_route.spef
+write_spef $build/${reroute}_route.spef
+read_spef -corner fast $build/${reroute}_route.spef
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
-report_tree eco_route
-report_corners eco_route
+report_tree ${reroute}_route
+report_corners ${reroute}_route

@@ -1,6 +1,6 @@
 source flow/corners.tcl
 set corners {slow SS}
-open_corners eco_route
+open_corners eco_slew_route
 set_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
@@ -8,14 +8,15 @@ set block [ord::get_db_block]
 
 # The rerouted design's own parasitics are read rather than extracted here, because extraction would drop
 # the router's patch wires from the database that this session writes.
-if {![file exists $build/eco_route.spef]} {
+if {![file exists $build/eco_slew_route.spef]} {
   fail "no parasitics of the rerouted design"
 }
-read_spef -corner slow $build/eco_route.spef
+read_spef -corner slow $build/eco_slew_route.spef
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 report_corners eco_vt_before
+puts "eco slew violators after the slew reroute [slew_violations $build/reports/eco_vt_before_slew.txt]"
 
 # last setup misses by threshold swaps
 # A cell of another threshold flavour has the same outline and pins, so the swap needs no new wire.

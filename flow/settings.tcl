@@ -91,6 +91,9 @@ set place_density 0.62
 # Slew margin of repair_design, in percent of the limit: run 10's worst slow-corner slew miss (347 ps on a
 # scan input's wire, 8.4% over the 320 ps limit) had been within the limit on the placement estimate.
 set repair_slew_margin 15
+# Liberty's max_transition of the cells at the slow corner, in ps
+set slew_limit 320
+set eco_slew_buffer BUFx4_ASAP7_75t_L
 set thread_count 8
 # Slow-to-fast ratio of data path delay, from run 9's worst setup path (u_rx_queue.cursor[5][3]: 955 ps of
 # data path at the slow corner, 468 ps at the fast one, both on extracted wires), taken up to 2.1.
