@@ -1,5 +1,5 @@
 Trials for run 14: shift-mode repair, configuration region, macro branches, trunk rule, clock balance
-====================================================================================================
+=====================================================================================================
 
 These trials judged each change made after run 13 on stages of earlier runs, before runs 14 and 15.
 None of them is a run of record. Each ran one stage's scripts, by openroad from the repository
