@@ -309,10 +309,14 @@ foreach entry [lsort -real -decreasing -index 1 $marked] {
       $inst setLocation [expr {($x + $feed_x) / 2}] [expr {($y + $feed_y) / 2}]
       set action "halfway to feed"
     }
-  } elseif {[[$inst getMaster] getName] eq $clock_buffer} {
+  }
+  # A late leaf that can neither change its feed nor move towards it is treated as a late stage too: run
+  # 14's second round left a leaf that the first round had moved halfway to its feed at 71.3 ps of clock
+  # slew, with nothing done.
+  if {$action eq "" && [[$inst getMaster] getName] eq $clock_buffer} {
     $inst swapMaster $large_master
     set action "to $clock_leaf_buffer"
-  } else {
+  } elseif {$action eq ""} {
     lassign [sink_centre $output] x y
     if {[distance $inst $x $y] > $centre_limit} {
       $inst setLocation $x $y
