@@ -369,7 +369,7 @@ Clock tree
 
 The clock enters at the north centre. The test mux, the root buffer and the three root clock gates are placed together there, so the three clocks share one root and one gate delay. The trees are built as one skew group to one insertion target at or below 350 ps, and 420 ps is a ceiling for the divided clocks, not a target. Skew is held to 80 ps within each domain and between clk_link and each divided clock at both ends of every crossing path. Macro clock pins are sinks of the same group. Flip-flops and clock buffers use LVT, logic uses RVT and LVT, and SLVT is limited to 25% of cells.
 
-The floorplan fixes the mux, its select inverter and the three gates side by side in the top row under the ``clk_link`` pin. The tree builder works from the mux output. It builds one register tree below each root gate and a small tree below each of the 64 enable gates, from BUFx12 buffers with wire delay estimated on M5. Clusters of up to 30 registers within 60 um keep the register trees to five levels and a leaf. The builder's own buffers on the short root net, and the delay chains it puts ahead of the fabric and configuration gates, are removed afterwards, and each root gate is delayed by BUFx12 stages to the measured mean arrival of the slowest clock. The macro clock pins are taken off the tree before it is built and joined to the register leaf nearest to each macro, because the builder would otherwise give the macros a tree of their own that is clocked well ahead of the registers. Setup and hold are then repaired at the slow corner and hold at the fast corner, in the functional mode and then in shift mode, each corner in a session of its own.
+The floorplan fixes the mux, its select inverter and the three gates side by side in the top row under the ``clk_link`` pin. The tree builder works from the mux output. It builds one register tree below each root gate and a small tree below each of the 64 enable gates, from BUFx12 buffers with wire delay estimated on M5. Clusters of up to 30 registers within 60 um keep the register trees to five levels and a leaf. The builder's own buffers on the short root net, and the delay chains it puts ahead of the fabric and configuration gates, are removed afterwards, and each root gate is delayed by BUFx12 stages to the measured mean arrival of the slowest clock. The macro clock pins are taken off the tree before it is built, because the builder would otherwise give the macros a tree of their own that is clocked well ahead of the registers. The pins of each clock that face one macro channel then get a branch buffer at their centre and a leaf buffer each, and the branch is fed from the tree net whose arrival leaves two stages to the mean of the domain's registers. The 137 configuration registers are placed in a small region beside the AXI4-Lite pins, so that ordinary leaves of the clk_cfg tree serve them. Setup and hold are then repaired at the slow corner and hold at the fast corner, in the functional mode and then in shift mode, each corner in a session of its own.
 
 Routing and ECO
 ---------------
