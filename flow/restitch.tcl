@@ -25,6 +25,13 @@ proc trace_chain {index} {
   set net [$port getNet]
   while {1} {
     set driver [net_driver $net]
+    # A net that also feeds logic ends the part of the path that belongs to the chain alone, so the chain's
+    # new last register takes over the pin after it. Run 14 reconnected the input of a repair buffer that
+    # fed both the end of a chain and the logic of u_regs.read_pending, and the configuration read path
+    # lost it.
+    if {$end_sink eq "" && [llength [$net getITerms]] - ($driver ne "NULL") + [llength [$net getBTerms]] > 1} {
+      set end_sink $sink
+    }
     if {$driver eq "NULL"} {
       if {![llength [$net getBTerms]]} {
         fail "chain $index has an undriven net [$net getName]"
@@ -82,6 +89,22 @@ proc remove_unloaded {net} {
   }
 }
 
+# every input pin's driver, so that only the scan inputs and the chains' last links may change
+proc input_drivers {} {
+  set drivers {}
+  foreach inst [$::block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      dict set drivers "[$inst getName]/[[$iterm getMTerm] getName]" \
+        [expr {$driver eq "NULL" ? "port" : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
+    }
+  }
+  return $drivers
+}
+set drivers_before [input_drivers]
+set chain_ends {}
+
 set links_before 0
 set links_after 0
 for {set index 0} {$index < $scan_chains} {incr index} {
@@ -133,6 +156,9 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     set net [scan_output_net $inst]
   }
   lappend old_nets [[$end_sink getNet] getName]
+  if {![catch {$end_sink getInst} end_inst]} {
+    dict set chain_ends "[$end_inst getName]/[[$end_sink getMTerm] getName]" 1
+  }
   $end_sink disconnect
   $end_sink connect $net
   foreach name [lsort -unique $old_nets] {
@@ -143,3 +169,43 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   }
 }
 puts "scan links between two clock leaves: $links_before before reordering, $links_after after"
+
+# functional connections unchanged
+set changed {}
+dict for {pin driver} [input_drivers] {
+  if {[string match */SI $pin] || [dict exists $chain_ends $pin]} continue
+  if {![dict exists $drivers_before $pin] || [dict get $drivers_before $pin] ne $driver} {
+    lappend changed $pin
+  }
+}
+if {[llength $changed]} {
+  fail "restitching changed the drivers of [llength $changed] functional pins, for example [lrange $changed 0 4]"
+}
+
+# a chain's last link is a pin whose path to the scan output feeds nothing else
+foreach pin [dict keys $chain_ends] {
+  regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+  set iterm [[$block findInst $inst_name] findITerm $term_name]
+  while {1} {
+    set inst [$iterm getInst]
+    set output ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set output $candidate
+      }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+      fail "the last link at $pin leads to [$inst getName], which drives nothing"
+    }
+    set net [$output getNet]
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {$loads != 1} {
+      fail "the last link at $pin passes [$inst getName], whose output also feeds [expr {$loads - 1}] other pins"
+    }
+    if {[llength [$net getBTerms]]} break
+    set iterm [lindex [lsearch -all -inline -not [$net getITerms] $output] 0]
+    if {![scan_buffer [$iterm getInst]]} {
+      fail "the last link at $pin reaches [[$iterm getInst] getName], which is no buffer"
+    }
+  }
+}

@@ -250,6 +250,21 @@ proc sink_centre {net} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# the clock gate or root cell above a clock net, through the tree's buffers
+proc gate_above {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 proc distance {inst x y} {
   lassign [$inst getLocation] inst_x inst_y
   return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
@@ -292,6 +307,10 @@ foreach entry [lsort -real -decreasing -index 1 $marked] {
       if {[dict get $other_data input] > [dict get $input_means $clock] || [dict get $other_data late] > $late_limit / 2} continue
       set other_feed [[[$block findInst $other] findITerm A] getNet]
       if {$other_feed eq $feed || [dict exists $touched_nets [$other_feed getName]]} continue
+      # A feed below another clock gate would change what the leaf's registers load. Run 14 moved two
+      # leaves of a gated transmit skid bank onto the ungated clk_link tree, and 40 registers lost their
+      # enable (sign-off's equivalence check).
+      if {[gate_above $other_feed] ne [gate_above $feed]} continue
       lassign [[[$other_feed getFirstOutput] getInst] getLocation] x y
       set other_distance [distance $inst $x $y]
       if {$other_distance < $best_distance - [dbu 20]} {
