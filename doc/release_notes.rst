@@ -22,7 +22,13 @@ margin (``ec418d1``), and the shift-mode hold repair times register paths at the
 (``df3158f``). Run 12 (with the first change) and run 13 (with both) closed the slew misses
 to 3 and 1 pins, and run 12 passed the clock report, but both missed setup at the slow corner (-43.4 and
 -35.3 ps) behind shift-mode hold buffers. Run 11 is released because it is the run that meets setup and hold. To rebuild the release
-itself, check out ``588ac49`` and run ``make signoff THREADS=8``.
+itself, check out ``588ac49`` and run ``make signoff THREADS=8``. The flow of that commit mirrors cells in
+an order that can change between sessions, so a rebuild can differ from run 11 in its later stages and
+figures; the repeatable order came with ``40f087b``.
+
+No later run replaces release 1.0. Run 14 (commit ``e4f5d43``) met setup, signal slew and every clock
+spread and crossing, but its layout is not equivalent to its netlist through two flow faults, fixed
+since in ``5543e14`` (see its run record and the README).
 
 Contents
 --------

@@ -5,6 +5,8 @@ One row for each run that decided something. Timing is at the slow corner (SS, 5
 specification's uncertainties). Up to run 4 it is setup slack with ideal clocks at placement; from run 6
 it is the final layout with extracted parasitics and propagated clocks, hold at the fast corner (FF).
 Overflow is from the global route of that run. The records under ``records/`` give the causes and fixes.
+Until run 13 the flow ran at 8 threads whatever ``THREADS`` said; from run 14 it runs at ``THREADS``, and
+runs 14 and 15 (8 and 6 threads) gave the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +138,22 @@ Overflow is from the global route of that run. The records under ``records/`` gi
      - 8 (global route after repair)
      - 0 router
      - 65,759 cells, 59.4%; 1 slew pin; clock report fails
+   * - 14
+     - e4f5d43, in one piece at 8 threads; sign-off run again on the same build with its corrected
+       pending list (ac9fac1)
+     - GDS and views by ``make signoff``, full sign-off run with ``--record``
+     - setup +6.5; hold -1.2 (FF, one endpoint)
+     - 0 setup
+     - +27.6 ps (SS), -1.2 ps (FF); shift +6.3 ps (SS), -1.2 ps (FF)
+     - 81 (global route before repair)
+     - 0 router
+     - 67,441 cells, 60.0%; 0 slew pins; clock report fails on 7 sinks' clock slew
+   * - 15
+     - e4f5d43 at 6 threads, beside run 14
+     - views; sign-off step stopped
+     - identical to run 14
+     - identical to run 14
+     - identical to run 14
+     - identical to run 14
+     - identical to run 14
+     - same netlist, DEF and abstract as run 14
