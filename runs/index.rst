@@ -147,7 +147,7 @@ runs 14 and 15 (8 and 6 threads) gave the same layout.
      - +27.6 ps (SS), -1.2 ps (FF); shift +6.3 ps (SS), -1.2 ps (FF)
      - 81 (global route before repair)
      - 0 router
-     - 67,441 cells, 60.0%; 0 slew pins; clock report fails on 7 sinks' clock slew
+     - 67,441 cells, 60.0%; 0 slew pins; clock report fails on 7 sinks' clock slew; not equivalent to its netlist (two flow faults)
    * - 15
      - e4f5d43 at 6 threads, beside run 14
      - views; sign-off step stopped
