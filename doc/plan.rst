@@ -382,8 +382,9 @@ end of a long feed wire. The routed layout is therefore extracted and every cloc
 slow corner against its domain's mean sink arrival, macro clock pins included. A leaf is changed when its
 latest sink is more than 35 ps after that mean, which is half of the 70 ps spread aimed at, or when one of
 its sinks sees more than 58 ps of clock slew. A leaf whose own input is late moves to the feed of a nearer
-leaf that is on time, or else halfway towards the driver of its feed. Any other leaf that is a BUFx12
-becomes a BUFx16f, and a BUFx16f moves to the centre of its sinks. Only the changed leaves are legalised,
+leaf that is on time below the same clock gate, or else halfway towards the driver of its feed. Any other
+leaf, and a late leaf that can do neither, becomes a BUFx16f if it is a BUFx12, or moves to the centre of
+its sinks if it is a BUFx16f. Only the changed leaves are legalised,
 their clock nets are routed again, and the layout is extracted and measured again, for at most three
 rounds. A round that does not lower the spreads and the slew over their aims, or that leaves a DRC
 violation, is dropped, and the ECO starts from the best round.
