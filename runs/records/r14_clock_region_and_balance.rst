@@ -145,7 +145,8 @@ Sign-off
 --------
 
 ``signoff run signoff/llr.toml --record`` on the build, with the corrected pending list, ended in SIGNOFF
-FAIL: equivalence and the gate-level benches fail and power and IR drop could not run (above). Setup
+FAIL with 21 checks passed: equivalence (with the synthesized netlist and with the RTL) and the gate-level
+benches fail and power and IR drop could not run (above). Setup
 passes at every corner in both modes (+6.5 ps at the slow corner), signal slew, capacitance and port skew
 pass, and hold and clock slew are open under their pending rows:
 
@@ -156,9 +157,10 @@ pass, and hold and clock slew are open under their pending rows:
    OPEN  clocks      slew/func/TT and slew/shift/TT: 67.8 ps (at most 60), u_tx_egress.skid_data[3][357]/CLK,
                      6 of 13,596 pins
    FAIL  equiv       41 of 13,598 registers' next states differ from the synthesized netlist
+   FAIL  rtl         the same 41 registers differ from the RTL
    FAIL  gatesim     12 of 24 items; every bench run on the final netlist fails
    ERROR power, ir   the workload fails on the final netlist
    PASS  lock, design, bench, placement, size, structure, grid, crossings, coverage, macros, parasitics,
-         electrical, corners, mutants, lvs, routing, drc, constrained, exceptions, sdc
+         electrical, corners, mutants, lvs, routing, drc, constrained, exceptions, sdc, goals
 
 Run 14's ``runs/signoff.csv`` was not taken into the repository, which keeps run 11's.
