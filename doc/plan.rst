@@ -381,10 +381,13 @@ Routing moves the clock arrivals that the tree was balanced on, most of all wher
 end of a long feed wire. The routed layout is therefore extracted and every clock leaf is measured at the
 slow corner against its domain's mean sink arrival, macro clock pins included. A leaf is changed when its
 latest sink is more than 35 ps after that mean, which is half of the 70 ps spread aimed at, or when one of
-its sinks sees more than 58 ps of clock slew. A leaf whose own input is late moves to the feed of a nearer
-leaf that is on time below the same clock gate, or else halfway towards the driver of its feed. Any other
-leaf, and a late leaf that can do neither, becomes a BUFx16f if it is a BUFx12, or moves to the centre of
-its sinks if it is a BUFx16f. Only the changed leaves are legalised,
+its sinks sees more than 58 ps of clock slew. Where two or more leaves whose own inputs are late share a
+feed, the feed's driver is the late stage: it moves to the centre of its leaves when it stands more than
+10 um from it, and becomes a BUFx16f. A lone leaf whose input is late moves to the feed of a nearer leaf
+that is on time below the same clock gate. Any other leaf, and a late leaf that cannot change its feed,
+becomes a BUFx16f if it is a BUFx12, or moves to the centre of its sinks if it is a BUFx16f. Moving a late
+leaf halfway towards its feed, tried in runs 14 and 17, lengthened its own wire and raised its clock slew
+to as much as 93.6 ps for 3 ps less lateness, and is no longer made. Only the changed buffers are legalised,
 their clock nets are routed again, and the layout is extracted and measured again, for at most three
 rounds. A round that does not lower the spreads and the slew over their aims, or that leaves a DRC
 violation, is dropped, and the ECO starts from the best round.
@@ -395,7 +398,8 @@ inserts hold buffers at the fast corner. The design is then routed again inside 
 because a detailed route over the old wires did not converge. The new wires have not been seen by any
 repair, so the slew is repaired once more at the slow corner on the extraction of the rerouted layout, and
 the nets that this repair touches are routed again in the same way. Threshold swaps for the last setup
-misses come last, because a swap keeps every pin and wire. Fill follows, and the database is written
+misses come last, because a swap keeps every pin and wire; they aim at 12 ps of setup slack at the slow
+corner, so that sign-off reads at least 10 ps. Fill follows, and the database is written
 before the final extraction, which would drop the router's patch wires.
 
 Timing risks

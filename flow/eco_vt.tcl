@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch $hold_buffers
 global_route -start_incremental -allow_congestion
-repair_setup 5 -sequence vt_swap
+repair_setup 12 -sequence vt_swap
 unset_dont_touch $hold_buffers
 set swapped {}
 foreach inst [$block getInsts] {

@@ -271,13 +271,15 @@ proc distance {inst x y} {
 }
 
 # actions
-# A leaf whose buffer input is itself late by more than half its lateness sits at the end of a long feed
-# wire: it moves to the feed of an on-time leaf whose driver is nearer, or failing that halfway towards its
-# own feed's driver, since a leaf buffer drives a long wire with less delay than the feed that it hangs on.
-# The halfway move lengthens the leaf's own wire, so it is made only where the leaf's clock slew is 15 ps
-# or more under the aim. Otherwise the delay is the leaf's own stage: a BUFx12 becomes a BUFx16f, and a
-# BUFx16f more than 10 um from the centre of its sinks moves there. Clock slew over the aim is treated as a
-# late stage.
+# A leaf whose buffer input is itself late by more than half its lateness sits at the end of a late feed.
+# Where two or more such leaves share a feed, the late stage is the feed's driver: it moves to the centre of
+# its leaves when it stands more than 10 um from it, and a BUFx12 becomes a BUFx16f. In run 17 one level-5
+# buffer 40 um east of its ten leaves made all ten 33 to 37 ps late at their inputs; the stage then moved each
+# leaf halfway towards that feed, which lengthened the leaves' own wires (clock slew from 32 up to 93.6 ps)
+# and left them 3 ps less late on average, so the halfway move is no longer made.
+# A lone late leaf moves to the feed of an on-time leaf whose driver is nearer. Otherwise the delay is the
+# leaf's own stage: a BUFx12 becomes a BUFx16f, and a BUFx16f more than 10 um from the centre of its sinks
+# moves there. Clock slew over the aim is treated as a late stage.
 set before_cells {}
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [[$inst getMaster] getName]
@@ -287,8 +289,56 @@ set touched_cells {}
 set touched_nets {}
 set action_lines {}
 set centre_limit [dbu 10]
+
+set late_feeds {}
+foreach entry $marked {
+  set leaf [lindex $entry 0]
+  set data [dict get $leaves $leaf]
+  set late [dict get $data late]
+  set input_late [expr {[dict get $data input] - [dict get $input_means [dict get $data clock]]}]
+  if {$late > $late_limit && $input_late > $late / 2} {
+    set feed [[[$block findInst $leaf] findITerm A] getNet]
+    dict lappend late_feeds [$feed getName] $leaf
+  }
+}
+set handled {}
+foreach feed_name [lsort [dict keys $late_feeds]] {
+  set feed_leaves [lsort [dict get $late_feeds $feed_name]]
+  if {[llength $feed_leaves] < 2} continue
+  set feed [$block findNet $feed_name]
+  set feed_driver [[$feed getFirstOutput] getInst]
+  set master [[$feed_driver getMaster] getName]
+  if {$master ni [list $clock_buffer $clock_leaf_buffer]} continue
+  set changes {}
+  lassign [sink_centre $feed] x y
+  set away [distance $feed_driver $x $y]
+  if {$away > $centre_limit} {
+    $feed_driver setLocation $x $y
+    lappend changes [format "moved %.1f um" [expr {double($away) / [$block getDbUnitsPerMicron]}]]
+  }
+  if {$master eq $clock_buffer} {
+    $feed_driver swapMaster $large_master
+    lappend changes "to $clock_leaf_buffer"
+  }
+  if {![llength $changes]} continue
+  set driver_name [$feed_driver getName]
+  set action "feed driver $driver_name [join $changes {, }]"
+  puts "feed $feed_name of [llength $feed_leaves] late leaves: $driver_name [join $changes {, }]"
+  dict set touched_cells $driver_name $feed_driver
+  dict set touched_nets $feed_name $feed
+  set upper [[$feed_driver findITerm A] getNet]
+  dict set touched_nets [$upper getName] $upper
+  foreach leaf $feed_leaves {
+    dict set handled $leaf 1
+    set data [dict get $leaves $leaf]
+    lappend action_lines [list $leaf [dict get $data clock] $action [format %.1f [dict get $data late]] \
+      [format %.1f [dict get $data slew]]]
+  }
+}
+
 foreach entry [lsort -real -decreasing -index 1 $marked] {
   set leaf [lindex $entry 0]
+  if {[dict exists $handled $leaf]} continue
   set data [dict get $leaves $leaf]
   set clock [dict get $data clock]
   set late [dict get $data late]
@@ -323,15 +373,10 @@ foreach entry [lsort -real -decreasing -index 1 $marked] {
       [$inst findITerm A] connect $best_feed
       dict set touched_nets [$best_feed getName] $best_feed
       set action "feed [[[$best_feed getFirstOutput] getInst] getName]"
-    } elseif {[dict get $data slew] < $slew_aim - 15} {
-      lassign [$inst getLocation] x y
-      $inst setLocation [expr {($x + $feed_x) / 2}] [expr {($y + $feed_y) / 2}]
-      set action "halfway to feed"
     }
   }
-  # A late leaf that can neither change its feed nor move towards it is treated as a late stage too: run
-  # 14's second round left a leaf that the first round had moved halfway to its feed at 71.3 ps of clock
-  # slew, with nothing done.
+  # A late leaf that cannot change its feed is treated as a late stage: run 14's second round left a leaf
+  # that the first round had moved halfway to its feed at 71.3 ps of clock slew, with nothing done.
   if {$action eq "" && [[$inst getMaster] getName] eq $clock_buffer} {
     $inst swapMaster $large_master
     set action "to $clock_leaf_buffer"
