@@ -399,7 +399,15 @@ because a detailed route over the old wires did not converge. The new wires have
 repair, so the slew is repaired once more at the slow corner on the extraction of the rerouted layout, and
 the nets that this repair touches are routed again in the same way. Threshold swaps for the last setup
 misses come last, because a swap keeps every pin and wire; they aim at 12 ps of setup slack at the slow
-corner, so that sign-off reads at least 10 ps. Fill follows, and the database is written
+corner, so that sign-off reads at least 10 ps. Hold is mended last in the same way. Every reroute moves
+wires of nets it was not asked to route (the detailed router rips up neighbours), which took 10 to 13 ps
+of fast-corner hold from single endpoints in runs 14 and 17, and a hold buffer would need another reroute.
+So for each endpoint under the 8 ps hold margin on the rerouted layout's extraction, the cells of its
+worst path, from the launching register on, become their regular-threshold twins one at a time while the
+endpoint gains and no pin of the cell falls under the margin (``flow/eco_hold_vt.tcl``, at the fast corner
+in each mode); a swap whose cell then has a pin under 12 ps of setup slack at the slow corner is taken
+back. On run 17's rerouted layout this made 19 swaps, all of them launching registers, and took hold at
+the fast corner from -2.5 to +8.0 ps in both modes with setup unchanged at +8.1 ps. Fill follows, and the database is written
 before the final extraction, which would drop the router's patch wires.
 
 Timing risks

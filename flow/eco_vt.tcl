@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
     fail "threshold swap added $name"
   }
   if {[dict get $before_cells $name] ne $master} {
-    lappend swapped "$name [dict get $before_cells $name] $master"
+    lappend swapped [list $name [dict get $before_cells $name] $master]
   }
 }
 set handle [open $build/reports/eco_vt_swaps.txt w]

@@ -8,26 +8,10 @@ set block [ord::get_db_block]
 # threshold swaps of the ECO
 # The swap session's own database loses the wires of every net on a swapped cell, because the incremental
 # global router takes those nets as dirty (25 nets in run 9), so the swaps are made again here, on the
-# rerouted database, where a swap of flavour leaves every wire as it is.
-set handle [open $reports/eco_vt_swaps.txt]
-set swaps [split [string trim [read $handle]] \n]
-close $handle
-foreach swap $swaps {
-  if {$swap eq ""} continue
-  lassign $swap name old new
-  # A change of cell, such as a hold buffer made a plain buffer, moves pin shapes and needs new wires.
-  if {[regsub {_ASAP7_75t_[A-Z]+$} $old {}] ne [regsub {_ASAP7_75t_[A-Z]+$} $new {}]} {
-    puts "threshold swap left out, not a change of flavour: $swap"
-    continue
-  }
-  set inst [$block findInst $name]
-  set master [[ord::get_db] findMaster $new]
-  if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $old} {
-    fail "threshold swap '$swap' does not apply to the rerouted database"
-  }
-  $inst swapMaster $master
-}
-puts "threshold swaps read [llength [lsearch -all -not -exact $swaps {}]]"
+# rerouted database, where a swap of flavour leaves every wire as it is: first those for setup, then those
+# for hold (flow/eco_hold_vt.tcl).
+apply_swaps $reports/eco_vt_swaps.txt
+apply_swaps $reports/eco_hold_vt_swaps.txt
 
 # fill
 # each threshold flavour needs its own fillers, SLVT too once setup repair has used it

@@ -80,8 +80,8 @@ route: cts
 
 eco: route
 	@$(FLOW_STAGE) eco $(FLOW_BUILD)/eco.odb \
-	  "$(FLOW_BUILD)/route.stamp $(FLOW_BACK) constraints/shift.sdc flow/eco_extract.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/eco.tcl flow/eco_detail.tcl flow/eco_detail.sh flow/eco_slew.tcl flow/eco_vt.tcl" \
-	  "rm -f $(FLOW_BUILD)/*_extracted.spef $(FLOW_BUILD)/eco_route.spef $(FLOW_BUILD)/eco_slew_route.spef && $(FLOW_OPENROAD) flow/eco_extract.tcl && $(FLOW_OPENROAD) flow/eco_setup.tcl && ECO_STAGE=eco_setup $(FLOW_OPENROAD) flow/eco_extract.tcl && ECO_MODE=func $(FLOW_OPENROAD) flow/eco_hold.tcl && ECO_STAGE=eco_hold_func $(FLOW_OPENROAD) flow/eco_extract.tcl && ECO_MODE=shift $(FLOW_OPENROAD) flow/eco_hold.tcl && $(FLOW_OPENROAD) flow/eco.tcl && flow/eco_detail.sh && $(FLOW_OPENROAD) flow/eco_slew.tcl && ECO_REROUTE=eco_slew $(FLOW_OPENROAD) flow/eco.tcl && ECO_REROUTE=eco_slew flow/eco_detail.sh && $(FLOW_OPENROAD) flow/eco_vt.tcl"
+	  "$(FLOW_BUILD)/route.stamp $(FLOW_BACK) constraints/shift.sdc flow/eco_extract.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/eco.tcl flow/eco_detail.tcl flow/eco_detail.sh flow/eco_slew.tcl flow/eco_vt.tcl flow/eco_hold_vt.tcl" \
+	  "rm -f $(FLOW_BUILD)/*_extracted.spef $(FLOW_BUILD)/eco_route.spef $(FLOW_BUILD)/eco_slew_route.spef && $(FLOW_OPENROAD) flow/eco_extract.tcl && $(FLOW_OPENROAD) flow/eco_setup.tcl && ECO_STAGE=eco_setup $(FLOW_OPENROAD) flow/eco_extract.tcl && ECO_MODE=func $(FLOW_OPENROAD) flow/eco_hold.tcl && ECO_STAGE=eco_hold_func $(FLOW_OPENROAD) flow/eco_extract.tcl && ECO_MODE=shift $(FLOW_OPENROAD) flow/eco_hold.tcl && $(FLOW_OPENROAD) flow/eco.tcl && flow/eco_detail.sh && $(FLOW_OPENROAD) flow/eco_slew.tcl && ECO_REROUTE=eco_slew $(FLOW_OPENROAD) flow/eco.tcl && ECO_REROUTE=eco_slew flow/eco_detail.sh && $(FLOW_OPENROAD) flow/eco_vt.tcl && HOLD_VT_STEP=pick ECO_MODE=func $(FLOW_OPENROAD) flow/eco_hold_vt.tcl && HOLD_VT_STEP=pick ECO_MODE=shift $(FLOW_OPENROAD) flow/eco_hold_vt.tcl && HOLD_VT_STEP=setup ECO_MODE=func $(FLOW_OPENROAD) flow/eco_hold_vt.tcl && HOLD_VT_STEP=setup ECO_MODE=shift $(FLOW_OPENROAD) flow/eco_hold_vt.tcl"
 
 finish: eco
 	@$(FLOW_STAGE) finish $(FLOW_BUILD)/final.gds \

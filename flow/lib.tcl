@@ -417,3 +417,33 @@ proc mirror_cells {} {
   puts [format "mirrored %d cells, half-perimeter of nets up to 100 pins %.1f um before, %.1f um after" $mirrored \
     [microns $before_total] [microns $after_total]]
 }
+
+# threshold swaps listed in a file, one "instance old-master new-master" a line, made on the database
+# A change of cell, such as a hold buffer made a plain buffer, moves pin shapes and needs new wires, so only
+# a change of flavour is made.
+proc apply_swaps {file} {
+  set block [ord::get_db_block]
+  if {![file readable $file]} {
+    fail "no threshold swap list $file"
+  }
+  set handle [open $file]
+  set swaps [split [string trim [read $handle]] \n]
+  close $handle
+  set made 0
+  foreach swap $swaps {
+    if {$swap eq ""} continue
+    lassign $swap name old new
+    if {[regsub {_ASAP7_75t_[A-Z]+$} $old {}] ne [regsub {_ASAP7_75t_[A-Z]+$} $new {}]} {
+      puts "threshold swap left out, not a change of flavour: $swap"
+      continue
+    }
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $new]
+    if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $old} {
+      fail "threshold swap '$swap' does not apply to the rerouted database"
+    }
+    $inst swapMaster $master
+    incr made
+  }
+  puts "threshold swaps made from [file tail $file]: $made"
+}

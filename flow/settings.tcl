@@ -106,4 +106,7 @@ set eco_hold_margin 8
 # costs about twice that at the slow corner: with 60 ps kept, a hold buffer of up to about 50 ps at the fast
 # corner leaves the path's slow-corner setup met.
 set eco_hold_setup_margin 60
+# A hold swap on the rerouted layout is kept only where its cell's pins keep this much setup slack at the
+# slow corner, the aim of the setup swaps.
+set eco_hold_vt_setup_margin 12
 set scan_chains 16
