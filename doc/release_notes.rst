@@ -28,7 +28,9 @@ figures; the repeatable order came with ``40f087b``.
 
 No later run replaces release 1.0. Run 14 (commit ``e4f5d43``) met setup, signal slew and every clock
 spread and crossing, but its layout is not equivalent to its netlist through two flow faults, fixed
-since in ``5543e14`` (see its run record and the README).
+since in ``5543e14``. Run 17 (commit ``e76f007``) confirmed those fixes and missed hold at the fast corner
+(-2.5 ps), clock slew at the typical corner (77.5 ps) and the clk_link spread (91.7 ps), for which the
+flow has two later changes not yet through a full run (see the run records and the README).
 
 Contents
 --------

@@ -6,7 +6,7 @@ specification's uncertainties). Up to run 4 it is setup slack with ideal clocks 
 it is the final layout with extracted parasitics and propagated clocks, hold at the fast corner (FF).
 Overflow is from the global route of that run. The records under ``records/`` give the causes and fixes.
 Until run 13 the flow ran at 8 threads whatever ``THREADS`` said; from run 14 it runs at ``THREADS``, and
-runs 14 and 15 (8 and 6 threads) gave the same layout.
+runs 14 and 15 (8 and 6 threads) gave the same layout, and runs 17 and 18 the same logs as far as run 18 went.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,48 @@ runs 14 and 15 (8 and 6 threads) gave the same layout.
      - identical to run 14
      - identical to run 14
      - same netlist, DEF and abstract as run 14
+   * - 16
+     - 5543e14, at 8 threads
+     - routing; stopped with its session, nothing kept
+     - global route -131.0 before and +26.1 after repair
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - clock stage identical to run 17's
+   * - 17
+     - e76f007 (flow of 5543e14, empty pending list), in one piece at 8 threads
+     - GDS and views by ``make signoff``, full sign-off run with ``--record``
+     - setup +8.1; hold -2.5 (FF, one endpoint)
+     - 0 setup
+     - +27.1 ps (SS), -2.5 ps (FF) in both modes
+     - 59 (global route before repair)
+     - 0 router
+     - 67,495 cells, SLVT 2.06%; SIGNOFF FAIL, 26 passed (hold at FF, clock slew 77.5 ps at TT, clk_link port skew 48.3 ps); equivalent again; clock report fails (clk_link spread 91.7 ps, clock slew 82.3 ps slow)
+   * - 18
+     - e76f007 at 6 threads, beside run 17
+     - stopped in the clock balance round 0
+     - identical to run 17 up to there
+     - identical to run 17 up to there
+     - not reached
+     - identical to run 17
+     - not reached
+     - same logs as run 17 up to the stop
+   * - 19
+     - 7c13c37, at 8 threads
+     - first detailed route, stopped by the out-of-memory killer
+     - global route as run 17
+     - not reached
+     - not reached
+     - as run 17
+     - not reached
+     - nothing kept
+   * - 20
+     - 8e41212, in one piece at 8 threads, ``--release --record``
+     - running when this table was written
+     - not known
+     - not known
+     - not known
+     - not known
+     - not known
+     - not known
