@@ -195,10 +195,10 @@ runs 14 and 15 (8 and 6 threads) gave the same layout, and runs 17 and 18 the sa
      - nothing kept
    * - 20
      - 8e41212, in one piece at 8 threads, ``--release --record``
-     - running when this table was written
+     - ECO, first reroute, when this table was written
+     - routed, before the ECO: setup -22.8 (as run 17)
      - not known
+     - ECO hold sessions +10.6 ps (FF), before the reroute
+     - as run 17
      - not known
-     - not known
-     - not known
-     - not known
-     - not known
+     - clock balance kept round 2: clk_link spread 66.3 ps, clock slew 55.6 ps (slow, routed)

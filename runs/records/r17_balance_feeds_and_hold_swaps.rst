@@ -106,7 +106,9 @@ setup swaps made. For the 19 endpoints under 8 ps at the fast corner in the func
 each worst path became their regular-threshold twins one at a time; all 19 swaps were launching
 registers (SDFHx1 LVT to RVT, 7 to 12 ps of hold each). Hold went from -2.5 to +8.0 ps at the fast corner
 in both modes, and no swap was taken back at the slow corner, where setup stayed +8.1 ps (func) and
-+27.1 ps (shift). No wire changes, so the swaps are made again in the finish stage with the setup swaps.
++27.1 ps (shift). No wire changes, so the swaps are made again in the finish stage with the setup swaps; the finish stage
+of ``8e41212`` on that database made the 7 setup and 19 hold swaps, and its final database read +8.0 ps
+of functional hold at the fast corner and +8.1 ps of setup at the slow corner on its own extraction.
 
 Runs 18, 19 and 20
 ------------------
@@ -121,4 +123,10 @@ Runs 18, 19 and 20
   time on this machine.
 - **Run 20**: commit ``8e41212`` (both changes), ``make signoff THREADS=8 SIGNOFF_ARGS="--release
   --record"`` in a clean clone with an empty ``build/``, started at 20:36 with nothing else running
-  beside it but the end of run 17's sign-off. It had not finished when this record was written.
+  beside it but the end of run 17's sign-off and a continuous-integration run. Its synthesis, placement,
+  clock tree and routing matched run 17's; its clock balance rounds matched the trial above round for
+  round (clk_link spread 90.5, 82.1, 66.3 ps; worst clock slew 81.8, 63.6, 55.6 ps at the slow corner;
+  round 2 kept), and the ECO's setup and hold sessions read +17.5 ps setup at the slow corner and +10.6 ps
+  hold at the fast corner in both modes. Its first ECO reroute was in its third attempt (pins without
+  access points) at 22:31, and the run had not finished when this record was written; none of its later
+  figures are known here.
