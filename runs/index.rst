@@ -195,10 +195,10 @@ runs 14 and 15 (8 and 6 threads) gave the same layout, and runs 17 and 18 the sa
      - nothing kept
    * - 20
      - 8e41212, in one piece at 8 threads, ``--release --record``
-     - ECO, first reroute, when this table was written
-     - routed, before the ECO: setup -22.8 (as run 17)
-     - not known
-     - ECO hold sessions +10.6 ps (FF), before the reroute
+     - GDS, views and own checks by ``make signoff``; its sign-off step was running when this table was written
+     - setup +12.5 (flow's own timing, final); hold +8.0 (FF, ECO's last session)
+     - 0 setup (flow)
+     - +28.5 ps (SS), +8.0 ps (FF) in both modes, flow's own timing
      - as run 17
      - not known
-     - clock balance kept round 2: clk_link spread 66.3 ps, clock slew 55.6 ps (slow, routed)
+     - 67,436 cells, SLVT 2.07%; clock report passes at every corner (clk_link spread 67.3 ps, clock slew 56.0 ps slow); sign-off verdict not known

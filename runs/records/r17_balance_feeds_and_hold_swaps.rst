@@ -127,6 +127,14 @@ Runs 18, 19 and 20
   clock tree and routing matched run 17's; its clock balance rounds matched the trial above round for
   round (clk_link spread 90.5, 82.1, 66.3 ps; worst clock slew 81.8, 63.6, 55.6 ps at the slow corner;
   round 2 kept), and the ECO's setup and hold sessions read +17.5 ps setup at the slow corner and +10.6 ps
-  hold at the fast corner in both modes. Its first ECO reroute was in its third attempt (pins without
-  access points) at 22:31, and the run had not finished when this record was written; none of its later
-  figures are known here.
+  hold at the fast corner in both modes. The ECO's first reroute took hold to -2.2 ps at the fast corner
+  (the same mechanism as run 17's -2.5 ps); the slew session found 6 pins and left none; 10 setup swaps
+  took setup to +12.5 ps at the slow corner; the hold swaps made 13 (func) and 3 (shift) swaps and took
+  hold to +8.0 ps at the fast corner in both modes, with none taken back at the slow corner (setup
+  +12.5 ps func, +45.3 ps shift). The finish stage read +12.5 ps of setup at the slow corner. The
+  project's own checks on the final layout all pass: the clock report at every corner (clk_link spread
+  67.3 / 63.4 / 64.0 ps slow / fast / typical, clk_fab 66.1 ps and clk_cfg 13.1 ps at the slow corner,
+  worst clock slew 56.0 ps slow and 51.5 ps typical, crossings at most 50.2 ps), the divided-clock reset,
+  scan shift through 16 chains, the four-state simulation, the floorplan check and the SLVT share (2.07% of
+  67,436 cells). Its sign-off step (``--release --record``) had started and not finished when this record
+  was written; its verdict is not known here.
