@@ -195,7 +195,7 @@ runs 14 and 15 (8 and 6 threads) gave the same layout, and runs 17 and 18 the sa
      - nothing kept
    * - 20
      - 8e41212, in one piece at 8 threads, ``--release --record``
-     - GDS, views and own checks by ``make signoff``; its sign-off step was running when this table was written
+     - GDS, views and own checks by ``make signoff``; its sign-off step refused ``--release`` with ``--record``, and ``signoff run --record`` on the same build was running when this table was written
      - setup +12.5 (flow's own timing, final); hold +8.0 (FF, ECO's last session)
      - 0 setup (flow)
      - +28.5 ps (SS), +8.0 ps (FF) in both modes, flow's own timing

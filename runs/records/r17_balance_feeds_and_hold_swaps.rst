@@ -117,7 +117,7 @@ Runs 18, 19 and 20
   the cores for the trials. Its synthesis, clock tree and routing logs matched run 17's line for line up
   to that point.
 - **Run 19**: commit ``7c13c37`` (feed-level clock balance, setup swaps aimed at 12 ps), ``make signoff
-  THREADS=8 SIGNOFF_ARGS="--release --record"``. The kernel's out-of-memory killer stopped its first
+  THREADS=8 SIGNOFF_ARGS="--release --record"`` (an argument pair that sign-off refuses, see run 20). The kernel's out-of-memory killer stopped its first
   detailed route at 80% (openroad at 15.2 GB), while run 17's sign-off and two trial sessions ran beside
   it on the 47 GB machine. Nothing of it is kept; the lesson is one detailed route and one sign-off at a
   time on this machine.
@@ -136,5 +136,7 @@ Runs 18, 19 and 20
   67.3 / 63.4 / 64.0 ps slow / fast / typical, clk_fab 66.1 ps and clk_cfg 13.1 ps at the slow corner,
   worst clock slew 56.0 ps slow and 51.5 ps typical, crossings at most 50.2 ps), the divided-clock reset,
   scan shift through 16 chains, the four-state simulation, the floorplan check and the SLVT share (2.07% of
-  67,436 cells). Its sign-off step (``--release --record``) had started and not finished when this record
-  was written; its verdict is not known here.
+  67,436 cells). Its sign-off step stopped at once with SIGNOFF ERROR: sign-off does not take ``--release``
+  and ``--record`` in one run ("CI and releases compare figures with the record; write it in a run of
+  your own"). ``signoff run signoff/llr.toml --record`` was started on the same build at 23:40 and had not
+  finished when this record was written; its verdict is not known here.
