@@ -195,10 +195,10 @@ runs 14 and 15 (8 and 6 threads) gave the same layout, and runs 17 and 18 the sa
      - nothing kept
    * - 20
      - 8e41212, in one piece at 8 threads, ``--release --record``
-     - GDS, views and own checks by ``make signoff``; its sign-off step refused ``--release`` with ``--record``, and ``signoff run --record`` on the same build was running when this table was written
+     - GDS, views and own checks by ``make signoff``; its sign-off step refused ``--release`` with ``--record``, and ``signoff run --record`` on the same build ended in SIGNOFF PASS (28 checks)
      - setup +12.5 (flow's own timing, final); hold +8.0 (FF, ECO's last session)
      - 0 setup (flow)
      - +28.5 ps (SS), +8.0 ps (FF) in both modes, flow's own timing
      - as run 17
      - not known
-     - 67,436 cells, SLVT 2.07%; clock report passes at every corner (clk_link spread 67.3 ps, clock slew 56.0 ps slow); sign-off verdict not known
+     - 67,436 cells, SLVT 2.07%; clock report passes at every corner (clk_link spread 67.3 ps, clock slew 56.0 ps slow); SIGNOFF PASS: setup +12.5 ps, hold +8.0 ps (FF), clock slew 51.5 ps (TT), port skew 36.1 ps

@@ -138,5 +138,10 @@ Runs 18, 19 and 20
   scan shift through 16 chains, the four-state simulation, the floorplan check and the SLVT share (2.07% of
   67,436 cells). Its sign-off step stopped at once with SIGNOFF ERROR: sign-off does not take ``--release``
   and ``--record`` in one run ("CI and releases compare figures with the record; write it in a run of
-  your own"). ``signoff run signoff/llr.toml --record`` was started on the same build at 23:40 and had not
-  finished when this record was written; its verdict is not known here.
+  your own"). ``signoff run signoff/llr.toml --record`` on the same build, with the empty pending list of
+  ``8e41212``, ended at 00:44 in **SIGNOFF PASS**, 28 checks passed (not applicable: frozen, antenna,
+  rebuilt, levels, faults, record). Setup +12.5 ps (``setup/func/SS``), hold +8.0 ps at the fast corner in
+  both modes (``u_tx_egress.s0_data[393]`` to a replay macro's ``wd_in[9]``), clock slew 51.5 ps at the
+  typical corner, clk_link port skew 36.1 ps against 47.1 ps, power 192.3 mW. Its ``runs/signoff.csv`` is
+  the repository's record from this run on. The run is not in one piece (the sign-off step ran by hand
+  after ``make signoff``'s own step refused its arguments), and ``signoff run --release`` was not run.
