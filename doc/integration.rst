@@ -3,7 +3,9 @@ Tetrahedrite-LLR Integration Notes
 
 Tetrahedrite-LLR is delivered as one hard port tile, and the training accelerator places 18 of them side by side along the SerDes row. Each tile abuts the SerDes row on its south edge, has the next port to its east beyond a routing channel, and connects to its MAC and to the fabric router through pins on its north edge. The chip provides the link clock, a divider alignment pulse, three resets and the configuration bus, and its neighbours must follow the rules below. Port names, timing budgets and protocol behaviour are given in the interface specification.
 
-Run 11 is the run of record of release 1.0, built by ``make signoff`` on 8 threads from a clean checkout at commit 588ac49 (see its run record and the release notes). The tables and figures below are from its final database, its views and its sign-off run. The make targets named with them rebuild them for another layout, given its final database, parasitics and sign-off run in ``CHECKS_FINAL_DB``, ``CHECKS_FINAL_SPEF`` and ``CHECKS_POWER_RUN`` (``CHECKS_CLOCK_DB`` and ``CHECKS_CLOCK_SPEF`` for the clock report). ``make integration-figures`` runs all of them but the clock report.
+Run 21 is the run of record of release 1.1. It was built by ``make signoff`` on 8 threads from a clean checkout at commit 65b0cac, and its sign-off run ended in SIGNOFF PASS with 28 checks passed. The tables and figures below are from its final database, its views and its sign-off run. The make targets named with them rebuild them for another layout, given its final database, parasitics and sign-off run in ``CHECKS_FINAL_DB``, ``CHECKS_FINAL_SPEF`` and ``CHECKS_POWER_RUN`` (``CHECKS_CLOCK_DB`` and ``CHECKS_CLOCK_SPEF`` for the clock report). ``make integration-figures`` runs all of them but the clock report.
+
+The outline, the pins by edge and layer and the supply grid of release 1.1 are those of release 1.0, while its clock arrivals, port margins, scan chains, IR drop and power differ. The figures of release 1.0 (run 11, commit 588ac49) remain in the history of this file, in its version of commit ed4eaad.
 
 Tiling
 ------
@@ -44,7 +46,7 @@ The phase of both divided clocks is set by ``div_sync``. The chip must drive it 
 
 The chip balances ``clk_link`` at each port against the insertion delay below. The port budgets are counted from the mean arrival at the tile's registers, so the MAC and router registers of a port must see ``clk_link`` with that mean delay added. The Liberty models carry the spread as their minimum and maximum clock tree paths.
 
-.. list-table:: clk_link insertion delay in ps, run 11
+.. list-table:: clk_link insertion delay in ps, run 21
    :header-rows: 1
    :widths: 16 14 14 14 21 21
 
@@ -55,29 +57,29 @@ The chip balances ``clk_link`` at each port against the insertion delay below. T
      - Liberty minimum (rise)
      - Liberty maximum (rise)
    * - slow
-     - 342.6
-     - 319.2
-     - 430.4
-     - 309.2
-     - 388.5
+     - 336.0
+     - 304.8
+     - 372.2
+     - 294.9
+     - 376.1
    * - typical
-     - 261.4
-     - 240.7
-     - 340.6
-     - 234.2
-     - 302.6
+     - 257.9
+     - 230.2
+     - 294.2
+     - 223.7
+     - 297.3
    * - fast
-     - 217.5
-     - 198.2
-     - 292.6
-     - 193.4
-     - 256.9
+     - 215.3
+     - 189.1
+     - 252.5
+     - 184.4
+     - 255.4
 
-The rows are from the clock report (``checks/clock_report.sh``, run by ``make check-clocks``) over the 10,328 clk_link sinks, and the Liberty columns from the models of ``make views``. Run 11 meets the specification's insertion target of 350 ps at the slow corner with its mean arrival; its latest clk_link sinks are four receive-queue write clocks, 88 ps after the mean at the slow corner, which the spread between the Liberty minimum and maximum carries.
+The rows are from the clock report (``checks/clock_report.sh``, run by ``make check-clocks``) over the 10,328 clk_link sinks, and the Liberty columns from the models of ``make views``. Run 21 meets the specification's insertion target of 350 ps at the slow corner with its mean arrival. Its latest clk_link sink arrives 36.2 ps after the mean at the slow corner, and at every corner the Liberty minimum and maximum enclose the earliest and the latest arrival of the clock report.
 
-``div_sync`` is checked against its window of 0 to 376 ps after the ``clk_link`` edge at each port's boundary. The margins that run 11 leaves inside the window are the port budget figures of the ``div_sync`` group: 251.5 ps late and 96.6 ps early at the slow corner, 387.8 ps late and 39.0 ps early at the fast corner. The chip's distribution must bring the one pulse to all 18 ports and the router within the window, in the same link cycle.
+``div_sync`` is checked against its window of 0 to 376 ps after the ``clk_link`` edge at each port's boundary. The margins that run 21 leaves inside the window are the port budget figures of the ``div_sync`` group: 199.5 ps late and 96.9 ps early at the slow corner, 368.2 ps late and 40.7 ps early at the fast corner. The chip's distribution must bring the one pulse to all 18 ports and the router within the window, in the same link cycle.
 
-The tile must leave at least 5 ps of hold margin at every port at the fast corner, because the same paths timed flat in the chip's netlist read a few ps worse than in the tile's own run. Run 11 leaves at least 22.8 ps at every port group at the fast corner (the ``fab_`` inputs) and 26.2 ps or more at the others (see Port budgets).
+The tile must leave at least 5 ps of hold margin at every port at the fast corner, because the same paths timed flat in the chip's netlist read a few ps worse than in the tile's own run. Run 21 leaves at least 26.5 ps at every port group at the fast corner (the ``fab_`` inputs) and 28.6 ps or more at the others (see Port budgets).
 
 Reset sequencing
 ----------------
@@ -117,7 +119,7 @@ Port budgets
 
 Every port is timed against the budget of the interface specification, written as input and output delays in the functional SDC against the mean clock arrival. The table gives the worst slack left in each port group at each corner, from ``make port-budgets`` on the final database with its extracted parasitics, one corner per session. A positive figure is margin that the chip may use. The ``fab_`` group is the router, ``cfg_`` the AXI4-Lite bus, and ``div_sync`` has no outputs.
 
-.. list-table:: Worst slack at the ports in ps, run 11
+.. list-table:: Worst slack at the ports in ps, run 21
    :header-rows: 1
    :widths: 16 16 17 17 17 17
 
@@ -129,96 +131,96 @@ Every port is timed against the budget of the interface specification, written a
      - Output hold
    * - ``mac_``
      - slow
-     - 70.2
+     - 53.6
+     - 38.5
+     - 120.5
+     - 82.4
+   * - ``mac_``
+     - typical
+     - 172.3
+     - 34.0
+     - 249.7
+     - 56.5
+   * - ``mac_``
+     - fast
+     - 239.4
+     - 28.6
+     - 314.9
+     - 40.3
+   * - ``os_``
+     - slow
      - 28.5
-     - 78.6
-     - 87.4
-   * - ``mac_``
-     - typical
-     - 193.1
-     - 30.5
-     - 222.3
-     - 60.4
-   * - ``mac_``
-     - fast
-     - 246.8
-     - 26.2
-     - 294.3
-     - 45.1
-   * - ``os_``
-     - slow
-     - 7.9
-     - 62.9
-     - 193.5
-     - 109.9
+     - 66.5
+     - 308.4
+     - 85.1
    * - ``os_``
      - typical
-     - 156.4
-     - 41.4
-     - 309.2
-     - 75.1
+     - 191.2
+     - 44.9
+     - 388.7
+     - 52.3
    * - ``os_``
      - fast
-     - 232.9
-     - 27.7
-     - 378.9
-     - 54.0
+     - 268.8
+     - 30.6
+     - 433.6
+     - 31.0
    * - ``fab_``
      - slow
-     - 6.5
-     - 64.7
-     - 482.3
-     - 85.2
+     - 46.5
+     - 68.1
+     - 441.8
+     - 74.3
    * - ``fab_``
      - typical
-     - 298.9
-     - 37.1
-     - 606.0
-     - 61.0
+     - 308.9
+     - 42.6
+     - 570.3
+     - 51.5
    * - ``fab_``
      - fast
-     - 461.7
-     - 22.8
-     - 674.2
-     - 45.5
+     - 455.5
+     - 26.5
+     - 643.6
+     - 38.9
    * - ``cfg_``
      - slow
-     - 463.1
-     - 120.7
-     - 1084.7
-     - 88.6
+     - 797.7
+     - 89.3
+     - 1257.4
+     - 122.6
    * - ``cfg_``
      - typical
-     - 824.0
-     - 73.4
-     - 1247.2
-     - 58.9
+     - 1075.7
+     - 56.4
+     - 1372.7
+     - 80.7
    * - ``cfg_``
      - fast
-     - 1020.8
-     - 47.7
-     - 1340.9
-     - 41.6
+     - 1224.1
+     - 37.4
+     - 1435.6
+     - 57.5
    * - ``div_sync``
      - slow
-     - 251.5
-     - 96.6
+     - 199.5
+     - 96.9
      -
      -
    * - ``div_sync``
      - typical
-     - 340.7
-     - 60.3
+     - 307.5
+     - 60.2
      -
      -
    * - ``div_sync``
      - fast
-     - 387.8
-     - 39.0
+     - 368.2
+     - 40.7
      -
      -
 
-Run 11 meets every port budget at every corner. The least margin is at the slow corner: 6.5 ps at the ``fab_`` inputs and 7.9 ps at the ``os_`` inputs, both setup, so the router and the MAC must deliver these inputs within their budgets with no allowance beyond them.
+Run 21 meets every port budget at every corner. The least margins are 26.5 ps of hold at the ``fab_`` inputs at the fast corner and 28.5 ps of setup at the ``os_`` inputs at the slow corner.
 
 Pins
 ----
@@ -264,7 +266,7 @@ The north edge carries the MAC, ordered-set and router buses, with pins on M5 an
 
 Every bus is in ascending bit order, bit 0 to the west. The pin counts are for NUM_VC = 8. The MAC and ordered-set groups lie in the west half and the router groups in the east half. The west edge carries the AXI4-Lite bus, the three resets and the scan ports (144 pins), on M4 and M6 at most on every other track. The south and east edges carry no pins. Exact pin positions are given by the LEF abstract.
 
-.. list-table:: Pins by edge and layer, run 11
+.. list-table:: Pins by edge and layer, run 21
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -291,7 +293,7 @@ Every bus is in ascending bit order, bit 0 to the west. The pin counts are for N
 
 The supply pins are 36 VDD and 36 VSS straps on M9 (see Power). On the north edge a pin may stand on every other track of M5 and M7, which gives 5,400 places over the 296.19 um edge.
 
-.. list-table:: North edge fill, run 11
+.. list-table:: North edge fill, run 21
    :header-rows: 1
    :widths: 22 16 16 14 16 16
 
@@ -327,9 +329,9 @@ Scan
 
 The tile has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, each within one clock domain. For shift, ``scan_mode`` and ``scan_en`` are held high and ``scan_clk`` runs at up to 100 MHz. ``scan_mode`` then selects ``scan_clk`` at the clock root, and ``scan_en`` holds every clock gate open, the three root gates included, and selects the scan input of every register. The dividers are therefore bypassed and all flip-flops shift on ``scan_clk``. In functional mode both are held low, and the functional SDC holds ``scan_clk`` and ``scan_in`` at 0. In shift mode ``scan_in`` and ``scan_out`` have 2 ns of the 10 ns period outside the tile, and the tester holds ``clk_link`` low and the functional inputs still.
 
-Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains hold 13,596 registers, 10,308 on clk_link, 3,151 on clk_fab and 137 on clk_cfg, and the longest chain takes 938 shift cycles, 9.38 us at 100 MHz. The table is printed by ``make scan-table``, which traces each chain in the final database from ``scan_out`` back to ``scan_in`` and finds each register's clock at its root gate.
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains hold 13,596 registers, 10,308 on clk_link, 3,151 on clk_fab and 137 on clk_cfg, and the longest chain takes 938 shift cycles, 9.38 us at 100 MHz. The table is printed by ``make scan-table``, which traces each chain in the final database from ``scan_out`` back to ``scan_in`` and finds each register's clock at its root gate. Each clock has as many registers in the chains as in release 1.0, but the chains hold other registers, and nine of them another clock, so scan patterns made for release 1.0 do not apply to release 1.1.
 
-.. list-table:: Scan chains, run 11
+.. list-table:: Scan chains, run 21
    :header-rows: 1
    :widths: 8 12 10 35 35
 
@@ -339,92 +341,92 @@ Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains hold 13,596 regi
      - First register (after ``scan_in``)
      - Last register (before ``scan_out``)
    * - 0
-     - clk_fab
-     - 788
-     - ``u_tx_ingress.frame_data[1][542]``
-     - ``u_tx_ingress.frame_data[0][549]``
+     - clk_link
+     - 937
+     - ``u_tx_egress.out_data[39]``
+     - ``u_tx_egress.skid_data[2][13]``
    * - 1
-     - clk_link
-     - 937
-     - ``u_tx_egress.out_data[10]``
-     - ``u_tx_egress.out_data[42]``
-   * - 2
      - clk_fab
      - 788
-     - ``u_tx_ingress.frame_data[1][536]``
-     - ``u_tx_ingress.frame_data[0][552]``
-   * - 3
+     - ``u_tx_ingress.frame_data[1][11]``
+     - ``u_tx_ingress.frame_data[1][63]``
+   * - 2
      - clk_link
      - 937
-     - ``u_tx_egress.skid_data[2][67]``
-     - ``u_tx_egress.skid_data[2][77]``
-   * - 4
+     - ``u_tx_egress.out_data[35]``
+     - ``u_tx_egress.skid_data[1][31]``
+   * - 3
      - clk_fab
-     - 787
-     - ``u_tx_ingress.frame_data[1][17]``
-     - ``u_tx_ingress.frame_data[0][569]``
+     - 788
+     - ``u_tx_ingress.frame_data[0][14]``
+     - ``u_tx_ingress.frame_data[1][43]``
+   * - 4
+     - clk_link
+     - 937
+     - ``u_tx_egress.skid_data[4][35]``
+     - ``u_tx_egress.s3_data[27]``
    * - 5
      - clk_link
      - 937
-     - ``u_tx_egress.skid_data[4][79]``
-     - ``u_tx_egress.skid_data[2][85]``
+     - ``u_tx_egress.skid_data[3][53]``
+     - ``u_tx_egress.skid_data[3][91]``
    * - 6
-     - clk_link
-     - 937
-     - ``u_tx_egress.skid_data[5][88]``
-     - ``u_tx_egress.out_data[106]``
+     - clk_fab
+     - 787
+     - ``u_tx_ingress.frame_data[1][76]``
+     - ``u_tx_ingress.frame_data[0][96]``
    * - 7
      - clk_link
      - 937
-     - ``u_tx_egress.out_data[100]``
-     - ``u_tx_egress.s3_data[110]``
+     - ``u_tx_launch.quiet_count[2]``
+     - ``u_tx_egress.s3_data[62]``
    * - 8
+     - clk_cfg
+     - 137
+     - ``u_regs.write_address[4]``
+     - ``u_regs.read_address[0]``
+   * - 9
      - clk_link
      - 938
-     - ``u_tx_egress.s1_data[110]``
-     - ``u_tx_egress.s1_data[123]``
-   * - 9
-     - clk_fab
-     - 788
-     - ``u_tx_ingress.frame_data[0][57]``
-     - ``u_tx_ingress.frame_data[1][295]``
+     - ``u_tx_egress.skid_data[3][64]``
+     - ``u_tx_egress.s2_data[102]``
    * - 10
      - clk_link
      - 937
+     - ``u_tx_egress.skid_data[1][141]``
      - ``u_tx_egress.s1_data[88]``
-     - ``u_tx_egress.s1_data[78]``
    * - 11
      - clk_link
      - 937
-     - ``u_tx_egress.s1_data[62]``
-     - ``u_tx_egress.s2_data[171]``
+     - ``u_tx_egress.s2_data[181]``
+     - ``u_tx_egress.s1_data[85]``
    * - 12
      - clk_link
      - 937
-     - ``u_tx_egress.s1_data[66]``
-     - ``u_tx_egress.s1_data[29]``
+     - ``u_tx_egress.s1_data[82]``
+     - ``u_tx_egress.s1_data[45]``
    * - 13
-     - clk_cfg
-     - 137
-     - ``u_regs.write_address[7]``
-     - ``u_regs.read_result[29]``
+     - clk_fab
+     - 788
+     - ``u_clocks.u_sync_fabric.sync_stage1``
+     - ``u_rx_egress.fab_rx_data[57]``
    * - 14
      - clk_link
      - 937
      - ``u_tx_egress.s1_data[38]``
-     - ``u_tx_egress.s1_data[6]``
+     - ``u_tx_egress.s1_data[34]``
    * - 15
      - clk_link
      - 937
-     - ``u_tx_egress.s1_data[11]``
-     - ``u_replay_buffer.tag[45][0]``
+     - ``u_tx_egress.s1_data[18]``
+     - ``u_tx_egress.s1_data[16]``
 
 Power
 -----
 
 The power grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9 whose M9 straps are the tile's supply pins, 36 for VDD and 36 for VSS. The figures below are printed by ``make grid-edges`` from the final database.
 
-.. list-table:: Supply grid, run 11
+.. list-table:: Supply grid, run 21
    :header-rows: 1
    :widths: 10 14 12 22 10 10 22
 
@@ -487,7 +489,7 @@ The power grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8
 
 No rail or strap reaches the outline. Every one stops inside the core, which ends 2.16 um from each edge, so two copies never share a supply wire and each copy is fed through its own M9 straps. The horizontal layers lie at the same heights in every copy. The vertical straps repeat every 8.1 um, and 296.19 um is 36.57 pitches, so with abutted copies the pattern moves 4.59 um from one copy to the next and the same-net M9 straps on either side of a joint stand 12.69 um apart. At the copy pitch of 307.8 um named under Tiling the joint becomes 24.3 um, three pitches, and the M9 straps of all 18 copies fall on one 8.1 um grid that the chip's grid above them can follow.
 
-.. list-table:: Vertical straps at the west and east edges, run 11
+.. list-table:: Vertical straps at the west and east edges, run 21
    :header-rows: 1
    :widths: 12 12 38 38
 
@@ -522,7 +524,7 @@ No rail or strap reaches the outline. Every one stops inside the core, which end
 
 The chip must feed every M9 strap of both nets over its whole length, from y = 2.151 um to 121.239 um. The IR analysis assumed this feed, because the sign-off feeds a net over all its block pins on their highest layer and the configuration names no other source points. Fewer or shorter connections give a larger drop than the figures below.
 
-.. list-table:: Static IR drop at the typical corner (0.70 V), run 11
+.. list-table:: Static IR drop at the typical corner (0.70 V), run 21
    :header-rows: 1
    :widths: 12 22 66
 
@@ -530,17 +532,17 @@ The chip must feed every M9 strap of both nets over its whole length, from y = 2
      - Drop
      - Worst place
    * - VDD
-     - 1.56% (10.9 mV)
-     - ``clkbuf_macro_6`` at (198.018, 67.77) um
+     - 1.53% (10.7 mV)
+     - ``place7254`` at (224.478, 51.03) um
    * - VSS
-     - 1.75% (12.2 mV)
-     - ``clkbuf_macro_5`` at (198.018, 67.50) um
+     - 1.46% (10.2 mV)
+     - ``place8857`` at (225.18, 50.76) um
 
-The figures are from the ``ir`` check of the sign-off run of run 11 (its logs and voltage maps in ``ir/``), at the workload power of 190.8 mW with 6 mW for each replay macro and 2.5 mW for each queue macro added to the macros' own power. They rest on typical-only macro models, so they are estimates. The chip's drop down to the pins adds to the tile's own, and the specification's limit of 3% per rail is shared between the two levels. Run 11 uses 1.75% of it on VSS, which leaves 1.25% (8.8 mV) for the chip's grid down to the M9 straps.
+The figures are from the ``ir`` check of the sign-off run of run 21 (its logs and voltage maps in ``ir/``), at the workload power of 192.3 mW with 6 mW for each replay macro and 2.5 mW for each queue macro added to the macros' own power. They rest on typical-only macro models, so they are estimates. The chip's drop down to the pins adds to the tile's own, and the specification's limit of 3% per rail is shared between the two levels. Run 21 uses 1.53% of it on VDD, which leaves 1.47% (10.3 mV) for the chip's grid down to the M9 straps.
 
-The power at the workload comes from the same sign-off run. Its ``power`` check ran the bench's sustained workload (``test=workload``, 5,278 ns) on the final database with the parasitics that it extracted, in the functional mode at the typical corner, with the activity of all 225,792 pins, and wrote the power of every instance to ``power/instances.tsv``. ``make power-domains`` reads that file and sorts each instance by clock in the final database. A cell on a clock tree counts with the clock that it carries, and any other cell with the clocks that launch the data at its outputs. The workload makes only a few AXI4-Lite accesses, so the configuration domain shows little more than its clock tree. Leakage is 2.68 mW in all, 2.58 mW of it in the macros.
+The power at the workload comes from the same sign-off run. Its ``power`` check ran the bench's sustained workload (``test=workload``, 5,278 ns) on the final database with the parasitics that it extracted, in the functional mode at the typical corner, with the activity of all 229,778 pins, and wrote the power of every instance to ``power/instances.tsv``. ``make power-domains`` reads that file and sorts each instance by clock in the final database. A cell on a clock tree counts with the clock that it carries, and any other cell with the clocks that launch the data at its outputs. The workload makes only a few AXI4-Lite accesses, so the configuration domain shows little more than its clock tree. Leakage is 2.69 mW in all, 2.58 mW of it in the macros.
 
-.. list-table:: Power at the workload by clock, run 11
+.. list-table:: Power at the workload by clock, run 21
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -550,55 +552,60 @@ The power at the workload comes from the same sign-off run. Its ``power`` check 
      - Switching (mW)
      - Total (mW)
    * - clk_link logic and registers
-     - 47,737
-     - 16.13
-     - 13.27
-     - 29.44
+     - 48,982
+     - 16.48
+     - 13.81
+     - 30.33
    * - clk_link tree
-     - 835
-     - 3.88
-     - 3.65
-     - 7.57
+     - 844
+     - 3.99
+     - 3.74
+     - 7.78
    * - clk_fab logic and registers
-     - 8,310
-     - 2.45
-     - 1.07
-     - 3.54
+     - 8,744
+     - 2.53
+     - 1.58
+     - 4.13
    * - clk_fab tree
-     - 210
-     - 0.61
-     - 0.56
-     - 1.18
+     - 218
+     - 0.62
+     - 0.60
+     - 1.23
    * - logic between clk_fab and clk_link
-     - 4,812
-     - 0.33
-     - 0.74
-     - 1.06
-   * - clk_cfg logic, registers and tree
-     - 724
+     - 5,096
+     - 0.35
+     - 0.93
+     - 1.28
+   * - clk_cfg logic and registers
+     - 629
+     - below 0.01
+     - below 0.01
+     - below 0.01
+   * - clk_cfg tree
+     - 43
+     - 0.02
+     - 0.01
      - 0.04
-     - 0.03
-     - 0.08
    * - logic between clk_cfg and the other clocks
-     - 1,258
+     - 1,246
      - below 0.01
      - below 0.01
      - below 0.01
    * - replay and queue macros
      - 20
      - 80.10
-     - 1.21
-     - 83.89
+     - 0.82
+     - 83.50
    * - fill, taps and ties
-     - 97,182
+     - 98,316
      -
      -
      - below 0.01
    * - standard cells and macros by Liberty
      -
-     - 103.54
-     - 20.53
-     - 126.77
+     - 104.11
+     - 21.50
+     - 128.29
    * - fixed macro power added
      -
      -
@@ -608,9 +615,9 @@ The power at the workload comes from the same sign-off run. Its ``power`` check 
      -
      -
      -
-     - 190.77
+     - 192.29
 
-.. list-table:: Macro power at the workload, run 11
+.. list-table:: Macro power at the workload, run 21
    :header-rows: 1
    :widths: 34 10 18 18 20
 
@@ -621,14 +628,14 @@ The power at the workload comes from the same sign-off run. Its ``power`` check 
      - Total (mW)
    * - fakeram_256x128 (replay)
      - 4
-     - 12.38
+     - 12.40
      - 24.00
-     - 36.38
+     - 36.40
    * - fakeregfile_128x64 (queue)
      - 16
-     - 71.51
+     - 71.10
      - 40.00
-     - 111.51
+     - 111.10
 
 The fixed macro power is the specification's figure for the analysis, which the sign-off adds to each macro's Liberty power. Both rest on typical-only models, so the macro rows are estimates.
 
@@ -648,7 +655,7 @@ Hand-off views
    * - Netlist
      - ``llr.v``
      - scan-inserted Verilog netlist of the routed tile, without fill, taps and decaps
-     - ``make check-slvt`` on the file for run 11 (65,437 cells, 1,376 of them SLVT, 2.10%)
+     - ``make check-slvt`` on the file for run 21 (67,436 cells, 1,394 of them SLVT, 2.07%)
    * - LEF
      - ``llr.lef``
      - abstract with the outline, every signal pin as placed, blockages over the whole outline on M1 to M7 and over the straps on M8, and the supply pins on the M9 straps
@@ -672,6 +679,6 @@ Hand-off views
    * - GDS
      - ``llr.gds``
      - layout of the tile
-     - DRC and LVS of the sign-off run of run 11 on ``final.gds``, which ``cmp`` finds equal to the view byte for byte
+     - DRC and LVS of the sign-off run of run 21 on ``final.gds``, which ``cmp`` finds equal to the view byte for byte. The DRC deck ran on 78 of the 390 windows of the die.
 
-The SPEF comparison and the SDC read-back were last done on run 8 and were not repeated for run 11.
+The SPEF comparison and the SDC read-back were last done on run 8 and were not repeated for run 21. The check of the abstract and the timing models in ``flow/views_check.tcl`` is part of ``make views`` and so runs in every build, run 21 included.
