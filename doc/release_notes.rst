@@ -1,36 +1,62 @@
 Tetrahedrite-LLR Release Notes
 ==============================
 
+Release 1.1
+-----------
+
+Release 1.1 is the port tile of run 21. It was built from a clean checkout at commit ``65b0cac`` with
+``make signoff THREADS=8 SIGNOFF_ARGS=--record``, which ran the flow from the RTL to the GDS and the
+hand-off views, the project's own checks on the final layout and ``signoff run signoff/llr.toml --record``
+in one piece, with an empty ``signoff/pending``. The sign-off run ended in **SIGNOFF PASS** with 28 checks
+passed, and every own check passed, the clock report at the slow, fast and typical corners among them.
+Its record is ``runs/signoff.csv``, whose figures equal run 20's. ``signoff run signoff/llr.toml
+--release`` was then run on the same build in a run of its own, because sign-off takes ``--release`` and
+``--record`` only apart, and ended in **SIGNOFF PASS** with 29 checks, the record check among them. The
+release commit is the one that carries these notes with the run's record.
+
+The RTL is that of release 1.0. The flow changed in these ways, each for a cause found in runs 10 to 17:
+
+- The slew repair sees the scan inputs and keeps a 15% margin, so no scan-input wire is left over the
+  slew limit after the ECO, and the ECO ends with a slew repair at the slow corner on the rerouted
+  design's extraction.
+- In shift mode the held functional inputs get the setup room of their functional budgets, and the
+  shift-mode hold sessions leave register-to-register paths to the functional session. They still buffer
+  input-port paths, because sign-off times shift-mode hold at every input from a minimum delay of 0.
+  Run 21's shift sessions added 340 cells at the clock tree (326 on input-port paths, 14 on scan links)
+  and 148 in the ECO (133 on input-port paths, 15 on scan links), none on a register-to-register path or
+  a macro input.
+- The configuration registers sit in a region beside the AXI4-Lite pins and are served by ordinary
+  clk_cfg leaves, and the 20 macros' clock pins hang on branches of their own, fed from the tree net
+  whose arrival leaves two stages to the domain's mean.
+- A clock balance stage on the routed and extracted layout moves and resizes late leaves, or the driver
+  of a feed whose leaves are late together, reroutes the touched clock nets and extracts again, in up to
+  three rounds.
+- Hold misses left by the ECO's reroute are mended by threshold swaps on the rerouted layout, which
+  need no new wire, and the setup swaps aim at 12 ps.
+- Cells are mirrored in a fixed order, scan restitching keeps a chain's last link off pins that also
+  feed logic, and the clock balance never moves a leaf out from under its clock gate.
+
+A trunk rule of double width and spacing for the clock nets above the leaves was tried on M4 to M7 and
+on M6 and M7, and taken out, because the global router relaxed it net by net under the design's
+remaining overflow. The tree is built with the platform's rule, and the routed clock report meets its
+targets without the trunk rule.
+
 Release 1.0
 -----------
 
-Release 1.0 is the port tile of run 11. It was built from a clean checkout at commit ``588ac49`` with
-``make signoff SIGNOFF_ARGS=--record`` on 8 threads, which ran the flow from the RTL to the GDS and the
-hand-off views, the project's own checks on the final layout and ``signoff run signoff/llr.toml --record``,
-all in one piece. That sign-off step read the pending list of run 10, so ``signoff run signoff/llr.toml
---record`` was run once more on the same build with the pending list of commit ``43bf4e7``; its record is
-``runs/signoff.csv``. The release commit's list adds only a row for the project's clock report, which
-sign-off does not judge. The release commit is the one that carries these notes with the run's record.
+Release 1.0 is the port tile of run 11, built from a clean checkout at commit ``588ac49`` with ``make
+signoff SIGNOFF_ARGS=--record`` on 8 threads. Its sign-off step read the pending list of run 10, so
+``signoff run signoff/llr.toml --record`` was run once more on the same build with the pending list of
+commit ``43bf4e7``, whose ``runs/signoff.csv`` is that release's record.
 
-The release is not signed off. Its sign-off run ends in SIGNOFF OPEN: 26 checks pass, and signal slew and
-clock slew at the typical corner miss; both stand in ``signoff/pending``. ``signoff run --release`` was not run, because
-it requires every check to pass.
+Release 1.0 is not signed off. Its sign-off run ended in SIGNOFF OPEN: 26 checks passed, and signal slew
+and clock slew at the typical corner missed. The project's clock report failed on the clk_link and clk_cfg
+spreads and the clk_cfg to clk_link crossing. ``signoff run --release`` was not run for it.
 
-The flow at the release commit is not the flow that built the release. It carries two later changes,
-each made for a cause that run 11 and run 12 showed: the slew repair sees the scan inputs and keeps a 15%
-margin (``ec418d1``), and the shift-mode hold repair times register paths at the link period
-(``df3158f``). Run 12 (with the first change) and run 13 (with both) closed the slew misses
-to 3 and 1 pins, and run 12 passed the clock report, but both missed setup at the slow corner (-43.4 and
--35.3 ps) behind shift-mode hold buffers. Run 11 is released because it is the run that meets setup and hold. To rebuild the release
-itself, check out ``588ac49`` and run ``make signoff THREADS=8``. The flow of that commit mirrors cells in
-an order that can change between sessions, so a rebuild can differ from run 11 in its later stages and
-figures; the repeatable order came with ``40f087b``.
-
-No later run replaces release 1.0. Run 14 (commit ``e4f5d43``) met setup, signal slew and every clock
-spread and crossing, but its layout is not equivalent to its netlist through two flow faults, fixed
-since in ``5543e14``. Run 17 (commit ``e76f007``) confirmed those fixes and missed hold at the fast corner
-(-2.5 ps), clock slew at the typical corner (77.5 ps) and the clk_link spread (91.7 ps), for which the
-flow has two later changes not yet through a full run (see the run records and the README).
+To rebuild release 1.0, check out ``588ac49`` and run ``make signoff THREADS=8``. The flow of that commit
+mirrors cells in an order that can change between sessions, so a rebuild can differ from run 11 from the
+placement on, by an amount that was not measured here. The repeatable order came with ``40f087b``.
+Release 1.1 replaces release 1.0.
 
 Contents
 --------
@@ -80,51 +106,79 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - Run 11
+     - Release 1.1, run 21
+     - Release 1.0, run 11
    * - cells, routed (without taps, decaps and fill)
+     - 67,436, of which 13,596 registers, 1,041 clock-tree cells, 2,730 hold buffers, 1,031 ties
      - 65,437, of which 13,596 registers, 1,031 clock-tree cells, 2,756 hold buffers, 1,031 ties
    * - utilization, final
+     - 60.0% of a 34,753.0 um2 core; die 36,546.9 um2
      - 59.4% of a 34,753.0 um2 core; die 36,546.9 um2
    * - setup, slow corner
+     - +12.5 ps, in sign-off and in the flow's own timing
      - +6.5 ps, in sign-off and in the flow's own timing
    * - hold, functional mode
-     - passes in sign-off at every corner; +7.3 ps at the fast corner
+     - +8.0 ps at the fast corner, +15.7 ps typical, +28.5 ps slow
+     - passes at every corner; +7.3 ps at the fast corner
    * - hold, shift mode
-     - passes in sign-off at every corner; +3.8 ps at the slow corner, +7.3 ps at the fast corner
+     - +8.0 ps at the fast corner, +12.7 ps typical, +11.2 ps slow
+     - passes at every corner; +3.8 ps at the slow corner, +7.3 ps at the fast corner
    * - clk_link insertion delay, slow / typical / fast
+     - 336.0 / 257.9 / 215.3 ps
      - 342.6 / 261.4 / 217.5 ps
-   * - skew within a domain, slow corner
-     - 111.3 / 76.5 / 85.9 ps (clk_link / clk_fab / clk_cfg)
+   * - skew within a domain, slow corner (clk_link / clk_fab / clk_cfg)
+     - 67.3 / 66.1 / 13.1 ps
+     - 111.3 / 76.5 / 85.9 ps
+   * - worst crossing, slow corner
+     - 50.2 ps (clk_fab to clk_link)
+     - 96.8 ps (clk_cfg to clk_link)
    * - signal slew, slow corner
+     - none over 320 ps, worst 275.1 ps
      - 16 pins over 320 ps, worst 563.3 ps
    * - clock slew, typical corner
+     - none over 60 ps, worst 51.5 ps
      - 10 sinks over 60 ps, worst 61.4 ps
+   * - port skew, clk_link, slow corner
+     - 36.1 ps (limit 47.1 ps)
+     - passes
    * - IR drop
+     - 1.53% VDD, 1.46% VSS
      - 1.56% VDD, 1.75% VSS
    * - power at the workload
+     - 192.3 mW
      - 190.8 mW
    * - SLVT share
+     - 2.07%
      - 2.10%
    * - DRC, LVS, routing
      - no violation
+     - no violation
+   * - sign-off
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF OPEN, 26 checks passed
 
-The figures come from the run's sign-off report, the flow's own timing of the final database, ``make
-check-clocks`` and ``make release-figures``, and the integration notes give run 11's port, pin, scan, grid,
-IR and power figures.
+The figures come from each run's sign-off report, the flow's own timing of the final database, ``make
+check-clocks`` and ``make release-figures``. The integration notes give run 21's port, pin, scan, grid,
+IR and power figures. Power and IR drop are estimates, because the macros have typical-only models.
 
 Open items
 ----------
 
-- Signal slew, 16 pins over 320 ps at the slow corner, worst 563.3 ps on a scan-input wire; 1 pin at the
-  typical and fast corners.
-- Clock slew on 10 sinks at the typical corner, 61.4 ps against 60 ps.
-- In the project's clock report: the spread of clk_link (111.3 ps) and clk_cfg (85.9 ps) and the clk_cfg to
-  clk_link crossing (96.8 ps) at the slow corner.
-- In the flow at the release commit: setup at the slow corner behind shift-mode hold buffers (runs 12
-  and 13).
+Release 1.1 leaves no check of sign-off or of the project's own open. These limits remain:
 
-The run records ``runs/records/r11_run_of_record.rst``, ``r12_scan_input_slew.rst`` and
-``r13_shift_hold_guard.rst`` give the causes and the next attempt for each.
+- The clock trunk has no rule of double width and spacing (see above).
+- Three mutants survive sign-off's mutant check. The design review names the outputs that they cannot
+  change and the bench checks behind them.
+- The macros' timing and power views are typical only, so paths through the macros, power and IR drop
+  are estimates.
+
+Runs 20 and 21 at 8 threads and run 22 at 6 threads built the same flow and gave the same netlist, DEF,
+views and GDS, so a rebuild of the release commit repeats run 21. Run 22's build was not signed off on its
+own.
+
+Release 1.0's open items (signal slew at 16 pins, clock slew at 10 sinks, the clk_link and clk_cfg spreads
+and the clk_cfg to clk_link crossing) are closed in release 1.1. The run records under ``runs/records/``
+give the cause and fix of each.
 
 Rebuilding
 ----------
@@ -136,4 +190,4 @@ From a clean checkout, with the tools that the README names::
 builds every stage and the views, runs the project's own checks and then the sign-off command. Each stage
 reruns when the content of its inputs changes. ``make views`` alone builds the hand-off views, and
 ``make integration-figures``, ``make release-figures``, ``make hold-classes`` and ``make pictures`` read
-a finished build.
+a finished build. To rebuild release 1.0, check out ``588ac49`` (see Release 1.0).

@@ -6,7 +6,8 @@ specification's uncertainties). Up to run 4 it is setup slack with ideal clocks 
 it is the final layout with extracted parasitics and propagated clocks, hold at the fast corner (FF).
 Overflow is from the global route of that run. The records under ``records/`` give the causes and fixes.
 Until run 13 the flow ran at 8 threads whatever ``THREADS`` said; from run 14 it runs at ``THREADS``, and
-runs 14 and 15 (8 and 6 threads) gave the same layout, and runs 17 and 18 the same logs as far as run 18 went.
+runs 14 and 15 (8 and 6 threads) gave the same layout, runs 17 and 18 the same logs as far as run 18 went, and
+runs 20, 21 and 22 (8, 8 and 6 threads) the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +203,21 @@ runs 14 and 15 (8 and 6 threads) gave the same layout, and runs 17 and 18 the sa
      - as run 17
      - not known
      - 67,436 cells, SLVT 2.07%; clock report passes at every corner (clk_link spread 67.3 ps, clock slew 56.0 ps slow); SIGNOFF PASS: setup +12.5 ps, hold +8.0 ps (FF), clock slew 51.5 ps (TT), port skew 36.1 ps
+   * - 21
+     - 65b0cac (flow of 8e41212, empty pending list), in one piece at 8 threads
+     - GDS, views, own checks and sign-off with ``--record`` by ``make signoff``; then ``signoff run --release``
+     - setup +12.5 (sign-off, SS); hold +8.0 (FF)
+     - 0 setup
+     - +28.5 ps (SS), +8.0 ps (FF) in both modes
+     - 59 (global route before repair)
+     - 0 router
+     - 67,436 cells, SLVT 2.07%; clock report passes at every corner (clk_link spread 67.3 ps, clock slew 56.0 ps slow); SIGNOFF PASS, 28 checks, and with ``--release`` SIGNOFF PASS, 29 checks; release 1.1
+   * - 22
+     - 65b0cac at 6 threads, ``make views``, beside run 21
+     - views
+     - identical to run 21
+     - identical to run 21
+     - identical to run 21
+     - identical to run 21
+     - identical to run 21
+     - same netlist, DEF, views and GDS as run 21; not signed off on its own
