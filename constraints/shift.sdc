@@ -46,8 +46,8 @@ set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 # mac_tx_tready and functional setup missed by 35 ps (run 13).
 set held_outputs [get_ports -filter "direction == output" {mac_* os_* fab_* cfg_*}]
 set scan_room [expr {10000 - 200 - 40}]
-foreach {pattern period uncertainty budget} {{mac_* os_* div_sync} 941.176 30 376 fab_* 3764.704 50 941
-                                             cfg_* 7529.408 80 2070} {
+foreach {pattern period uncertainty budget} {{mac_* os_* div_sync} 941.176 30 376 fab_* 1882.353 50 941
+                                             cfg_* 3764.706 80 2070} {
   set held_inputs [get_ports -filter "direction == input" $pattern]
   set_input_delay {*}$scan_outside -max [expr {$scan_room - ($period - $uncertainty - $budget)}] $held_inputs
   set_input_delay {*}$scan_outside -min 0 $held_inputs

@@ -3,7 +3,8 @@ set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/f
 set design llr
 
 # libraries
-# Synthesis maps to LVT and RVT. SLVT is loaded from placement on and used only by setup repair.
+# Synthesis maps to LVT and RVT. SLVT is loaded from placement on: the clock tree is built of SLVT buffers
+# (clock_buffer and clock_leaf_buffer below), and setup repair and the setup threshold swaps use SLVT cells.
 set vt_tags {L R}
 set repair_vt_tags {SL}
 set corner_libs {SS TT FF}

@@ -103,7 +103,8 @@ module llr_os_tx #(
 
   // choice by priority
   assign send_init = init_pending && (link_running || init_allowed);
-  assign send_nak = link_running && nak_pending;
+  // a NAK is sent only while the receiver waits, since it names the frame that the receiver waits for
+  assign send_nak = link_running && nak_pending && receiver_waiting;
   assign send_ack = link_running && (ack_pending || (group_pending != 2'b00));
   assign load = (send_init || send_nak || send_ack) && (!out_valid || os_tx_ready);
 

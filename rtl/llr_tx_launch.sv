@@ -57,6 +57,8 @@ module llr_tx_launch (
   logic [11:0] base_sequence;
   logic [11:0] replay_pointer;
   logic        first_replay;
+  logic        replay_waiting;
+  logic [11:0] replay_from;
   logic [15:0] timer_count;
   logic        timer_expired;
   logic        reset_last;
@@ -96,8 +98,11 @@ module llr_tx_launch (
 
   assign ack_valid = received_ack && in_window;
   assign nak_valid = received_nak && (in_window || at_next);
-  assign nak_replay = received_nak && in_window;
-  assign timer_fire = running && !window_empty && timer_expired && !ack_valid && !nak_valid;
+  // A replay that has not yet transferred its first beat is left alone by a repeated NAK for the frame it
+  // starts from and by the timer, since a restart would withhold that beat again and both can come sooner
+  // than the first beat.
+  assign nak_replay = received_nak && in_window && !(replay_waiting && (received_sequence == replay_from));
+  assign timer_fire = running && !window_empty && timer_expired && !replay_waiting && !ack_valid && !nak_valid;
 
   assign replay_start = nak_replay || timer_fire;
 
@@ -240,6 +245,25 @@ module llr_tx_launch (
     end
   end
 
+  // a replay waits from its start until its first beat is transferred at mac_tx
+  always_ff @(posedge link_clock) begin
+    if (link_reset || link_flush) begin
+      replay_waiting <= 1'b0;
+    end else if (replay_start) begin
+      replay_waiting <= 1'b1;
+    end else if (replay_first_sent) begin
+      replay_waiting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge link_clock) begin
+    if (nak_replay) begin
+      replay_from <= received_sequence;
+    end else if (timer_fire) begin
+      replay_from <= base_sequence;
+    end
+  end
+
   always_ff @(posedge link_clock) begin
     if (nak_replay) begin
       replay_pointer <= received_sequence;
@@ -252,8 +276,8 @@ module llr_tx_launch (
 
   // replay timer
   // The compare with the setting is registered a cycle ahead, so a new REPLAY_TIMEOUT takes effect one
-  // cycle late.
-  assign timer_clear = link_reset || link_flush || window_empty || ack_valid || nak_valid || timer_fire;
+  // cycle late. The count stays at 0 while a replay waits for its first beat.
+  assign timer_clear = link_reset || link_flush || window_empty || ack_valid || nak_valid || timer_fire || replay_waiting;
 
   always_ff @(posedge link_clock) begin
     if (timer_clear) begin
