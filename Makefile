@@ -48,19 +48,23 @@ signoff-fast:
 ci:
 	bash .ci/run
 
-# Full sign-off from the sources: the flow to GDS and the hand-off views, the project's own checks on the
-# final layout, then the sign-off tool. Every step runs even when an earlier one fails, and any failure
-# fails the target.
+# Full sign-off from the sources: the flow to GDS and the hand-off views, the project's own checks, then the
+# sign-off tool. Every step runs even when an earlier one fails, and any failure fails the target. The
+# four-state and divided-clock reset simulations read the RTL; the other own checks read the final layout.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which the record check compares every later run with.
 SIGNOFF_ARGS ?=
-SIGNOFF_OWN_CHECKS := check-floorplan check-clocks check-reset-clocks check-scan-shift check-xprop check-slvt
+SIGNOFF_LAYOUT_CHECKS := check-floorplan check-clocks check-scan-shift check-slvt
+SIGNOFF_RTL_CHECKS := check-reset-clocks check-xprop
 signoff: views
 	@status=0; \
-	for check in $(SIGNOFF_OWN_CHECKS); do \
+	for check in $(SIGNOFF_LAYOUT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECKS_NETLIST=$(FLOW_BUILD)/views/llr.v \
 	    CHECKS_SCAN_DB=$(FLOW_BUILD)/final.odb CHECKS_CLOCK_DB=$(FLOW_BUILD)/final.odb \
 	    CHECKS_CLOCK_SPEF=$(FLOW_BUILD)/final.spef \
 	    || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
+	done; \
+	for check in $(SIGNOFF_RTL_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
 	done; \
 	signoff run signoff/llr.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
