@@ -435,7 +435,7 @@ The CRC-8 is CRC-8/I-432-1: polynomial 0x07, initial value 0x00, not reflected, 
    * - NAK 0x005, group 1, count 127 for VC 7, others 0
      - 0x4017_FC00_0000_00CE
 
-On ``os_tx`` an ordered set is transferred when ``os_tx_valid`` and ``os_tx_ready`` are high at a link edge. Once ``os_tx_valid`` is high, ``os_tx_data`` is held unchanged until the transfer, and a newer ordered set waits. The priority is INIT, then NAK, then ACK, then an ACK that only returns credit. A NAK also clears a pending ACK. In INIT mode only INIT ordered sets are built, but an ACK or NAK presented before INIT was entered is still transferred.
+On ``os_tx`` an ordered set is transferred when ``os_tx_valid`` and ``os_tx_ready`` are high at a link edge. Once ``os_tx_valid`` is high, ``os_tx_data`` is held unchanged until the transfer, and a newer ordered set waits. The priority is INIT, then NAK, then ACK, then an ACK that only returns credit. A NAK also clears a pending ACK. A NAK is loaded into the output register only while the receiver waits (``STATUS`` bit 1), and one requested but not yet loaded when the wait ends is dropped. In INIT mode only INIT ordered sets are built, but an ACK or NAK presented before INIT was entered is still transferred.
 
 An ACK or NAK carries one credit group. A group is pending when any of its counts differs from the value last sent, or when the group has not been sent for 256 link cycles while the link is running. When both groups are pending, or neither, the group after the one sent last is carried. With NUM_VC of 4 or less only group 0 is sent, and counts of VCs at or above NUM_VC are sent as 0. How ACKs are coalesced is not specified, and only their sequence numbers and their order can be relied on.
 
@@ -573,9 +573,9 @@ Addresses are byte addresses with word access, and ``addr[1:0]`` is ignored. RW 
 
 Every statistic is a 32-bit counter that saturates at 0xFFFFFFFF and stays there until it is cleared. Statistics are cleared by ``rst_link_n`` and by ``stats_clear``, never by ``rst_cfg_n``. Counters of events increment once for each event, and ``INIT_DROPS`` by the number of frames dropped, two link cycles after the drop.
 
-``NAK_REPLAY_MAX`` measures from the link edge at which a NAK is sampled at ``os_rx`` to the edge at which the first replayed beat is transferred at ``mac_tx``, with any cycles of low ``mac_tx_tready`` included. Only a NAK that starts a replay is measured. A replay restarted before its first beat is sent is measured from the later NAK, and a timer replay is not measured. Both registers change only when a new time exceeds the stored one, and the time saturates at 65,535.
+``NAK_REPLAY_MAX`` measures from the link edge at which a NAK is sampled at ``os_rx`` to the edge at which the first replayed beat is transferred at ``mac_tx``, with any cycles of low ``mac_tx_tready`` included. Only a NAK that starts a replay is measured. Until a replay's first beat is transferred, a NAK for the sequence number that the replay started from starts no replay, and a running measurement goes on from the NAK that started the replay. A replay restarted by a NAK for another sequence number before its first beat is sent is measured from that NAK, and a timer replay is not measured. Both registers change only when a new time exceeds the stored one, and the time saturates at 65,535.
 
-The control registers are read directly by the link logic, which uses a new value from the link cycle after the write takes effect. ``REPLAY_TIMEOUT`` and ``INIT_QUIET`` are compared one cycle ahead, so a new value of either takes effect one link cycle later. A timer fires when its count reaches or passes the register value, so a value written below the running count fires it at once. While the partner stays silent, INIT ordered sets are transferred exactly ``INIT_REPEAT`` link cycles apart when ``os_tx_ready`` is high, and NAKs are requested every ``NAK_REPEAT`` link cycles while the receiver waits. Values shorter than the round trip cause needless replays or NAKs but lose no frame.
+The control registers are read directly by the link logic, which uses a new value from the link cycle after the write takes effect. ``REPLAY_TIMEOUT`` and ``INIT_QUIET`` are compared one cycle ahead, so a new value of either takes effect one link cycle later. A timer fires when its count reaches or passes the register value, so a value written below the running count fires it at once. The replay timer counts link cycles while frames are unacknowledged. It restarts from 0 at every valid ACK or NAK and every replay start, and it is held at 0 from a replay start until the first replayed beat is transferred at ``mac_tx``. While the partner stays silent, INIT ordered sets are transferred exactly ``INIT_REPEAT`` link cycles apart when ``os_tx_ready`` is high, and NAKs are requested every ``NAK_REPEAT`` link cycles while the receiver waits. Values shorter than the round trip cause needless replays or NAKs but lose no frame and never stop the link.
 
 The slave handles one write and one read at a time. Its ready outputs depend only on registers. When it is idle, ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are all high, so a write address, write data and a read address can be taken at the same edge. The write address and data may come in either order or together. A write takes effect at the configuration edge at which the later of its two handshakes completes, and ``cfg_bvalid`` then rises and stays high until ``cfg_bready``. ``cfg_rvalid`` rises one configuration cycle after the read address handshake and stays high, with its data, until ``cfg_rready``.
 
@@ -605,12 +605,12 @@ Collisions and ordering
    * - ACK or NAK that fails the window test
      - stale and ignored, nothing counted
    * - NAK while a replay is in progress
-     - the replay restarts from the NAK's sequence number and ``REPLAY_COUNT`` increments
+     - the replay restarts from the NAK's sequence number and ``REPLAY_COUNT`` increments. Until the replay's first beat is transferred at ``mac_tx``, a NAK for the sequence number that the replay started from does not restart it or increment ``REPLAY_COUNT``, and otherwise acts as a valid NAK
    * - NAK and replay timeout in the same cycle
      - one replay, from the NAK's sequence number, counted once
    * - ACK during a replay
      - the slots it covers are freed. Frames that it covers and that have not yet been replayed are still sent, and the partner drops them as duplicates
-   * - NAK sampled at link edge t while frames are launched
+   * - NAK that starts a replay, sampled at link edge t while frames are launched
      - no new frame enters S0 after edge t. A frame whose first beat is presented (``mac_tx_tvalid`` high) or already transferred at ``mac_tx`` is completed, and every frame not yet presented is withheld and replayed. A timer replay withholds in the same way
    * - credit return and admission of one VC at one fabric edge
      - both counted, as given under Credit bypass
@@ -629,7 +629,7 @@ Collisions and ordering
    * - duplicate or bad frame holding the last free slot when an in-order credited frame arrives
      - the in-order frame is not written, is counted in ``QUEUE_FULL_DROPS`` and is treated as bad, so it is replayed
    * - write of a timer register while the timer counts
-     - the count is kept and compared with the new value from the next link cycle, or the one after for ``REPLAY_TIMEOUT`` and ``INIT_QUIET``. A value at or below the count fires the timer at once
+     - the count is kept and compared with the new value from the next link cycle, or the one after for ``REPLAY_TIMEOUT`` and ``INIT_QUIET``. A value at or below the count fires the timer at once. While a replay waits for its first beat, the replay timer stays at 0 and cannot fire, whatever the value
    * - ``rst_cfg_n`` during an AXI transaction
      - the transaction is abandoned without a response
    * - ``rst_link_n`` during an AXI read of a statistic

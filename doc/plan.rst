@@ -124,11 +124,13 @@ Retry
 
 The transmitter keeps two 12-bit sequence numbers, base (the oldest unacknowledged frame) and next (the next new frame). All comparisons are modulo 4096. The window holds next minus base frames and is full at 128.
 
-The receiver acknowledges cumulatively. An ACK names the last frame received in order. An ACK for s is valid when s minus base is less than next minus base, and then base becomes s + 1 and the slots up to s are freed. A NAK names the frame that the receiver expects and so acknowledges the frames before it. A NAK for s is valid when s minus base is at most next minus base. Then base becomes s, and if s differs from next a go-back-N replay of s to next - 1 starts, restarting any replay in progress. Every valid NAK restarts the replay, including a repeated one, because the receiver drops duplicates. ACKs and NAKs that fail these tests are stale and ignored.
+The receiver acknowledges cumulatively. An ACK names the last frame received in order. An ACK for s is valid when s minus base is less than next minus base, and then base becomes s + 1 and the slots up to s are freed. A NAK names the frame that the receiver expects and so acknowledges the frames before it. A NAK for s is valid when s minus base is at most next minus base. Then base becomes s, and if s differs from next a go-back-N replay of s to next - 1 starts, restarting any replay in progress, with the one exception given below. ACKs and NAKs that fail these tests are stale and ignored.
 
 Every replay start, by NAK or by timer, withholds the frames that are in S0 to S3 or the skid buffer and not yet presented at ``mac_tx``. They are already in the replay buffer and are sent again with the replay. A frame whose first beat is presented at ``mac_tx`` (``tvalid`` high) or already transferred is completed first, because AXI4-Stream never withdraws a presented beat. The squash acts in the link cycle after the edge at which the NAK is sampled at ``os_rx``, and the first replayed beat enters S0 at the edge after that. With ``mac_tx_tready`` high it is transferred at ``mac_tx`` 7 link cycles after the NAK was sampled, and the specified bound is 8. The block records the worst such time and the sequence number of its NAK.
 
-A replay timer counts link cycles while base differs from next. It is cleared when base advances or a replay starts, and when it reaches ``REPLAY_TIMEOUT`` a replay from base starts. A NAK and a timer expiry in the same cycle start one replay, from the NAK. The compare with ``REPLAY_TIMEOUT`` is registered one cycle ahead to keep it off the launch path, so a new value takes effect one link cycle late. The receiver repeats its NAK every ``NAK_REPEAT`` link cycles while it waits. Together the two timers keep a lost ordered set from stopping the link.
+A replay, whether a NAK or the timer started it, waits from its start until its first beat is transferred at ``mac_tx``. A restart in that time would withhold the beat again, and a NAK repeated sooner than the first beat, or a short timer, would then keep every beat from being presented. While a replay waits, a valid NAK for the sequence number that it started from therefore starts no replay and does not restart the NAK-to-replay measurement. Such a NAK still sets base to s, where base already stands. A valid NAK for any other frame in the window restarts the replay, which is then measured from that NAK. Once the first beat is transferred, every valid NAK for a frame in the window restarts the replay again, since the receiver drops the duplicates.
+
+A replay timer counts link cycles while base differs from next. It is cleared by every valid ACK or NAK and at every replay start, and it is held at 0 while a replay waits for its first beat. When it reaches ``REPLAY_TIMEOUT`` a replay from base starts. A NAK and a timer expiry in the same cycle start one replay, from the NAK. The compare with ``REPLAY_TIMEOUT`` is registered one cycle ahead to keep it off the launch path, so a new value takes effect one link cycle late. The receiver repeats its NAK every ``NAK_REPEAT`` link cycles while it waits. Together the two timers keep a lost ordered set from stopping the link. Neither can restart a replay before its first beat is transferred, and the frame of that beat is always completed, so values of ``REPLAY_TIMEOUT`` and ``NAK_REPEAT`` shorter than the round trip cause needless replays or NAKs but never stop the link.
 
 Credit
 ------
@@ -200,7 +202,7 @@ Each frame takes the slot at the head of the free list when its first beat is wr
 
 The delivery scheduler picks, round robin, a VC with a queued frame and a recently seen ``fab_rx_ready`` bit, and reads the frame on a fabric edge. ``fab_rx_valid`` is not sticky. A frame is taken only when ``fab_rx_valid`` and ``fab_rx_ready[fab_rx_vc]`` are high at a fabric edge. A refused frame is presented again later from its VC's oldest unaccepted slot, and later frames of that VC already in the delivery pipeline are suppressed. Order within a VC therefore holds, and a stalled VC does not block another. The slot is freed, and the VC's delivered count incremented, only when the router takes the frame.
 
-The ordered-set builder sends, in order of priority, an INIT, a NAK, an ACK, or an ACK that only returns credit. In INIT mode it sends only INITs. Every ACK or NAK carries one credit group, pending as described under Credit. When both groups are pending, or neither, the group after the one sent last is carried, so the groups alternate. With NUM_VC of 4 or less only group 0 is used. A NAK also clears a pending ACK, since it acknowledges the same frames, and a NAK still waiting when the receiver stops waiting is dropped. How ACKs are coalesced is otherwise free, because only their sequence numbers and their order matter.
+The ordered-set builder sends, in order of priority, an INIT, a NAK, an ACK, or an ACK that only returns credit. In INIT mode it sends only INITs. Every ACK or NAK carries one credit group, pending as described under Credit. When both groups are pending, or neither, the group after the one sent last is carried, so the groups alternate. With NUM_VC of 4 or less only group 0 is used. A NAK also clears a pending ACK, since it acknowledges the same frames. A NAK is loaded into the ``os_tx`` register only while W is set, so it always carries the X that the receiver waits for. A NAK still pending when W is cleared is dropped and is never sent with the advanced X. How ACKs are coalesced is otherwise free, because only their sequence numbers and their order matter.
 
 The ordered set is built with its CRC-8 into the ``os_tx`` output register. Once ``os_tx_valid`` is high the register holds until the transfer, and a newer ordered set waits. An ACK or NAK already presented when INIT is entered is therefore still transferred.
 
@@ -551,7 +553,7 @@ link, 2 VCs of 1 credit, 2 losses             13.8 M      61 s
 pipeline, 2 VCs, 1 shared credit, skid 6      2.6 M       83 s
 ============================================  ==========  ======
 
-Times are for 15 threads. ``make model-wide`` adds three faults, two VCs with resets, and two VCs sharing one credit (without faults, and with two lost ordered sets), each under 4 minutes. ``make model-counterexamples`` runs the earlier rules below and expects each to fail. Credit groups hold one VC and the epoch two bits, no side re-initializes three times while one of its ordered sets is in flight, and the replay, NAK and refresh timers expire only with nothing in flight, since every timeout is longer than the loop.
+Times are for 15 threads. ``make model-wide`` adds three faults, two VCs with resets, and two VCs sharing one credit (without faults, and with two lost ordered sets), each under 4 minutes. ``make model-counterexamples`` runs the earlier rules below and expects each to fail. Credit groups hold one VC and the epoch two bits, no side re-initializes three times while one of its ordered sets is in flight, and the replay, NAK and refresh timers expire only with nothing in flight, as they do when every timeout is longer than the loop.
 
 The models had to fix these rules. Every ACK or NAK carries a credit group, the pending one or else the next in turn. An ACK that passes the replay pointer moves it to the new base. A gearbox entry is freed when its second beat is read. A launch needs ``mac_tx_tready`` high and room in the six-entry skid buffer for two beats beyond those in S0 to S4 and the skid buffer after this cycle's transfer. Six entries keep a full-rate stream, and five stall it. The worst time from a NAK at ``os_rx`` to its first replayed beat is 7 link cycles.
 
