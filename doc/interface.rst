@@ -435,7 +435,7 @@ The CRC-8 is CRC-8/I-432-1: polynomial 0x07, initial value 0x00, not reflected, 
    * - NAK 0x005, group 1, count 127 for VC 7, others 0
      - 0x4017_FC00_0000_00CE
 
-On ``os_tx`` an ordered set is transferred when ``os_tx_valid`` and ``os_tx_ready`` are high at a link edge. Once ``os_tx_valid`` is high, ``os_tx_data`` is held unchanged until the transfer, and a newer ordered set waits. The priority is INIT, then NAK, then ACK, then an ACK that only returns credit. A NAK also clears a pending ACK. A NAK is loaded into the output register only while the receiver waits (``STATUS`` bit 1), and one requested but not yet loaded when the wait ends is dropped. In INIT mode only INIT ordered sets are built, but an ACK or NAK presented before INIT was entered is still transferred.
+On ``os_tx`` an ordered set is transferred when ``os_tx_valid`` and ``os_tx_ready`` are high at a link edge. Once ``os_tx_valid`` is high, ``os_tx_data`` is held unchanged until the transfer, and a newer ordered set waits. The priority is INIT, then NAK, then ACK, then an ACK that only returns credit. A NAK also clears a pending ACK. A NAK is loaded into the output register only while the receiver waits (``STATUS`` bit 1), and one requested but not yet loaded when the wait ends is dropped. In INIT mode only INIT ordered sets are built, but an ACK or NAK loaded at or before the edge at which INIT is entered is still transferred. The cycles of an INIT entry are given in the plan, section Link initialization.
 
 An ACK or NAK carries one credit group. A group is pending when any of its counts differs from the value last sent, or when the group has not been sent for 256 link cycles while the link is running. When both groups are pending, or neither, the group after the one sent last is carried. With NUM_VC of 4 or less only group 0 is sent, and counts of VCs at or above NUM_VC are sent as 0. How ACKs are coalesced is not specified, and only their sequence numbers and their order can be relied on.
 
@@ -569,11 +569,11 @@ Addresses are byte addresses with word access, and ``addr[1:0]`` is ignored. RW 
      - 0
      - link cycles with credit for VC v and ``fab_tx_pending[v]`` low
 
-``STARVED[v]`` and ``IDLE[v]`` exist for v below NUM_VC, and the addresses of higher VCs are unmapped. Credit for VC v has the meaning given under Router channels, without the gearbox condition. The pending bit is the value registered at the last fabric edge, and a link cycle with pending high and credit available counts in neither.
+``STARVED[v]`` and ``IDLE[v]`` exist for v below NUM_VC, and the addresses of higher VCs are unmapped. Credit for VC v has the meaning given under Router channels, without the gearbox condition. The pending bit and the credit state are the values registered at the last fabric edge, the credit state counting the transfer and the returns of that edge as ``fab_tx_ready`` does. A link cycle with pending high and credit available counts in neither.
 
 Every statistic is a 32-bit counter that saturates at 0xFFFFFFFF and stays there until it is cleared. Statistics are cleared by ``rst_link_n`` and by ``stats_clear``, never by ``rst_cfg_n``. Counters of events increment once for each event, and ``INIT_DROPS`` by the number of frames dropped, two link cycles after the drop.
 
-``NAK_REPLAY_MAX`` measures from the link edge at which a NAK is sampled at ``os_rx`` to the edge at which the first replayed beat is transferred at ``mac_tx``, with any cycles of low ``mac_tx_tready`` included. Only a NAK that starts a replay is measured. Until a replay's first beat is transferred, a NAK for the sequence number that the replay started from starts no replay, and a running measurement goes on from the NAK that started the replay. A replay restarted by a NAK for another sequence number before its first beat is sent is measured from that NAK, and a timer replay is not measured. Both registers change only when a new time exceeds the stored one, and the time saturates at 65,535.
+``NAK_REPLAY_MAX`` measures from the link edge at which a NAK is sampled at ``os_rx`` to the edge at which the first replayed beat is transferred at ``mac_tx``, with any cycles of low ``mac_tx_tready`` included. Only a NAK that starts a replay is measured. Until a replay's first beat is transferred, a NAK for the sequence number that the replay started from starts no replay, and a running measurement goes on from the NAK that started the replay. A replay restarted by a NAK for another sequence number before its first beat is sent is measured from that NAK, and a timer replay is not measured. A first replayed beat transferred at the edge that ends the link cycle in which a NAK for another sequence number restarts the replay counts as sent, so that replay is measured from its own NAK. Both registers change only when a new time exceeds the stored one, and the time saturates at 65,535.
 
 The control registers are read directly by the link logic, which uses a new value from the link cycle after the write takes effect. ``REPLAY_TIMEOUT`` and ``INIT_QUIET`` are compared one cycle ahead, so a new value of either takes effect one link cycle later. A timer fires when its count reaches or passes the register value, so a value written below the running count fires it at once. The replay timer counts link cycles while frames are unacknowledged. It restarts from 0 at every valid ACK or NAK and every replay start, and it is held at 0 from a replay start until the first replayed beat is transferred at ``mac_tx``. While the partner stays silent, INIT ordered sets are transferred exactly ``INIT_REPEAT`` link cycles apart when ``os_tx_ready`` is high, and NAKs are requested every ``NAK_REPEAT`` link cycles while the receiver waits. Values shorter than the round trip cause needless replays or NAKs but lose no frame and never stop the link.
 
@@ -617,7 +617,7 @@ Collisions and ordering
    * - ACK sampled at link edge t and a launch that needs its slot
      - the launch may enter S0 at edge t + 1
    * - INIT from a restarted partner during traffic
-     - INIT entry as described in the plan, section Link initialization. A frame whose first beat is presented or already transferred at ``mac_tx`` is completed, and the other launched frames are withheld. The partner discards frames from before the handshake either way. Every received frame held by the block is either delivered to the router or counted in ``INIT_DROPS``, never both
+     - INIT entry, in the cycles given in the plan, section Link initialization. A frame whose first beat is presented or already transferred at ``mac_tx`` is completed, and the other launched frames are withheld. The partner discards frames from before the handshake either way. Every received frame held by the block is either delivered to the router or counted in ``INIT_DROPS``, never both
    * - frame whose first beat is taken at ``mac_rx`` at the link edge at which the INIT that completes the handshake is sampled at ``os_rx``
      - discarded. A frame is accepted only when its first beat is taken at a later link edge
    * - ``reinit`` during INIT
@@ -654,7 +654,7 @@ Each reset input is asynchronous and active low. A transfer may be presented fro
      - After release
    * - ``rst_link_n``
      - 8 link cycles
-     - ``mac_tx_tvalid``, ``os_tx_valid``, ``mac_rx_tready``, ``fab_tx_ready`` and ``fab_rx_valid`` low. Ordered sets at ``os_rx`` are ignored. Statistics read 0 and STATUS reads 0. The AXI4-Lite slave and the control registers work normally.
+     - ``mac_tx_tvalid``, ``os_tx_valid``, ``mac_rx_tready``, ``fab_tx_ready`` and ``fab_rx_valid`` low. Ordered sets at ``os_rx`` are ignored. Statistics read 0 and STATUS reads 0. The AXI4-Lite slave and the control registers work normally. A ``CTRL.reinit`` that acts meanwhile only steps the own epoch once more.
      - the link initializes with the next epoch. Frames flow after the handshake, and ``fab_tx_ready`` follows the credit rule with every credit free
    * - ``rst_fab_n``
      - 4 fabric cycles (8 link cycles)

@@ -150,11 +150,11 @@ Each side is in one of two modes, INIT or RUN. It keeps its own 4-bit epoch E, t
 
 The epoch is kept through a link reset to guard against stale INIT ordered sets. If E returned to 0 at ``rst_link_n``, an INIT from the partner that still echoed the previous epoch 0 could arrive during the quiet time and take the side to RUN although the partner never flushed. A stale frame from the partner with sequence number 0 could then be accepted. A reset that asserts both ``rst_cfg_n`` and ``rst_link_n``, such as the power-on reset, restarts the epoch from 0, and this protection does not cover that case. For that case the interface specification, section Resets, sets a minimum length of ``rst_link_n`` that lets every such INIT arrive while the link is still in reset. A configuration reset alone also clears E, and the link keeps running.
 
-INIT is entered after ``rst_link_n``, on a write of ``CTRL.reinit``, and when a RUN side sees that the partner has restarted. A ``CTRL.reinit`` in INIT restarts the handshake with a new epoch, and a ``CTRL.reinit`` together with a received INIT makes one INIT entry. Entry flushes all protocol state in one link cycle. The transmitter stops launching, drops the frames in the gearbox and counts them, returns to sequence 0 with an empty window, and clears the used counts and the credit baselines. The receiver sets its expected sequence number to 0, leaves the waiting state, flushes its queue and counts the frames flushed, clears the delivered counts and stops delivery to the router. Pv is cleared.
+INIT is entered after ``rst_link_n``, on a write of ``CTRL.reinit``, and when a RUN side sees that the partner has restarted. A ``CTRL.reinit`` in INIT restarts the handshake with a new epoch, and a ``CTRL.reinit`` together with a received INIT makes one INIT entry. Entry flushes all protocol state in one link cycle. The transmitter stops launching, drops the frames in the gearbox and counts them, returns to sequence 0 with an empty window, and clears the used counts and the credit baselines. The receiver sets its expected sequence number to 0, leaves the waiting state, flushes its queue and counts the frames flushed, clears the delivered counts and stops delivery to the router. Pv is cleared. INIT is entered at the edge after an INIT is sampled at ``os_rx``, or at the end of the link cycle in which ``CTRL.reinit`` acts, and the flush acts in the link cycle that follows. What the ``mac_tx`` and ``os_tx`` output registers load at the entry edge was built with the mode and epoch of before the entry and is sent unchanged, an INIT among them without a new quiet time. Frames transferred on ``fab_tx`` at or before the edge that starts the flush cycle are dropped with the gearbox and counted, and a frame transferred at the edge that ends it is kept.
 
 Because the delivered counts and the baselines are all 0 at both ends once the queues are empty, the handshake carries no credit counts. An INIT ordered set carries the sender's epoch, an echo of the last partner epoch received with its valid bit, and a done bit. Below, INIT(e, f, fv, d) is an INIT with epoch e, echo f, echo valid fv and done d.
 
-In INIT, every INIT ordered set waits until ``INIT_QUIET`` link cycles have passed since the last frame beat was transferred at ``mac_tx`` and since INIT was entered. The first one is sent as soon as the quiet time has passed. Until RUN is entered, the next one is transferred exactly ``INIT_REPEAT`` link cycles after the previous one when ``os_tx_ready`` is high, and a reply is sent where the table says so. An INIT sent in INIT mode is INIT(E, P, Pv, 0), and one sent in RUN is INIT(E, P, 1, 1).
+In INIT, every INIT ordered set waits until ``INIT_QUIET`` link cycles have passed since the last frame beat was transferred at ``mac_tx`` and since INIT was entered. The first one is sent as soon as the quiet time has passed. Until RUN is entered, the next one is transferred exactly ``INIT_REPEAT`` link cycles after the previous one when ``os_tx_ready`` is high, and a reply is sent where the table says so. An INIT sent in INIT mode is INIT(E, P, Pv, 0), and one sent in RUN is INIT(E, P, 1, 1). An INIT loaded into ``os_tx`` at the edge after an INIT is sampled at ``os_rx`` still carries the P and Pv of before that INIT, and the reply follows it.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +196,7 @@ Receive path
 
 VC v has no credit when its occupancy occ[v], the frames queued for it, is at least 1 and the shared occupancy, the sum over all VCs u of max(occ[u] - 1, 0), has reached SHARED. A frame with a VC at or above NUM_VC is treated as a frame without credit.
 
-While W is set the NAK is repeated every ``NAK_REPEAT`` link cycles after the last one. The repeat fires when the count since the last NAK is at least ``NAK_REPEAT``, so a value lowered below the running count fires at once. The NAK repeat is the recovery from a lost NAK, and an equality compare would miss such a change until the 16-bit count wrapped.
+While W is set the NAK is repeated every ``NAK_REPEAT`` link cycles after the last one requested, whether or not ``os_tx`` has transferred it. The repeat fires when the count since the last request is at least ``NAK_REPEAT``, so a value lowered below the running count fires at once. The NAK repeat is the recovery from a lost NAK, and an equality compare would miss such a change until the 16-bit count wrapped.
 
 Each frame takes the slot at the head of the free list when its first beat is written, so the next frame gets the next slot before this one's verdict. Beat 0 is written into macros 0 to 7 and beat 1 into macros 8 to 15 at the same address. On acceptance the slot joins its VC's linked list, and on a drop it returns to the free list. A frame that finds the free list empty is not written. Because at most 128 credited frames can be outstanding, a credited frame finds no slot only while a duplicate or a bad frame awaiting its verdict holds one. Such a frame is treated as bad, so the transmitter sends it again once the slot is free.
 
@@ -369,9 +369,9 @@ The power grid has M1 and M2 rails, M5 and M6 straps, and an M7, M8 and M9 mesh 
 Clock tree
 ----------
 
-The clock enters at the north centre. The test mux, the root buffer and the three root clock gates are placed together there, so the three clocks share one root and one gate delay. The trees are built as one skew group to one insertion target at or below 350 ps, and 420 ps is a ceiling for the divided clocks, not a target. Skew is held to 80 ps within each domain and between clk_link and each divided clock at both ends of every crossing path. Macro clock pins are sinks of the same group. Flip-flops and clock buffers use LVT, logic uses RVT and LVT, and SLVT is limited to 25% of cells.
+The clock enters at the north centre. The test mux, the root buffer and the three root clock gates are placed together there, so the three clocks share one root and one gate delay. The trees are built as one skew group to one insertion target at or below 350 ps, and 420 ps is a ceiling for the divided clocks, not a target. Skew is held to 80 ps within each domain and between clk_link and each divided clock at both ends of every crossing path. Macro clock pins are sinks of the same group. Flip-flops, clock gates and the delay stages ahead of the root gates use LVT, and logic uses RVT and LVT. The tree is built of SLVT buffers (BUFx12 and BUFx16f), and SLVT is limited to 25% of cells.
 
-The floorplan fixes the mux, its select inverter and the three gates side by side in the top row under the ``clk_link`` pin. The tree builder works from the mux output. It builds one register tree below each root gate and a small tree below each of the 64 enable gates, from BUFx12 buffers with wire delay estimated on M5. Clusters of up to 30 registers within 60 um keep the register trees to five levels and a leaf. The builder's own buffers on the short root net, and the delay chains it puts ahead of the fabric and configuration gates, are removed afterwards, and each root gate is delayed by BUFx12 stages to the measured mean arrival of the slowest clock. The macro clock pins are taken off the tree before it is built, because the builder would otherwise give the macros a tree of their own that is clocked well ahead of the registers. The pins of each clock that face one macro channel then get a branch buffer at their centre and a leaf buffer each, and the branch is fed from the tree net whose arrival leaves two stages to the mean of the domain's registers. The 137 configuration registers are placed in a small region beside the AXI4-Lite pins, so that ordinary leaves of the clk_cfg tree serve them. Setup and hold are then repaired at the slow corner and hold at the fast corner, in the functional mode and then in shift mode, each corner in a session of its own.
+The floorplan fixes the mux, its select inverter and the three gates side by side in the top row under the ``clk_link`` pin. The tree builder works from the mux output. It builds one register tree below each root gate and a small tree below each of the 64 enable gates, from SLVT BUFx12 buffers with wire delay estimated on M5. It clusters up to 20 registers within 40 um and places a buffer at least every 60 um of trunk, which keeps leaf and trunk wires short for the clock slew limit. The builder's own buffers on the short root net, and the delay chains it puts ahead of the fabric and configuration gates, are removed afterwards, and each root gate is delayed by LVT BUFx12 stages to the measured mean arrival of the slowest clock. The macro clock pins are taken off the tree before it is built, because the builder would otherwise give the macros a tree of their own that is clocked well ahead of the registers. The pins of each clock that face one macro channel then get a branch buffer at their centre and a leaf buffer each, and the branch is fed from the tree net whose arrival leaves two stages to the mean of the domain's registers. A leaf buffer whose latest sink arrives more than 30 ps after its domain's mean, and a macro branch whose latest macro pin arrives more than 10 ps after the mean of its domain's registers, becomes a BUFx16f. The 137 configuration registers are placed in a small region beside the AXI4-Lite pins, so that ordinary leaves of the clk_cfg tree serve them. Setup and hold are then repaired at the slow corner and hold at the fast corner, in the functional mode and then in shift mode, each corner in a session of its own.
 
 Routing and ECO
 ---------------
@@ -555,7 +555,9 @@ pipeline, 2 VCs, 1 shared credit, skid 6      2.6 M       83 s
 
 Times are for 15 threads. ``make model-wide`` adds three faults, two VCs with resets, and two VCs sharing one credit (without faults, and with two lost ordered sets), each under 4 minutes. ``make model-counterexamples`` runs the earlier rules below and expects each to fail. Credit groups hold one VC and the epoch two bits, no side re-initializes three times while one of its ordered sets is in flight, and the replay, NAK and refresh timers expire only with nothing in flight, as they do when every timeout is longer than the loop.
 
-The models had to fix these rules. Every ACK or NAK carries a credit group, the pending one or else the next in turn. An ACK that passes the replay pointer moves it to the new base. A gearbox entry is freed when its second beat is read. A launch needs ``mac_tx_tready`` high and room in the six-entry skid buffer for two beats beyond those in S0 to S4 and the skid buffer after this cycle's transfer. Six entries keep a full-rate stream, and five stall it. The worst time from a NAK at ``os_rx`` to its first replayed beat is 7 link cycles.
+The models had to fix these rules. Every ACK or NAK carries a credit group, the pending one or else the next in turn. A gearbox entry is freed when its second beat is read. A launch needs ``mac_tx_tready`` high and room in the six-entry skid buffer for two beats beyond those in S0 to S4 and the skid buffer after this cycle's transfer. Six entries keep a full-rate stream, and five stall it. The worst time from a NAK at ``os_rx`` to its first replayed beat is 7 link cycles.
+
+An ACK during a replay frees the slots that it covers and leaves the replay pointer where it is, so frames that it covers and that have not yet been replayed are still sent, and the partner drops them as duplicates. The message model instead moves the pointer to the new base when an ACK passes it.
 
 Counterexamples, with the fix that the models and the RTL now carry. The bench does not replay these traces cycle by cycle: ``ordered_sets`` checks that every credit returns after runs of lost ordered sets, ``reinit`` re-initializes from either end at any time, and ``nak_sweep`` sends a NAK at every offset from a launch with ``mac_tx_tready`` high. No bench run yet sends a NAK while ``mac_tx_tready`` is low, so the third trace rests on the pipeline model alone.
 
