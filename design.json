@@ -71,6 +71,9 @@
       "+test=loop300",
       "+test=ordered_sets +then=replay_timer",
       "+test=nak_sweep +then=nak_stall",
+      "+test=short_timeout",
+      "+test=nak_repeat_short",
+      "+test=nak_wait_end",
       "+test=queue_full",
       "+test=bad_frames",
       "+test=resets",

@@ -78,6 +78,8 @@ module llr_partner
   bit      check_credit = 1;
   bit      stale_armed = 0;
   longint  force_nak_edge = -1;
+  longint  force_replay_edge = -1;
+  logic [11:0] force_replay_seq = '0;
   bit      restart_request = 0;
   bit      vector_mode = 0;
   int      extra_done_percent = 0;
@@ -305,6 +307,8 @@ module llr_partner
     check_credit = 1;
     stale_armed = 0;
     force_nak_edge = -1;
+    force_replay_edge = -1;
+    force_replay_seq = '0;
     restart_request = 0;
     vector_mode = 0;
     extra_done_percent = 0;
@@ -1259,6 +1263,13 @@ module llr_partner
       end
     end else if (base_seq == next_seq) begin
       replay_timer = 0;
+    end
+
+    // replay on request, for tests that run with replay_enable low
+    if (force_replay_edge == edge_number && mode == MODE_RUN) begin
+      replay_active = 1;
+      replay_seq = force_replay_seq;
+      replays++;
     end
 
     send_step(edge_number);

@@ -577,6 +577,9 @@ module llr_tb;
   // open the window unseen, so the latest allowed timer replay counts from the latest event seen at the ports.
   // An ACK that arrives between the expiry and the first replayed frame does not move the replay, so a timer
   // replay is judged against the state of any of the last nine edges.
+  // A NAK replay waits until its first beat is transferred, and a NAK for the frame it started from is ignored
+  // until then. The start of a timer replay is not seen at the ports, so a NAK for its first frame during its
+  // wait is taken as a restart. The frames that follow are the same, but the block does not measure that NAK.
   bit          order_watch = 0;
   int          order_timeout = 1024;
   bit          order_started = 0;
@@ -590,6 +593,11 @@ module llr_tb;
   bit          order_nak_pending = 0;
   logic [11:0] order_nak_seq = '0;
   longint      order_nak_edge = -1;
+  bit          order_prior_pending = 0;
+  logic [11:0] order_prior_seq = '0;
+  longint      order_prior_edge = -1;
+  bit          order_replay_waiting = 0;
+  logic [11:0] order_replay_from = '0;
   bit          order_measuring = 0;
   int          order_ready_edges = 0;
   int          order_ready_most = 0;
@@ -614,6 +622,8 @@ module llr_tb;
     order_second = 0;
     order_held = 0;
     order_nak_pending = 0;
+    order_prior_pending = 0;
+    order_replay_waiting = 0;
     order_measuring = 0;
     order_nak_replays = 0;
     order_nak_worst = 0;
@@ -632,15 +642,32 @@ module llr_tb;
 
   function automatic void order_frame(logic [11:0] seq, longint edge_number);
     int quiet;
-    if (!order_started || seq == order_last + 12'd1) begin
-      if (order_nak_pending && edge_number > order_nak_edge + 1 && seq != order_nak_seq) begin
-        bench_error($sformatf("mac_tx order: frame %0d presented at edge %0d after NAK %0d sampled at edge %0d", seq,
-                              edge_number, order_nak_seq, order_nak_edge));
+    bit pending;
+    logic [11:0] nak_seq;
+    longint nak_edge;
+
+    // a frame presented by edge t + 1 after a NAK sampled at t still follows the NAK before it
+    pending = order_nak_pending;
+    nak_seq = order_nak_seq;
+    nak_edge = order_nak_edge;
+    if (order_nak_pending && edge_number <= order_nak_edge + 1) begin
+      pending = order_prior_pending;
+      nak_seq = order_prior_seq;
+      nak_edge = order_prior_edge;
+      if (pending && edge_number > nak_edge + 1) begin
+        order_prior_pending = 0;
       end
-    end else if (order_nak_pending) begin
-      if (seq != order_nak_seq || edge_number <= order_nak_edge + 1) begin
+    end
+
+    if (!order_started || seq == order_last + 12'd1) begin
+      if (pending && edge_number > nak_edge + 1 && seq != nak_seq) begin
+        bench_error($sformatf("mac_tx order: frame %0d presented at edge %0d after NAK %0d sampled at edge %0d", seq,
+                              edge_number, nak_seq, nak_edge));
+      end
+    end else if (pending) begin
+      if (seq != nak_seq || edge_number <= nak_edge + 1) begin
         bench_error($sformatf("mac_tx order: frame %0d follows %0d at edge %0d, NAK %0d sampled at edge %0d", seq,
-                              order_last, edge_number, order_nak_seq, order_nak_edge));
+                              order_last, edge_number, nak_seq, nak_edge));
       end
     end else begin
       int open;
@@ -729,6 +756,10 @@ module llr_tb;
           end
         end
       end
+      if (order_replay_waiting && mac_tx_tvalid && mac_tx_tready && !order_second && edge_number > order_nak_edge + 1 &&
+          mac_tx_tuser[43:32] == order_replay_from) begin
+        order_replay_waiting = 0;
+      end
       if (mac_tx_tvalid && mac_tx_tready) begin
         order_second = !order_second;
       end
@@ -746,11 +777,20 @@ module llr_tb;
         order_base = os_rx_data[61:50];
         order_progress_edge = edge_number;
         order_active_edge = edge_number;
-        order_nak_pending = 1;
-        order_nak_seq = os_rx_data[61:50];
-        order_nak_edge = edge_number;
-        order_measuring = order_nak_seq != order_next;
-        order_ready_edges = 0;
+        if (!order_replay_waiting || os_rx_data[61:50] != order_replay_from) begin
+          order_prior_pending = order_nak_pending;
+          order_prior_seq = order_nak_seq;
+          order_prior_edge = order_nak_edge;
+          order_nak_pending = 1;
+          order_nak_seq = os_rx_data[61:50];
+          order_nak_edge = edge_number;
+          order_measuring = order_nak_seq != order_next;
+          order_ready_edges = 0;
+          if (order_nak_seq != order_next) begin
+            order_replay_waiting = 1;
+            order_replay_from = order_nak_seq;
+          end
+        end
       end
     end
   end
@@ -3110,6 +3150,192 @@ module llr_tb;
     order_watch = 0;
   endtask
 
+  // frames accepted by the partner in each of four spans of 250 link cycles
+  task automatic count_progress(input int least, input string what, output int fewest, output int total);
+    fewest = 1 << 30;
+    total = 0;
+    for (int span = 0; span < 4; span++) begin
+      int accepted_before;
+      int moved;
+      accepted_before = partner.accepted_frames;
+      wait_edges(250);
+      moved = partner.accepted_frames - accepted_before;
+      if (moved < least) begin
+        bench_error($sformatf("%s: %0d frames accepted by the partner in 250 link cycles, at least %0d expected", what,
+                              moved, least));
+      end
+      if (moved < fewest) begin
+        fewest = moved;
+      end
+      total += moved;
+    end
+  endtask
+
+  // REPLAY_TIMEOUT from 0, below the latency of a replay's first beat, up to beyond the round trip, at half load
+  // both ways
+  task automatic test_short_timeout();
+    int timeouts [8];
+    timeouts = '{0, 1, 2, 3, 4, 5, 8, 40};
+    partner.delay_in = 12;
+    partner.delay_out = 12;
+    bring_up();
+    router.send_percent = 50;
+    partner.send_gap_percent = 50;
+    foreach (timeouts[i]) begin
+      logic [31:0] replays_before;
+      logic [31:0] replays_after;
+      int fewest;
+      int total;
+      write_register(REG_REPLAY_TIMEOUT, timeouts[i]);
+      order_start(timeouts[i]);
+      read_register(REG_REPLAY_COUNT, replays_before);
+      traffic(-1, -1);
+      wait_edges(200);
+      count_progress(5, $sformatf("short timeout %0d", timeouts[i]), fewest, total);
+      read_register(REG_REPLAY_COUNT, replays_after);
+      $display("short timeout: REPLAY_TIMEOUT %0d, %0d frames accepted in 1000 link cycles, at least %0d in every 250, %0d replays",
+               timeouts[i], total, fewest, replays_after - replays_before);
+      if (timeouts[i] <= 8 && replays_after == replays_before) begin
+        bench_error($sformatf("short timeout %0d: no timer replay with a timeout below the round trip", timeouts[i]));
+      end
+      order_watch = 0;
+      write_register(REG_REPLAY_TIMEOUT, 1024);
+      drain(6000, $sformatf("short timeout %0d", timeouts[i]));
+    end
+  endtask
+
+  // the partner repeats its NAK every 1 to 6 link cycles while it waits, and every 64 for comparison
+  task automatic test_nak_repeat_short();
+    int repeats [7];
+    repeats = '{1, 2, 3, 4, 5, 6, 64};
+    partner.delay_in = 12;
+    partner.delay_out = 12;
+    bring_up();
+    order_start(1024);
+    router.send_percent = 50;
+    partner.send_gap_percent = 50;
+    foreach (repeats[i]) begin
+      logic [31:0] replays_before;
+      logic [31:0] replays_after;
+      int fewest;
+      int total;
+      read_register(REG_REPLAY_COUNT, replays_before);
+      partner.nak_repeat = repeats[i];
+      partner.in_frame_corrupt_percent = 1;
+      traffic(-1, -1);
+      wait_edges(200);
+
+      // one frame lost on the wire as well, so that every setting sees the partner wait
+      partner.in_loss_seq = partner.monitor_next + 12'd2;
+      partner.in_loss_armed = 1;
+      count_progress(10, $sformatf("nak repeat short %0d", repeats[i]), fewest, total);
+      partner.in_frame_corrupt_percent = 0;
+      partner.nak_repeat = 512;
+      read_register(REG_REPLAY_COUNT, replays_after);
+      $display("nak repeat short: partner NAK_REPEAT %0d, %0d frames accepted in 1000 link cycles, at least %0d in every 250, %0d replays",
+               repeats[i], total, fewest, replays_after - replays_before);
+      if (replays_after == replays_before) begin
+        bench_error($sformatf("nak repeat short %0d: no frame was lost or refused, so no NAK was repeated", repeats[i]));
+      end
+      partner.in_loss_armed = 0;
+      drain(6000, $sformatf("nak repeat short %0d", repeats[i]));
+    end
+    order_watch = 0;
+  endtask
+
+  // a good frame ends the wait at every phase of the NAK repeat
+  task automatic test_nak_wait_end();
+    bit phase_seen [64];
+    int phases;
+    partner.delay_in = 8;
+    partner.delay_out = 8;
+    bring_up();
+    write_register(REG_NAK_REPEAT, 64);
+    partner.replay_enable = 0;
+    partner.set_budget_all(0);
+    partner.send_enable = 1;
+    partner.log_block_os = 1;
+    for (int i = 0; i < 64; i++) begin
+      phase_seen[i] = 0;
+    end
+    for (int offset = 0; offset < 64; offset++) begin
+      logic [11:0] seq;
+      longint first_nak;
+      longint last_nak;
+      longint ack_edge;
+      longint start;
+      seq = partner.next_seq;
+
+      // one bad frame, so the receiver waits for it
+      partner.corrupt_percent = 100;
+      partner.send_budget[offset % NUM_VC] = 1;
+      start = now_edge;
+      while (partner.next_seq == seq && now_edge - start < 100) begin
+        wait_edges(1);
+      end
+      partner.corrupt_percent = 0;
+      partner.block_os_log.delete();
+      partner.block_os_edges.delete();
+      first_nak = -1;
+      while (first_nak < 0 && now_edge - start < 200) begin
+        wait_edges(1);
+        foreach (partner.block_os_log[j]) begin
+          if (first_nak < 0 && partner.block_os_log[j][63:62] == KIND_NAK) begin
+            first_nak = partner.block_os_edges[j];
+          end
+        end
+      end
+      if (first_nak < 0) begin
+        bench_error($sformatf("nak wait end: no NAK for bad frame %0d", seq));
+        break;
+      end
+
+      // the same frame good, its beats arriving one cycle later in each round
+      partner.force_replay_seq = seq;
+      partner.force_replay_edge = first_nak + 20 + offset;
+      wait_edges(int'(partner.force_replay_edge - now_edge) + 60);
+
+      ack_edge = -1;
+      last_nak = -1;
+      foreach (partner.block_os_log[j]) begin
+        logic [63:0] word;
+        word = partner.block_os_log[j];
+        if (word[63:62] == KIND_NAK) begin
+          if (word[61:50] != seq) begin
+            bench_error($sformatf("nak wait end: offset %0d, NAK %0d at edge %0d, and only frame %0d was refused", offset,
+                                  word[61:50], partner.block_os_edges[j], seq));
+          end else if (ack_edge >= 0) begin
+            bench_error($sformatf("nak wait end: offset %0d, NAK %0d at edge %0d after ACK %0d at edge %0d", offset,
+                                  word[61:50], partner.block_os_edges[j], seq, ack_edge));
+          end else begin
+            last_nak = partner.block_os_edges[j];
+          end
+        end
+        if (word[63:62] == KIND_ACK && word[61:50] == seq && ack_edge < 0) begin
+          ack_edge = partner.block_os_edges[j];
+        end
+      end
+      if (ack_edge < 0) begin
+        bench_error($sformatf("nak wait end: offset %0d, no ACK %0d after the good frame", offset, seq));
+      end else if (last_nak >= 0) begin
+        phase_seen[int'((ack_edge - last_nak) % 64)] = 1;
+      end
+      partner.force_replay_edge = -1;
+    end
+    phases = 0;
+    for (int i = 0; i < 64; i++) begin
+      phases += phase_seen[i];
+    end
+    $display("nak wait end: ACK after the last NAK at %0d of 64 phases of the NAK repeat", phases);
+    if (phases != 64) begin
+      bench_error($sformatf("nak wait end: the good frame ended the wait at only %0d of 64 phases", phases));
+    end
+    partner.log_block_os = 0;
+    partner.replay_enable = 1;
+    write_register(REG_NAK_REPEAT, 512);
+    drain(6000, "nak wait end");
+  endtask
+
   // scan mode with scan_clk at rest: clk_link is deselected at the root, so the block holds every output
   // and takes nothing until scan_mode falls
   task automatic test_scan_mode();
@@ -3319,6 +3545,11 @@ module llr_tb;
     order_nak_pending = 0;
     order_nak_seq = '0;
     order_nak_edge = -1;
+    order_prior_pending = 0;
+    order_prior_seq = '0;
+    order_prior_edge = -1;
+    order_replay_waiting = 0;
+    order_replay_from = '0;
     order_measuring = 0;
     order_ready_edges = 0;
     order_ready_most = 0;
@@ -3401,6 +3632,9 @@ module llr_tb;
       "nak_stall": test_nak_stall();
       "scan_mode": test_scan_mode();
       "epoch_reset": test_epoch_reset();
+      "short_timeout": test_short_timeout();
+      "nak_repeat_short": test_nak_repeat_short();
+      "nak_wait_end": test_nak_wait_end();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
   endtask
