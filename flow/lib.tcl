@@ -237,7 +237,7 @@ proc repair_hold_keep_setup {hold_margin setup_margin} {
     foreach driver $drivers {
       lassign $driver inst_name pin_name
       if {$inst_name eq "port"} {
-        set net [get_nets -quiet -of_objects [get_ports $pin_name]]
+        set net [get_nets -quiet [[[$block findBTerm $pin_name] getNet] getName]]
       } else {
         set net [get_nets -quiet -of_objects [get_pins $inst_name/$pin_name]]
       }
