@@ -71,14 +71,11 @@
       "+test=loop300",
       "+test=ordered_sets +then=replay_timer",
       "+test=nak_sweep +then=nak_stall",
-      "+test=short_timeout",
-      "+test=nak_repeat_short",
-      "+test=nak_wait_end",
-      "+test=queue_full",
-      "+test=bad_frames",
+      "+test=queue_full +then=short_timeout",
+      "+test=bad_frames +then=nak_repeat_short",
       "+test=resets",
       "+test=reinit +then=epoch_reset",
-      "+test=backpressure",
+      "+test=backpressure +then=nak_wait_end",
       "+test=bypass",
       "+test=registers +then=scan_mode",
       "+test=starved_idle"
