@@ -7,6 +7,10 @@ MODEL_PIPELINE := $(MODEL_DIR)/llr_pipeline.m
 MODEL_LINK_INIT := NUM_VC=1 SLOTS=2 COUNT_MOD=4 FRAME_DEPTH=1 SET_DEPTH=2 FAULT_LIMIT=2
 MODEL_LINK_CREDIT := NUM_VC=2 SLOTS=2 COUNT_MOD=2 FRAME_DEPTH=1 SET_DEPTH=1 FAULT_LIMIT=2 RESETS=false
 
+# A replay restarted before its first beat is caught against twice the NAK limit, so that the trace shows
+# the restart coming again. One VC keeps the search short.
+MODEL_PIPELINE_RESTARTS := NUM_VC=1 SLOTS=1 NAK_LIMIT=16
+
 .PHONY: model model-link-init model-link-credit model-pipeline model-wide model-counterexamples
 
 model: model-link-init model-link-credit model-pipeline
@@ -36,3 +40,5 @@ model-counterexamples:
 	$(MODEL_CHECK) $(MODEL_PIPELINE) cx_gearbox_room "gearbox slot granted twice" ROOM_COUNTS_TRANSFER=false
 	$(MODEL_CHECK) $(MODEL_PIPELINE) cx_skid_size "skid room stops a launch at full rate" SKID=5
 	$(MODEL_CHECK) $(MODEL_PIPELINE) cx_nak_seven "replay later than the NAK limit" NAK_LIMIT=6
+	$(MODEL_CHECK) $(MODEL_PIPELINE) cx_repeated_nak "replay later than the NAK limit" $(MODEL_PIPELINE_RESTARTS) WAIT_IGNORES_NAK=false
+	$(MODEL_CHECK) $(MODEL_PIPELINE) cx_replay_timer "replay later than the NAK limit" $(MODEL_PIPELINE_RESTARTS) WAIT_HOLDS_TIMER=false

@@ -94,6 +94,8 @@ type
     next: seq_t;
     replaying: boolean;
     replay_at: seq_t;
+    replay_waiting: boolean;
+    replay_from: seq_t;
     window: array [0..WINDOW-1] of entry_t;
     used: array [vc_t] of used_t;
     seen: array [vc_t] of count_t;
@@ -375,6 +377,8 @@ begin
   side[s].next := 0;
   side[s].replaying := false;
   undefine side[s].replay_at;
+  side[s].replay_waiting := false;
+  undefine side[s].replay_from;
   undefine side[s].window;
   for v: vc_t do
     side[s].used[v] := 0;
@@ -475,15 +479,34 @@ begin
   endfor;
 end;
 
+procedure end_replay(s: side_t);
+begin
+  side[s].replaying := false;
+  undefine side[s].replay_at;
+  side[s].replay_waiting := false;
+  undefine side[s].replay_from;
+end;
+
+-- a replay waits from its start until its first frame is sent
 procedure start_replay(s: side_t; from: seq_t);
 begin
   if from = side[s].next then
-    side[s].replaying := false;
-    undefine side[s].replay_at;
+    end_replay(s);
   else
     side[s].replaying := true;
     side[s].replay_at := from;
+    side[s].replay_waiting := true;
+    side[s].replay_from := from;
   endif;
+end;
+
+-- a NAK for the frame that a waiting replay starts from leaves that replay alone
+function repeated_nak(s: side_t; seq: seq_t): boolean;
+begin
+  if side[s].replay_waiting then
+    return seq = side[s].replay_from;
+  endif;
+  return false;
 end;
 
 procedure receive_ack_nak(r: side_t; o: ordered_set_t);
@@ -499,9 +522,14 @@ begin
     if offset < span then
       side[r].base := (o.seq + 1) % SEQ_MOD;
       progress();
+      -- an ACK that passes the replay pointer moves it to the new base, and the replay keeps waiting
       if side[r].replaying then
         if distance(side[r].replay_at, side[r].base) >= distance(side[r].next, side[r].base) then
-          start_replay(r, side[r].base);
+          if side[r].base = side[r].next then
+            end_replay(r);
+          else
+            side[r].replay_at := side[r].base;
+          endif;
         endif;
       endif;
     endif;
@@ -512,7 +540,9 @@ begin
         progress();
       endif;
       side[r].base := o.seq;
-      start_replay(r, o.seq);
+      if !repeated_nak(r, o.seq) then
+        start_replay(r, o.seq);
+      endif;
     endif;
   endif;
 
@@ -564,8 +594,10 @@ begin
       frame_accepted(other(r), f);
       side[r].queued[v] := side[r].queued[v] + 1;
       side[r].expected := (side[r].expected + 1) % SEQ_MOD;
-      side[r].waiting := false;
       side[r].ack_pending := true;
+      -- a NAK not yet sent is dropped, since it would now name the frame after this one
+      side[r].waiting := false;
+      side[r].nak_pending := false;
       progress();
     endif;
     return;
@@ -808,10 +840,11 @@ ruleset s: side_t do
   ==>
   begin
     push_frame(s, side[s].replay_at, side[s].window[side[s].replay_at % WINDOW]);
+    side[s].replay_waiting := false;
+    undefine side[s].replay_from;
     side[s].replay_at := (side[s].replay_at + 1) % SEQ_MOD;
     if side[s].replay_at = side[s].next then
-      side[s].replaying := false;
-      undefine side[s].replay_at;
+      end_replay(s);
     endif;
   end;
 
@@ -853,7 +886,8 @@ ruleset s: side_t do
   rule "replay timer expires"
     timer_may_expire(s, REPLAY_TIMER) &
     side[s].mode = RUN_MODE &
-    side[s].base != side[s].next
+    side[s].base != side[s].next &
+    !side[s].replay_waiting
   ==>
   begin
     timer_expired(s, REPLAY_TIMER);

@@ -17,6 +17,8 @@ const
   ATOMIC_LAUNCH: true;
   SKID_PURGE: true;
   ROOM_COUNTS_TRANSFER: true;
+  WAIT_IGNORES_NAK: true;
+  WAIT_HOLDS_TIMER: true;
 
 type
   seq_t: 0..SEQ_MOD-1;
@@ -25,7 +27,7 @@ type
   skid_count_t: 0..SKID;
   stage_t: 0..STAGES-1;
   gearbox_count_t: 0..GEARBOX;
-  nak_cycles_t: 0..NAK_LIMIT;
+  wait_cycles_t: 0..NAK_LIMIT;
   os_kind_t: enum { NO_SET, ACK, NAK, CREDIT };
 
   beat_t: record
@@ -59,6 +61,8 @@ var
   tag: array [0..WINDOW-1] of vc_t;
   replay_pending: boolean;
   replay_at: seq_t;
+  replay_waiting: boolean;
+  replay_from: seq_t;
   second_pending: boolean;
   second_beat: beat_t;
 
@@ -78,9 +82,9 @@ var
   out_open: boolean;
   out_seq: seq_t;
 
-  -- NAK timing, ghost
-  nak_running: boolean;
-  nak_cycles: nak_cycles_t;
+  -- time from a replay start to its first beat, ghost
+  wait_timed: boolean;
+  wait_cycles: wait_cycles_t;
   ready_run: 0..FULL_RATE_RUN;
 
 function distance(high: seq_t; low: seq_t): seq_t;
@@ -174,11 +178,52 @@ begin
     assert distance(received, b.seq) < SEQ_MOD / 2 "frame ahead of the partner at mac_tx";
     out_open := true;
     out_seq := b.seq;
-    if b.replay & nak_running then
-      nak_running := false;
-      undefine nak_cycles;
+    if b.replay then
+      replay_waiting := false;
+      undefine replay_from;
+      wait_timed := false;
+      undefine wait_cycles;
     endif;
   endif;
+end;
+
+-- a restart withholds every older first beat, so one not withheld belongs to the current replay
+function replay_first_in_flight(): boolean;
+begin
+  for i: stage_t do
+    if stage_full[i] then
+      if stage[i].replay & !stage[i].second & !stage[i].withheld then
+        return true;
+      endif;
+    endif;
+  endfor;
+  for i: 0..SKID-1 do
+    if i < skid_count then
+      if skid[i].replay & !skid[i].second then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- the timer may expire in any cycle in which the RTL lets it, which covers every REPLAY_TIMEOUT
+function timer_may_fire(): boolean;
+begin
+  if base = next then
+    return false;
+  endif;
+  if WAIT_HOLDS_TIMER & replay_waiting then
+    return false;
+  endif;
+  switch os_in.kind
+  case ACK:
+    return distance(os_in.seq, base) >= distance(next, base);
+  case NAK:
+    return distance(os_in.seq, base) > distance(next, base);
+  else
+    return true;
+  endswitch;
 end;
 
 procedure enter_s0(b: beat_t);
@@ -226,6 +271,9 @@ begin
   if replay_pending then
     replay_at := shift(replay_at, c);
   endif;
+  if replay_waiting then
+    replay_from := shift(replay_from, c);
+  endif;
   if second_pending then
     second_beat.seq := shift(second_beat.seq, c);
   endif;
@@ -247,18 +295,22 @@ begin
   endif;
 end;
 
-ruleset ready_in: boolean; offer: 0..NUM_VC; kind: os_kind_t; s: seq_t; w: vc_t do
+ruleset ready_in: boolean; offer: 0..NUM_VC; kind: os_kind_t; s: seq_t; w: vc_t; expire: boolean do
   rule "link clock edge"
     (kind = NO_SET -> s = 0 & w = 0) &
     (kind = ACK | kind = NAK -> w = 0) &
     (kind = CREDIT -> s = 0) &
     (phase = 0 -> offer = NUM_VC) &
+    (expire -> timer_may_fire()) &
     os_legal(kind, s, w)
   ==>
   var o: os_t;
   var returns: array [vc_t] of 0..1;
   var new_base: seq_t;
-  var nak: boolean;
+  var restart: boolean;
+  var restart_at: seq_t;
+  var timed: boolean;
+  var repeated: boolean;
   var finishing: beat_t;
   var committed: 0..SKID+STAGES+2;
   var frame_started: boolean;
@@ -277,7 +329,8 @@ ruleset ready_in: boolean; offer: 0..NUM_VC; kind: os_kind_t; s: seq_t; w: vc_t 
       returns[x] := 0;
     endfor;
     new_base := base;
-    nak := false;
+    restart := false;
+    timed := false;
     switch os_in.kind
     case ACK:
       if distance(os_in.seq, base) < distance(next, base) then
@@ -286,12 +339,28 @@ ruleset ready_in: boolean; offer: 0..NUM_VC; kind: os_kind_t; s: seq_t; w: vc_t 
     case NAK:
       if distance(os_in.seq, base) <= distance(next, base) then
         new_base := os_in.seq;
-        nak := os_in.seq != next;
+        if os_in.seq != next then
+          -- a NAK for the frame that a waiting replay starts from leaves that replay alone
+          repeated := false;
+          if replay_waiting then
+            repeated := os_in.seq = replay_from;
+          endif;
+          restart := !repeated | !WAIT_IGNORES_NAK;
+          restart_at := os_in.seq;
+          timed := !repeated;
+        endif;
       endif;
     case CREDIT:
       returns[os_in.vc] := 1;
     else
     endswitch;
+
+    -- replay timer
+    if expire then
+      restart := true;
+      restart_at := base;
+      timed := !replay_waiting;
+    endif;
 
     if ready_in then
       if ready_run < FULL_RATE_RUN then
@@ -301,14 +370,15 @@ ruleset ready_in: boolean; offer: 0..NUM_VC; kind: os_kind_t; s: seq_t; w: vc_t 
       ready_run := 0;
     endif;
 
-    -- NAK timing, measured only while mac_tx_tready stays high
-    if nak_running then
+    -- replay timing, from the start that made the replay wait, measured only while mac_tx_tready
+    -- stays high
+    if wait_timed then
       if ready_in then
-        assert nak_cycles < NAK_LIMIT "replay later than the NAK limit";
-        nak_cycles := nak_cycles + 1;
+        assert wait_cycles < NAK_LIMIT "replay later than the NAK limit";
+        wait_cycles := wait_cycles + 1;
       else
-        nak_running := false;
-        undefine nak_cycles;
+        wait_timed := false;
+        undefine wait_cycles;
       endif;
     endif;
 
@@ -320,8 +390,8 @@ ruleset ready_in: boolean; offer: 0..NUM_VC; kind: os_kind_t; s: seq_t; w: vc_t 
       frame_started := out_open;
     endif;
 
-    -- NAK withholds S0 to S3 and any frame not yet begun at mac_tx
-    if nak then
+    -- a replay start withholds S0 to S3 and any frame not yet begun at mac_tx
+    if restart then
       for i: stage_t do
         if stage_full[i] then
           if !(frame_started & stage[i].second & stage[i].seq = out_seq) then
@@ -349,9 +419,16 @@ ruleset ready_in: boolean; offer: 0..NUM_VC; kind: os_kind_t; s: seq_t; w: vc_t 
           push_skid(finishing);
         endif;
       endif;
-      nak_running := ready_in;
-      if ready_in then
-        nak_cycles := 1;
+    endif;
+    -- a NAK is timed from the edge at which it was sampled, and a timer replay from its start
+    if timed then
+      wait_timed := ready_in;
+      if ready_in & expire then
+        wait_cycles := 0;
+      elsif ready_in then
+        wait_cycles := 1;
+      else
+        undefine wait_cycles;
       endif;
     endif;
 
@@ -395,7 +472,7 @@ ruleset ready_in: boolean; offer: 0..NUM_VC; kind: os_kind_t; s: seq_t; w: vc_t 
         gearbox_count := gearbox_count - 1;
         undefine gearbox[gearbox_count];
       endif;
-    elsif replay_pending & !nak then
+    elsif replay_pending & !restart then
       if ready_in & committed + 2 <= SKID then
         b.seq := replay_at;
         b.second := false;
@@ -411,10 +488,10 @@ ruleset ready_in: boolean; offer: 0..NUM_VC; kind: os_kind_t; s: seq_t; w: vc_t 
           undefine replay_at;
         endif;
       endif;
-    elsif !nak & gearbox_count > 0 & distance(next, new_base) < WINDOW & ready_in &
+    elsif !restart & gearbox_count > 0 & distance(next, new_base) < WINDOW & ready_in &
           committed + 2 > SKID then
       assert ready_run < FULL_RATE_RUN "skid room stops a launch at full rate";
-    elsif !nak & gearbox_count > 0 & distance(next, new_base) < WINDOW & ready_in &
+    elsif !restart & gearbox_count > 0 & distance(next, new_base) < WINDOW & ready_in &
           committed + 2 <= SKID then
       b.seq := next;
       b.second := false;
@@ -428,10 +505,12 @@ ruleset ready_in: boolean; offer: 0..NUM_VC; kind: os_kind_t; s: seq_t; w: vc_t 
       next := (next + 1) % SEQ_MOD;
     endif;
 
-    -- replay registered from the NAK
-    if nak then
+    -- replay registered from the NAK or the timer
+    if restart then
       replay_pending := true;
-      replay_at := os_in.seq;
+      replay_at := restart_at;
+      replay_waiting := true;
+      replay_from := restart_at;
     endif;
     base := new_base;
     for slot: 0..WINDOW-1 do
@@ -446,6 +525,11 @@ ruleset ready_in: boolean; offer: 0..NUM_VC; kind: os_kind_t; s: seq_t; w: vc_t 
         if base = next then
           replay_pending := false;
           undefine replay_at;
+          -- the replay is dropped here, unlike in the RTL, so it waits only for a first beat already sent on
+          if !replay_first_in_flight() then
+            replay_waiting := false;
+            undefine replay_from;
+          endif;
         else
           replay_at := base;
         endif;
@@ -517,6 +601,8 @@ begin
   undefine tag;
   replay_pending := false;
   undefine replay_at;
+  replay_waiting := false;
+  undefine replay_from;
   second_pending := false;
   undefine second_beat;
   for i: 0..WINDOW-1 do
@@ -534,8 +620,8 @@ begin
   partner_expected := 0;
   out_open := false;
   undefine out_seq;
-  nak_running := false;
-  undefine nak_cycles;
+  wait_timed := false;
+  undefine wait_cycles;
   ready_run := 0;
 end;
 
