@@ -266,6 +266,7 @@ class Transmitter:
         self.next = 0
         self.replay_buffer = {}
         self.replay_queue = deque()
+        self.replay_from = None
         self.used = [0] * self.num_vc
         self.last_seen = [0] * self.num_vc
         return dropped
@@ -326,6 +327,7 @@ class Transmitter:
         if not self.replay_queue:
             return None
         sequence = self.replay_queue.popleft()
+        self.replay_from = None
         return self.replay_buffer[sequence % WINDOW_FRAMES]
 
     def acknowledge(self, sequence: int) -> bool:
@@ -333,6 +335,8 @@ class Transmitter:
             self.base = (sequence + 1) % SEQUENCE_MODULO
             while self.replay_queue and sequence_distance(self.replay_queue[0], self.base) >= self.outstanding():
                 self.replay_queue.popleft()
+            if not self.replay_queue:
+                self.replay_from = None
             return True
         return False
 
@@ -343,17 +347,23 @@ class Transmitter:
         self.base = sequence
         if sequence == self.next:
             self.replay_queue.clear()
+            self.replay_from = None
+            return False
+        if sequence == self.replay_from:
             return False
         self._start_replay(sequence)
         return True
 
     def replay_timeout(self) -> bool:
-        if self.base == self.next:
+        if self.base == self.next or self.replay_from is not None:
             return False
         self._start_replay(self.base)
         return True
 
+    # A replay waits from its start until its first frame is sent. Meanwhile the timer is held and a NAK
+    # for the frame it starts from is ignored, because a restart would withhold that frame again.
     def _start_replay(self, start: int):
+        self.replay_from = start
         self.replay_queue = deque(
             (start + offset) % SEQUENCE_MODULO
             for offset in range(sequence_distance(self.next, start))
@@ -474,8 +484,10 @@ class Receiver:
             self.slot_data[flight.slot] = (frame.vc, frame.sequence, frame.data)
             self.queues[frame.vc].append(flight.slot)
             self.expected = (self.expected + 1) % SEQUENCE_MODULO
-            self.waiting = False
             self.ack_pending = True
+            # a NAK not yet sent is dropped, since it would now name the next frame
+            self.waiting = False
+            self.nak_pending = False
             return RX_ACCEPT
 
         self._release(flight)

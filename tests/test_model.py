@@ -155,6 +155,18 @@ def test_receiver_nak_once_while_waiting():
     assert (ack.kind, ack.sequence) == (model.ACK, 1)
 
 
+def test_receiver_drops_nak_when_wait_ends():
+    receiver = model.Receiver()
+    receiver.receive(good_frame(0, 0))
+    receiver.receive(bad_frame())
+    assert receiver.build_ordered_set().sequence == 1
+    receiver.nak_repeat_timeout()
+    assert receiver.receive(good_frame(0, 1)) == model.RX_ACCEPT
+    ack = receiver.build_ordered_set()
+    assert (ack.kind, ack.sequence) == (model.ACK, 1)
+    assert receiver.build_ordered_set() is None
+
+
 def test_receiver_credit_check():
     receiver = model.Receiver(num_vc=8)
     for sequence in range(121):
@@ -259,6 +271,34 @@ def test_transmitter_nak_replay():
     assert transmitter.negative_acknowledge(1) is None
     assert transmitter.negative_acknowledge(6) is False
     assert transmitter.base == transmitter.next
+    assert transmitter.replay_timeout() is False
+
+
+def test_waiting_replay_left_alone():
+    port = running_pair()[0]
+    transmitter = port.transmitter
+    for index in range(4):
+        transmitter.gearbox.append((0, index))
+        transmitter.launch()
+    nak = model.OrderedSet(kind=model.NAK, sequence=1).encode()
+    port.receive_ordered_set(nak)
+    assert list(transmitter.replay_queue) == [1, 2, 3]
+    port.receive_ordered_set(nak)
+    port.replay_timeout()
+    assert port.statistics["REPLAY_COUNT"] == 1
+    assert transmitter.negative_acknowledge(1) is False
+    assert transmitter.replay_timeout() is False
+    assert list(transmitter.replay_queue) == [1, 2, 3]
+    assert transmitter.negative_acknowledge(2) is True
+    assert list(transmitter.replay_queue) == [2, 3]
+    assert transmitter.negative_acknowledge(2) is False
+    assert transmitter.next_replay()[1] == 2
+    assert transmitter.negative_acknowledge(2) is True
+    assert transmitter.next_replay()[1] == 2
+    assert transmitter.replay_timeout() is True
+    assert list(transmitter.replay_queue) == [2, 3]
+    assert transmitter.acknowledge(3)
+    assert transmitter.next_replay() is None
     assert transmitter.replay_timeout() is False
 
 
