@@ -543,26 +543,27 @@ Protocol models
 ---------------
 
 
-``make model`` checks two Murphi models with rumur. ``llr_link.m`` carries frames from one end to the other and ordered sets both ways, with loss and corruption on both channels and link resets, port resets and CTRL.reinit at either end at any time (frames flow one way only, since the two directions share nothing but initialization and the ordered-set channel, which the model keeps). It checks that no frame is lost, repeated, reordered within a VC or accepted from before an INIT, that every credit and replay slot is held exactly once, and that after the last fault the link drains and every credit returns, with each timer expiring only when nothing else can move. ``llr_pipeline.m`` steps the transmit path one link cycle at a time, from admission with the credit bypass through the gearbox, launch, S0 to S4, the replay buffer and the skid buffer, with ACK, NAK and credit returns in any cycle and ``mac_tx_tready`` random. It checks that the replay buffer never holds a mixed frame, that beats leave as whole frames in order, that no credit or gearbox slot is granted twice, that the skid buffer never overflows and never stalls a launch at full rate, and the NAK-to-replay limit.
+``make model`` checks two Murphi models with rumur. ``llr_link.m`` carries frames from one end to the other and ordered sets both ways, with loss and corruption on both channels and link resets, port resets and CTRL.reinit at either end at any time (frames flow one way only, since the two directions share nothing but initialization and the ordered-set channel, which the model keeps). It checks that no frame is lost, repeated, reordered within a VC or accepted from before an INIT, that every credit and replay slot is held exactly once, and that after the last fault the link drains and every credit returns, with each timer expiring only when nothing else can move. ``llr_pipeline.m`` steps the transmit path one link cycle at a time, from admission with the credit bypass through the gearbox, launch, S0 to S4, the replay buffer and the skid buffer, with ACK, NAK and credit returns in any cycle, a replay timer that may expire in any cycle in which the RTL lets it, and ``mac_tx_tready`` random. It checks that the replay buffer never holds a mixed frame, that beats leave as whole frames in order, that no credit or gearbox slot is granted twice, that the skid buffer never overflows and never stalls a launch at full rate, and the NAK-to-replay limit.
 
 ============================================  ==========  ======
 Run (window 2, sequence numbers mod 8)        States      Time
 ============================================  ==========  ======
-link, 1 VC and 1 shared credit, 2 faults      18.6 M      57 s
-link, 2 VCs of 1 credit, 2 losses             13.8 M      61 s
-pipeline, 2 VCs, 1 shared credit, skid 6      2.6 M       83 s
+link, 1 VC and 1 shared credit, 2 faults      17.0 M      52 s
+link, 2 VCs of 1 credit, 2 losses             12.7 M      53 s
+pipeline, 2 VCs, 1 shared credit, skid 6      2.2 M       55 s
 ============================================  ==========  ======
 
-Times are for 15 threads. ``make model-wide`` adds three faults, two VCs with resets, and two VCs sharing one credit (without faults, and with two lost ordered sets), each under 4 minutes. ``make model-counterexamples`` runs the earlier rules below and expects each to fail. Credit groups hold one VC and the epoch two bits, no side re-initializes three times while one of its ordered sets is in flight, and the replay, NAK and refresh timers expire only with nothing in flight, as they do when every timeout is longer than the loop.
+Times are for 15 threads. ``make model-wide`` adds three faults, two VCs with resets, and two VCs sharing one credit (without faults, and with two lost ordered sets), each under 4 minutes. ``make model-counterexamples`` runs the earlier rules below and expects each to fail. Credit groups hold one VC and the epoch two bits, no side re-initializes three times while one of its ordered sets is in flight, and in the message model the replay, NAK and refresh timers expire only with nothing in flight, as they do when every timeout is longer than the loop. Shorter replay timeouts are covered by the pipeline model's timer.
 
 The models had to fix these rules. Every ACK or NAK carries a credit group, the pending one or else the next in turn. A gearbox entry is freed when its second beat is read. A launch needs ``mac_tx_tready`` high and room in the six-entry skid buffer for two beats beyond those in S0 to S4 and the skid buffer after this cycle's transfer. Six entries keep a full-rate stream, and five stall it. The worst time from a NAK at ``os_rx`` to its first replayed beat is 7 link cycles.
 
-An ACK during a replay frees the slots that it covers and leaves the replay pointer where it is, so frames that it covers and that have not yet been replayed are still sent, and the partner drops them as duplicates. The message model instead moves the pointer to the new base when an ACK passes it.
+An ACK during a replay frees the slots that it covers and leaves the replay pointer where it is, so frames that it covers and that have not yet been replayed are still sent, and the partner drops them as duplicates. Both models instead move the pointer to the new base when an ACK passes it, which ends a one-frame replay that the RTL would still send.
 
-Counterexamples, with the fix that the models and the RTL now carry. The bench does not replay these traces cycle by cycle: ``ordered_sets`` checks that every credit returns after runs of lost ordered sets, ``reinit`` re-initializes from either end at any time, and ``nak_sweep`` sends a NAK at every offset from a launch with ``mac_tx_tready`` high. No bench run yet sends a NAK while ``mac_tx_tready`` is low, so the third trace rests on the pipeline model alone.
+Counterexamples, with the fix that the models and the RTL now carry. The bench does not replay these traces cycle by cycle: ``ordered_sets`` checks that every credit returns after runs of lost ordered sets, ``reinit`` re-initializes from either end at any time, and ``nak_sweep`` sends a NAK at every offset from a launch with ``mac_tx_tready`` high. No bench run yet sends a NAK while ``mac_tx_tready`` is low, so the third trace rests on the pipeline model alone. The fourth is caught by bench runs ``short_timeout`` and ``nak_repeat_short``.
 
 1. Epoch reused after ``rst_link_n``. B answers A's INIT twice. A enters RUN, sends its done INIT and frame 0, and B accepts frame 0. A link reset returns A to epoch 0, and B's second INIT (echo 0) takes A straight back to RUN at sequence 0. B never sees an INIT with echo_valid 0, so it still expects 1: A's next frame 0 is dropped as a duplicate and then freed by B's ACK, and is lost. In a second trace B resets while A's done INIT is in flight, enters RUN on it, and accepts A's replayed frame 0 twice. Fix: ``rst_link_n`` does not clear the epoch, which advances at every INIT entry including the one after a link reset. Only ``rst_cfg_n`` clears it (a port reset asserts all three resets), and such a reset must outlast the loop and any done INIT that the partner still holds. The model takes this as an assumption and does not prove it.
 2. Credit return lost. B's router takes a frame and the credit-only ordered set with the new count is corrupted. No later ordered set carries that group, because its count equals the last value sent, so the credit never returns and a VC at its limit never sends again. Fix: while running, every credit group is sent again at least once every 256 link cycles, even when its counts have not changed. The model has this refresh as a timer that expires only when nothing else can move.
 3. Half frame after a NAK. A NAK registered while ``mac_tx_tready`` is low, with a frame's first beat waiting in the skid buffer and its second in S3, sends the first beat alone if beats are withheld by stage. Fix: a NAK withholds every beat not yet transferred, in S0 to S4 and the skid buffer, except the second beat of a frame whose first beat has been transferred. The RTL also completes a frame whose first beat is presented but not yet taken, because AXI4-Stream never lets tvalid fall before a transfer. The model checks the narrower rule.
+4. Replay restarted before its first beat. A NAK sampled in every cycle, or a replay timer that expires a few cycles after a replay starts, restarts the replay every 5 cycles, just before its first beat reaches the skid buffer, so no beat is ever presented and the link stops. Fix: a replay waits from its start until its first beat is transferred at ``mac_tx``, and meanwhile the timer is held and a NAK for the frame that the replay starts from is ignored. The pipeline model finds the trace with either half of the rule switched off (``cx_repeated_nak`` and ``cx_replay_timer``, against a limit of 16 cycles so that the restart is seen to repeat). The message model cannot show it, because no restart takes back a frame that it has put on the channel.
 
 The earlier faults DR2 (a launch that is not atomic), and a ready register that does not count the current transfer, are found again. Left out: data in the second direction, the receive pipeline that takes a slot at beat 0 before the verdict, frames cut short by a reset (covered by corruption), delivery to the router and the statistics.
