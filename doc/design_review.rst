@@ -133,7 +133,7 @@ The last column names the bench run (``test=`` name), the flow step or the model
 Surviving mutants
 -----------------
 
-The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. Four survived in run 7. One is now caught by a test. The other three cannot change an output, and for each the bench checks in every run the port behaviour that keeps the mutated term from mattering. With these tests the check catches 28 of 30 and 19 of 20.
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic from the RTL. Of the current draw, two survive and the check itself finds one more (92, the update condition of the NAK-to-replay count forced true) equivalent. The two survivors cannot change an output, and for each the bench checks in every run the port behaviour that keeps the mutated term from mattering. The check catches 29 of 30 and 19 of 20.
 
 .. list-table::
    :header-rows: 1
@@ -145,11 +145,11 @@ The sign-off mutant check draws 30 mutants over all modules and 20 in control lo
      - Covered by
    * - 19 (all)
      - ``llr_clock_mux``: the test clock stuck at 0 on the branch to the configuration clock gate
-     - Caught. No run toggled ``scan_clk`` before. The test now runs ``scan_clk`` at 100 MHz with ``scan_mode`` high and ``scan_en`` low. A read of ID is taken at one ``scan_clk`` edge in four and answered four edges later, and the three resets close the router, MAC and AXI4-Lite handshakes at the link, fabric and configuration edges that the interface specification gives, counted in ``scan_clk`` edges. With the mutant the read address is never taken.
+     - Caught. The test runs ``scan_clk`` at 100 MHz with ``scan_mode`` high and ``scan_en`` low. A read of ID is taken at one ``scan_clk`` edge in four and answered four edges later, and the three resets close the router, MAC and AXI4-Lite handshakes at the link, fabric and configuration edges that the interface specification gives, counted in ``scan_clk`` edges. With the mutant the read address is never taken.
      - scan_mode
-   * - 25, 29 (all)
-     - ``llr_tx_credit``: ``pool_frees_two`` forced high, through ``frees_two`` of VC 0 or through the group term of fields 1, 2 and 3
-     - Cannot change an output. ``pool_frees_two`` decides ``pool_room_two`` only while the shared pool is full, and ``pool_room_two`` decides the ready bits only at a fabric edge with a transfer that takes a shared credit. That transfer needs a ready bit set at the previous fabric edge, which required room in the pool for it, so the pool is below full whenever the term is selected. The credit watch, now on in every run from the first link-up until the credit state is flushed, checks that each transfer on a VC that holds a frame finds the shared use below SHARED at the previous fabric edge. It also counts the edges at which the pool was full while two or more shared credits came back. Run bypass has 77 of them and no shared transfer at any.
+   * - 26 (all)
+     - ``llr_tx_credit``: ``frees_two`` of VC 0 inverted in the term ``pool_frees_two``
+     - Cannot change an output. ``pool_frees_two`` decides ``pool_room_two`` only while the shared pool is full, and ``pool_room_two`` decides the ready bits only at a fabric edge with a transfer that takes a shared credit. That transfer needs a ready bit set at the previous fabric edge, which required room in the pool for it, so the pool is below full whenever the term is selected. The credit watch, on in every run from the first link-up until the credit state is flushed, checks that each transfer on a VC that holds a frame finds the shared use below SHARED at the previous fabric edge. It also counts the edges at which the pool was full while two or more shared credits came back. Run bypass has 77 of them and no shared transfer at any.
      - every run (credit watch), bypass
    * - 104 (control)
      - ``llr_tx_egress``: the VC tag written on beat 1 of a launch as well as on beat 0
