@@ -94,6 +94,9 @@ proc net_driver {pin} {
   foreach driver [get_pins -quiet -of_objects [$pin net] -filter "direction == output"] {
     return [sta::get_full_name [$driver instance]]
   }
+  foreach port [get_ports -quiet -of_objects [$pin net]] {
+    return "the [get_full_name $port] port"
+  }
   return none
 }
 
