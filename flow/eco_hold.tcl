@@ -19,9 +19,61 @@ read_spef -corner fast $build/${input}_extracted.spef
 set ::clock_tree_built 1
 read_constraints constraints/$mode.sdc
 set_propagated_clock [all_clocks]
+# whether a net lies on a combinational path from an input port, recording every such net it passes
+proc from_held_input {net found_var} {
+  upvar $found_var found
+  global input_memo
+  set name [$net getName]
+  if {[info exists input_memo($name)]} {
+    return $input_memo($name)
+  }
+  set input_memo($name) 0
+  set result 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set result 1
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {![[$inst getMaster] isSequential] && ![$inst isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[from_held_input [$iterm getNet] found]} {
+          set result 1
+        }
+      }
+    }
+  }
+  set input_memo($name) $result
+  if {$result} {
+    dict set found $name [get_nets $name]
+  }
+  return $result
+}
+
 if {$mode eq "shift"} {
   time_register_paths_at_link_period
   puts "shift hold repair leaves register paths to [keep_hold_repair_off_register_paths] functional data pins to the functional session"
+
+  # In shift mode the scan enable holds every clock gate open, and the timer then leaves out the gates' enable
+  # checks, so the setup guard cannot see a hold buffer on a path from a held input to a gate enable (run 23:
+  # a 109 ps delay cell on mac_tx_tready, ahead of a clk_link gate, took functional setup to -130 ps). Nets
+  # on such paths are kept from hold buffers, which then go nearer the registers.
+  set enable_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm ENA] getNet]
+    if {$net ne "NULL"} {
+      from_held_input $net enable_nets
+    }
+  }
+  set enable_guard [dict values $enable_nets]
+  if {[llength $enable_guard]} {
+    set_dont_touch $enable_guard
+  }
+  puts "shift hold repair keeps [dict size $enable_nets] nets from held inputs to clock gate enables free of hold buffers"
 }
 report_corners ${output}_before
 
@@ -40,6 +92,9 @@ global_route -start_incremental -allow_congestion
 # shift session's setup margin takes it back.
 repair_hold_keep_setup $eco_hold_margin [expr {$eco_hold_setup_margin + ($mode eq "shift" ? 40 : 0)}]
 unset_timing_derate
+if {[info exists enable_guard] && [llength $enable_guard]} {
+  unset_dont_touch $enable_guard
+}
 
 lock_and_legalize $before_cells
 puts "eco $mode hold cells added or resized [write_changed $before_cells $build/${output}_changes.txt]"

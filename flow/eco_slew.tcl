@@ -43,9 +43,9 @@ unset_dont_touch $hold_buffers
 # nets that the repair left within its margin of the limit
 # repair_design buffers a net by its wire estimate and leaves one whose extracted wire is slower, such as
 # the net of run 13's u_tx_egress.skid_data[5][239]/SI: 317.6 ps at the SDFHx1 output, which no resize may
-# change, and 336.9 ps at the far load. Each such net gets one buffer beside its driver. Clock pins carry
-# their own, lower limit and are left to the tree. Nets that the repair changed still carry their old
-# extracted wire here, so they are left out.
+# change, and 336.9 ps at the far load. Each such net gets one buffer beside its driver. Pins of the clock
+# network are left to the tree (run 23 stopped on a buffer for a clock gate's output). Nets that the repair
+# changed still carry their old extracted wire here, so they are left out.
 set repaired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -79,6 +79,7 @@ foreach line [split $near_limit \n] {
   if {[llength $pin] != 1} {
     fail "slew report names $name, which is not one pin or port"
   }
+  if {[llength [get_pins -quiet $name]] && [sta::is_clock $pin]} continue
   set net [get_nets -of_objects $pin]
   if {[dict exists $repaired [[sta::sta_to_db_net $net] getName]]} continue
   dict set slow_nets [get_full_name $net] [list $net $name]

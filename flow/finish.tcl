@@ -1,6 +1,6 @@
 source flow/corners.tcl
 set corners {slow SS}
-open_corners eco_slew_route
+open_corners eco_clock_route
 set reports $build/reports
 file mkdir $reports
 set block [ord::get_db_block]
@@ -58,7 +58,7 @@ if {$unplaced} {
 
 # router's last violations
 set drc_count 0
-foreach report {eco_slew_drc.rpt eco_drc.rpt route_drc.rpt} {
+foreach report {eco_clock_drc.rpt eco_slew_drc.rpt eco_drc.rpt route_drc.rpt} {
   if {[file exists $reports/$report]} {
     set file [open $reports/$report]
     set drc_count [regexp -all -line {^violation type} [read $file]]

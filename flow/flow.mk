@@ -83,15 +83,21 @@ eco: route
 	  "$(FLOW_BUILD)/route.stamp $(FLOW_BACK) constraints/shift.sdc flow/eco_extract.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/eco.tcl flow/eco_detail.tcl flow/eco_detail.sh flow/eco_slew.tcl flow/eco_vt.tcl flow/eco_hold_vt.tcl" \
 	  "rm -f $(FLOW_BUILD)/*_extracted.spef $(FLOW_BUILD)/eco_route.spef $(FLOW_BUILD)/eco_slew_route.spef && $(FLOW_OPENROAD) flow/eco_extract.tcl && $(FLOW_OPENROAD) flow/eco_setup.tcl && ECO_STAGE=eco_setup $(FLOW_OPENROAD) flow/eco_extract.tcl && ECO_MODE=func $(FLOW_OPENROAD) flow/eco_hold.tcl && ECO_STAGE=eco_hold_func $(FLOW_OPENROAD) flow/eco_extract.tcl && ECO_MODE=shift $(FLOW_OPENROAD) flow/eco_hold.tcl && $(FLOW_OPENROAD) flow/eco.tcl && flow/eco_detail.sh && $(FLOW_OPENROAD) flow/eco_slew.tcl && ECO_REROUTE=eco_slew $(FLOW_OPENROAD) flow/eco.tcl && ECO_REROUTE=eco_slew flow/eco_detail.sh && $(FLOW_OPENROAD) flow/eco_vt.tcl && HOLD_VT_STEP=pick ECO_MODE=func $(FLOW_OPENROAD) flow/eco_hold_vt.tcl && HOLD_VT_STEP=pick ECO_MODE=shift $(FLOW_OPENROAD) flow/eco_hold_vt.tcl && HOLD_VT_STEP=setup ECO_MODE=func $(FLOW_OPENROAD) flow/eco_hold_vt.tcl && HOLD_VT_STEP=setup ECO_MODE=shift $(FLOW_OPENROAD) flow/eco_hold_vt.tcl"
 
-finish: eco
+# wide clock leaves split on the rerouted layout
+eco-clock: eco
+	@$(FLOW_STAGE) eco-clock $(FLOW_BUILD)/eco_clock_route.odb \
+	  "$(FLOW_BUILD)/eco.stamp $(FLOW_BACK) flow/eco_clock.tcl flow/eco_detail.tcl flow/eco_detail.sh" \
+	  "rm -f $(FLOW_BUILD)/eco_clock_* && $(FLOW_OPENROAD) flow/eco_clock.tcl && if [ ! -f $(FLOW_BUILD)/eco_clock_no_reroute ]; then ECO_REROUTE=eco_clock flow/eco_detail.sh; fi"
+
+finish: eco-clock
 	@$(FLOW_STAGE) finish $(FLOW_BUILD)/final.gds \
-	  "$(FLOW_BUILD)/eco.stamp $(FLOW_BACK) flow/finish.tcl flow/stream.py" \
+	  "$(FLOW_BUILD)/eco-clock.stamp $(FLOW_BACK) flow/finish.tcl flow/stream.py" \
 	  "$(FLOW_OPENROAD) flow/finish.tcl && klayout -b -zz -r flow/stream.py -rd build=$(FLOW_BUILD) -rd platform=$(FLOW_HOME)/platforms/asap7"
 	@cat $(FLOW_BUILD)/reports/final_summary.txt
 
 final: finish
 
-.PHONY: flow-libs synth floorplan pdn scan place place-report early check-floorplan check-floorplan-fails check-flow-fails cts route eco finish final
+.PHONY: flow-libs synth floorplan pdn scan place place-report early check-floorplan check-floorplan-fails check-flow-fails cts route eco eco-clock finish final
 
 # hand-off views: netlist, abstract, DEF, GDS, parasitics and timing models by corner, constraints by mode
 views: finish
