@@ -26,8 +26,8 @@ set leaves {}
 foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
   set slew [get_property $pin slew_max]
   if {![string is double -strict $slew] || $slew <= $slew_aim} continue
-  set iterm [$block findITerm [get_full_name $pin]]
-  if {$iterm eq "NULL" || [[$iterm getInst] isBlock]} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq "" || [[$iterm getInst] isBlock]} continue
   set net [$iterm getNet]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
