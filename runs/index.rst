@@ -221,3 +221,12 @@ runs 20, 21 and 22 (8, 8 and 6 threads) the same layout.
      - identical to run 21
      - identical to run 21
      - same netlist, DEF, views and GDS as run 21; not signed off on its own
+   * - 23
+     - d189a65 at 8 threads, continued in the same build at bdd2506 and 18435a4
+     - ECO, in progress (stopped at the clock tree on STA-0100 and in the ECO on RSZ-3003)
+     - routed and extracted -31.8 / clock round 1; ECO slow session +15.8
+     - not read
+     - +2.3 ps after the global route repair (SS)
+     - 164 (global route before repair)
+     - 0 router
+     - 56,084 cells synthesized; clock report on the routed database fails on tree pin slew (295.6 ps) and gate crossings (108.4 ps)
