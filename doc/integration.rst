@@ -327,7 +327,7 @@ The pins are spread evenly over each half, so they reach from 4.04 um to 292.11 
 Scan
 ----
 
-The tile has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, each within one clock domain. For shift, ``scan_mode`` and ``scan_en`` are held high and ``scan_clk`` runs at up to 100 MHz. ``scan_mode`` then selects ``scan_clk`` at the clock root, and ``scan_en`` holds every clock gate open, the three root gates included, and selects the scan input of every register. The dividers are therefore bypassed and all flip-flops shift on ``scan_clk``. In functional mode both are held low, and the functional SDC holds ``scan_clk`` and ``scan_in`` at 0. In shift mode ``scan_in`` and ``scan_out`` have 2 ns of the 10 ns period outside the tile, and the tester holds ``clk_link`` low and the functional inputs still.
+The tile has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, each within one clock domain. For shift, ``scan_mode`` and ``scan_en`` are held high and ``scan_clk`` runs at up to 100 MHz. ``scan_mode`` then selects ``scan_clk`` at the clock root, and ``scan_en`` holds every clock gate open, the three root gates included, and selects the scan input of every register. The dividers are therefore bypassed and all flip-flops shift on ``scan_clk``. In functional mode both are held low, and the functional SDC holds ``scan_clk`` and ``scan_in`` at 0. In shift mode ``scan_in`` and ``scan_out`` have 2 ns of the 10 ns period outside the tile, and the tester holds ``clk_link`` low and the functional inputs still. The shift-mode SDC of release 1.1 gives the held ``fab_`` and ``cfg_`` inputs latest arrivals computed at twice the clk_fab and clk_cfg periods, which leaves them about 1.9 ns and 3.8 ns more room than their functional budgets. The constraints in the repository now use the periods themselves, and views built from them carry the corrected arrivals.
 
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains hold 13,596 registers, 10,308 on clk_link, 3,151 on clk_fab and 137 on clk_cfg, and the longest chain takes 938 shift cycles, 9.38 us at 100 MHz. The table is printed by ``make scan-table``, which traces each chain in the final database from ``scan_out`` back to ``scan_in`` and finds each register's clock at its root gate. Each clock has as many registers in the chains as in release 1.0, but the chains hold other registers, and nine chains carry another clock than in release 1.0, so scan patterns made for release 1.0 do not apply to release 1.1.
 

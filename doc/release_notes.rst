@@ -1,6 +1,29 @@
 Tetrahedrite-LLR Release Notes
 ==============================
 
+Changes since release 1.1
+-------------------------
+
+These changes are in the repository and are not yet released. Their layout, run 23, is not signed off
+(``runs/records/r23_release_1_2.rst``), so release 1.1 stays the current release.
+
+- RTL (commit ``d189a65``): a replay waits from its start until its first beat is transferred at
+  ``mac_tx``, and meanwhile the replay timer is held and a NAK for the frame that the replay starts from
+  is ignored. With release 1.1, a ``REPLAY_TIMEOUT`` of 0 to 4 or a partner ``NAK_REPEAT`` of 1 to 5
+  restarted every replay before its first beat and stopped the transmitter. A NAK is now sent only while
+  the receiver waits, so a NAK repeat that falls due as the wait ends is dropped rather than sent with
+  the next expected number. The NAK to the first replayed beat stays at 7 link cycles. Bench runs
+  ``short_timeout``, ``nak_repeat_short`` and ``nak_wait_end`` fail on release 1.1 and pass now.
+- Constraints: the shift-mode SDC gives the held ``fab_`` and ``cfg_`` inputs latest arrivals at the
+  clk_fab and clk_cfg periods. Release 1.1's shift SDC, its hand-off view included, used twice those
+  periods.
+- Own checks: the clock report covers both modes, every pin of the clock tree and the crossings that end
+  at a clock gate enable. The four-state and divided-clock reset simulations read the RTL and are
+  counted as RTL checks.
+- Flow: the hold repair at the clock tree can guard a port-driven net, the ECO's slew repair leaves clock
+  pins to the tree, its shift-mode hold session keeps delay cells off paths from input ports to clock
+  gate enables, and a new stage splits a clock leaf whose registers spread too far.
+
 Release 1.1
 -----------
 
