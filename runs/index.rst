@@ -222,11 +222,11 @@ runs 20, 21 and 22 (8, 8 and 6 threads) the same layout.
      - identical to run 21
      - same netlist, DEF, views and GDS as run 21; not signed off on its own
    * - 23
-     - d189a65 at 8 threads, continued in the same build at bdd2506 and 18435a4
-     - ECO, in progress (stopped at the clock tree on STA-0100 and in the ECO on RSZ-3003)
-     - routed and extracted -31.8 / clock round 1; ECO slow session +15.8
-     - not read
-     - +2.3 ps after the global route repair (SS)
+     - d189a65 at 8 threads, continued in the same build at bdd2506 and 18435a4 (9e9ae88 for its last stage)
+     - GDS and views by ``make views``; stopped before at the clock tree (STA-0100) and in the ECO (RSZ-3003); no sign-off run
+     - setup +13.9 (flow's own timing, SS, after the ECO's threshold swaps)
+     - 0 setup (flow)
+     - +7.6 ps (FF, func), -27.8 ps (FF, shift), flow's own timing
      - 164 (global route before repair)
      - 0 router
-     - 56,084 cells synthesized; clock report on the routed database fails on tree pin slew (295.6 ps) and gate crossings (108.4 ps)
+     - 56,084 cells synthesized; one wide clock leaf split after the ECO (register clock slew 57.5 ps slow); clock report on the final layout fails on tree pin slew (297.4 ps) and gate crossings (108.6 ps)

@@ -54,6 +54,13 @@ Stages
    routed, extracted, clock round 1   slow         -31.8        -14.9
    ECO, slow session                  slow          15.8          7.6
    ECO, func hold                     fast         301.6         10.0
+   ECO, shift hold                    fast         288.2          9.0
+   ECO, rerouted, extracted           slow         -75.7         28.2
+   ECO, slew reroute, extracted       slow         -72.7         28.2
+   ECO, threshold swaps (8)           slow          13.9         28.2
+   ECO, hold swaps (21 func)          fast         172.8          7.6
+   ECO, hold swaps (11 shift)         fast         198.7        -27.8
+   ECO, hold swaps checked, shift     slow          29.1          4.4
 
 The global route left 164 overflow edges before repair (79 on M6, 63 on M4, 17 on M2), against run 21's
 59, and the detailed router ended without violations. The clock balance rounds took the clk_link spread
@@ -92,3 +99,50 @@ that the tree builder left without a repeater: the configuration root gate's out
 clock gate fail because a gate's clock pin lies one gate and one buffer level ahead of its registers,
 about 90 ps early, while the launching clk_fab and clk_cfg registers arrive late. Run 21 has the same
 structure, and its clock report did not measure these pins and paths. Neither is mended here.
+
+The ECO at ``18435a4``
+----------------------
+
+The ECO ran again from the routed database with the fixes of ``18435a4``. Its shift-mode session kept
+the 126 nets from input ports to clock gate enables free of delay cells, added 105 cells and ended at
++9.0 ps of hold at the fast corner, and no delay cell sat on ``mac_tx_tready`` after it. The first
+reroute left -75.7 ps of setup at the slow corner on ``mac_tx_tready`` to ``u_tx_launch.quiet_done``,
+with 173.5 ps from ``place6663/Y`` (BUFx6f, 33.3 fF) to ``_89712_``, and the threshold swaps, 8 of them,
+took setup to +13.9 ps. The hold swaps mended functional hold to +7.6 ps at the fast corner but left
+shift-mode hold at -27.8 ps, on ``cfg_awaddr[6]`` to ``u_regs.write_address[4]``:
+
+.. code-block:: text
+
+                                       shift session     after the reroute and swaps
+   scan_clk at the input reference     343.1 ps          328.4 ps
+   scan_clk at write_address[4]/CLK    385.2 ps          407.3 ps
+   data arrival at the D pin           407.7 ps          393.0 ps
+   hold slack                          +9.0 ps           -27.8 ps
+
+The clock arrivals of that path moved by 15 and 22 ps between the shift session, which read the
+extraction of the functional hold session's database, and the rerouted layout, although the reroute
+keeps the clock wires of the tree. The cause was not found in this run. The threshold swaps can take a
+few ps from a path, and no delay cell is added after the reroute, so the miss stands.
+
+Final layout
+------------
+
+The stage ``eco-clock`` split ``clkbuf_leaf_27__50976_`` on the ECO's database, and the detailed router
+ended without violations. The finish stage reads +13.8 ps of setup at the slow corner. The clock report
+on the final layout (``checks/clock_report.sh`` on ``final.odb`` and ``final.spef``):
+
+.. code-block:: text
+
+   corner   mode   register slew ps   tree pins over   worst pin ps   gate crossings, worst ps
+   slow     func   57.5               60               297.4          108.6 (clk_fab), 102.1 (clk_cfg)
+   fast     func   49.7               40               259.3          73.6, 62.7
+   typical  func   51.7 (limit 60)    52               271.5          85.4, 75.1
+
+   spread ps, slow:  clk_link 61.8   clk_fab 38.0   clk_cfg 30.1
+   crossings between registers, slow: at most 46.5 ps
+
+The register clock slew now meets the constraints and sign-off's limit at every corner. The pins above
+the leaves and the crossings that end at clock gates fail as on the routed database. In shift mode the
+scan clock's own part of the tree fails too (``scan_clk_buffer3/A`` at 122.3 ps and the root mux's input
+buffer at 94.1 ps at the slow corner). Sign-off was not run on this layout: with shift-mode hold at
+-27.8 ps and the clock report failing, ``make signoff`` cannot pass, and its hour was not spent on it.
