@@ -47,12 +47,13 @@ check-clocks:
 	checks/clock_report.sh $(CHECKS_CLOCK_DB) "$(CHECKS_CLOCK_SPEF)"
 
 # The damaged leaf must hold the latest clk_link sink, so an existing skew miss does not count. The weak
-# scan clock buffer lies on the shift-only part of the tree, so only the shift sessions can find it, and the
-# early clock gates must be named as a crossing's capture end.
+# cells are masters that the flow never places, so their names mark the damage among existing slew misses.
+# The weak scan clock cell lies on the shift-only part of the tree, where only the shift sessions trace, and
+# the early clock gates must be named as a crossing's capture end.
 check-clocks-fails:
 	@$(call checks_expect_fail,checks/clock_report.sh $(CHECKS_CLOCK_DB) "$(CHECKS_CLOCK_SPEF)" tests/cases/checks/clock_skewed_leaf.tcl,driven by skewed_leaf_10)
-	@$(call checks_expect_fail,checks/clock_report.sh $(CHECKS_CLOCK_DB) "$(CHECKS_CLOCK_SPEF)" tests/cases/checks/clock_weak_leaf.tcl,(driven by weak_leaf))
-	@$(call checks_expect_fail,checks/clock_report.sh $(CHECKS_CLOCK_DB) "$(CHECKS_CLOCK_SPEF)" tests/cases/checks/clock_weak_scan_clock.tcl,in shift mode (driven by weak_scan_clock))
+	@$(call checks_expect_fail,checks/clock_report.sh $(CHECKS_CLOCK_DB) "$(CHECKS_CLOCK_SPEF)" tests/cases/checks/clock_weak_leaf.tcl,driven by HB2xp67_ASAP7_75t_SL)
+	@$(call checks_expect_fail,checks/clock_report.sh $(CHECKS_CLOCK_DB) "$(CHECKS_CLOCK_SPEF)" tests/cases/checks/clock_weak_scan_clock.tcl,driven by HB1xp67_ASAP7_75t_SL)
 	@$(call checks_expect_fail,checks/clock_report.sh $(CHECKS_CLOCK_DB) "$(CHECKS_CLOCK_SPEF)" tests/cases/checks/clock_early_gates.tcl,gate clock driven by early_gate_clock)
 
 .PHONY: check-clocks check-clocks-fails

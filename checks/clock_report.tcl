@@ -100,6 +100,15 @@ proc net_driver {pin} {
   return none
 }
 
+# the cell and instance that drive a pin's net
+proc driver_cell {pin} {
+  foreach driver [get_pins -quiet -of_objects [$pin net] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    return "[get_property $cell ref_name] [get_full_name $cell]"
+  }
+  return [net_driver $pin]
+}
+
 # insertion and skew by domain
 # Shift mode has no insertion target and no domain skew limit, so its row is for reading only.
 set insertion_target 350.0
@@ -276,7 +285,7 @@ dict for {name entry} $tree {
   if {$slew > $slew_limit} {
     incr slew_over
     dict incr role_over $role
-    set driver [expr {$role eq "port" ? "the $name port" : [net_driver $pin]}]
+    set driver [expr {$role eq "port" ? "the $name port" : [driver_cell $pin]}]
     dict lappend over_nets $driver [list $slew $name $role]
   }
 }
@@ -292,7 +301,7 @@ foreach role $roles {
 puts [format "%-12s %6d %10.1f %9.0f %6d  %s" "all pins" [dict size $tree] $slew_worst $slew_limit $slew_over \
   [expr {$slew_over ? "FAIL" : "PASS"}]]
 lassign [dict get $tree $slew_worst_pin] worst_pin worst_role
-set worst_driver [expr {$worst_role eq "port" ? "the $slew_worst_pin port" : [net_driver $worst_pin]}]
+set worst_driver [expr {$worst_role eq "port" ? "the $slew_worst_pin port" : [driver_cell $worst_pin]}]
 puts [format "worst clock slew %.1f ps at %s (%s, driven by %s)" $slew_worst $slew_worst_pin $worst_role $worst_driver]
 
 # one failure for each net with pins over, worst net first

@@ -1,9 +1,18 @@
-# One leaf net of clk_link is driven through a small buffer, so that its registers see a slow clock edge.
+# The buffer of one leaf net of clk_link is swapped for a hold buffer, so that its registers see a slow clock
+# edge. A swap keeps the instance and pin names, so the extracted parasitics of the net still apply, which a
+# new buffer ahead of the net would lose. The flow never places this cell, so it names the damage.
+set weak_master HB2xp67_ASAP7_75t_SL
 set block [ord::get_db_block]
 set gate [$block findInst u_clocks.u_gate_link]
 if {$gate eq "NULL"} {
   puts "case error: no link clock gate"
   exit 1
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $weak_master} {
+    puts "case error: [$inst getName] is already a $weak_master"
+    exit 1
+  }
 }
 
 # leaf nets below the link gate
@@ -33,17 +42,8 @@ if {![llength $leaves]} {
   exit 1
 }
 
-# small buffer between the leaf driver and its net
+# hold buffer in place of the leaf buffer
 set leaf [$block findNet [lindex [lsort -dictionary $leaves] 0]]
-set driver [$leaf getFirstOutput]
-lassign [[$driver getInst] getLocation] x y
-set net [odb::dbNet_create $block weak_leaf_clock]
-$net setSigType CLOCK
-$driver disconnect
-$driver connect $net
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] weak_leaf]
-$buffer setLocation $x $y
-$buffer setPlacementStatus PLACED
-[$buffer findITerm A] connect $net
-[$buffer findITerm Y] connect $leaf
-puts "weak buffer ahead of [$leaf getName]"
+set driver [[$leaf getFirstOutput] getInst]
+$driver swapMaster [[ord::get_db] findMaster $weak_master]
+puts "[$driver getName] drives [$leaf getName] as a $weak_master"

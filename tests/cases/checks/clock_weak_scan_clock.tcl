@@ -1,10 +1,18 @@
-# The longest net of the scan clock ahead of the root mux is driven through a hold buffer, the kit's weakest,
-# so that shift mode sees a slow clock edge there while the functional tree stays as it was.
+# The buffer that drives the longest net of the scan clock ahead of the root mux is swapped for a hold
+# buffer, so that shift mode sees a slow clock edge there while the functional tree stays as it was. A swap
+# keeps the extracted parasitics of the net, and the flow never places this cell, so it names the damage.
+set weak_master HB1xp67_ASAP7_75t_SL
 set block [ord::get_db_block]
 set mux [$block findInst u_clocks.u_mux]
 if {$mux eq "NULL"} {
   puts "case error: no root clock mux"
   exit 1
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $weak_master} {
+    puts "case error: [$inst getName] is already a $weak_master"
+    exit 1
+  }
 }
 
 # nets from the mux's test clock input back to the scan_clk port, through buffers
@@ -30,7 +38,7 @@ if {[lsearch -exact [lmap port [$net getBTerms] {$port getName}] scan_clk] < 0 |
   exit 1
 }
 
-# hold buffer between the driver of the longest net and the net
+# hold buffer in place of the driver of the longest net
 set longest ""
 set longest_length -1
 foreach net $nets {
@@ -40,15 +48,6 @@ foreach net $nets {
     set longest_length [expr {[$box dx] + [$box dy]}]
   }
 }
-set driver [$longest getFirstOutput]
-lassign [[$driver getInst] getLocation] x y
-set net [odb::dbNet_create $block weak_scan_clock_net]
-$net setSigType CLOCK
-$driver disconnect
-$driver connect $net
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L] weak_scan_clock]
-$buffer setLocation $x $y
-$buffer setPlacementStatus PLACED
-[$buffer findITerm A] connect $net
-[$buffer findITerm Y] connect $longest
-puts "weak buffer ahead of [$longest getName]"
+set driver [[$longest getFirstOutput] getInst]
+$driver swapMaster [[ord::get_db] findMaster $weak_master]
+puts "[$driver getName] drives [$longest getName] as a $weak_master"
