@@ -264,7 +264,7 @@ set role_counts {}
 set role_worst {}
 set role_over {}
 set slew_over 0
-set slew_worst 0.0
+set slew_worst -1.0
 set slew_worst_pin ""
 set over_nets {}
 dict for {name entry} $tree {
