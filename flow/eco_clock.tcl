@@ -21,6 +21,7 @@ set_propagated_clock [all_clocks]
 # leaves its farthest clock pins over the clock slew limit, and a larger buffer does not help against the
 # wire. Such a leaf is split in two along its longer side: the buffer keeps the nearer half and a copy of it,
 # fed from the same net, takes the other, each placed at the centre of its half.
+# The leaves are chosen on the routed slews, before the tree nets above them change.
 set slew_aim 60.0
 set leaves {}
 foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
@@ -36,13 +37,206 @@ foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input
   dict set leaves [$leaf getName] $leaf
 }
 
+# long and heavy tree nets
+# The tree builder's estimate of the clock wires was short of the routed ones, and run 23's final layout had
+# 60 tree pins above the leaves over the clock slew limit at the slow corner: 297 ps at the end of the
+# configuration root gate's 161 um net, 214 ps at the end of a 206 um macro branch feed, and up to 108 ps on
+# upper nets that fan out to many buffers. Two edits mend such a net, on the routed slews. A load far from
+# its driver gets a chain of repeaters along the line to it, one every repeat_step or less; the root gates
+# and ports drive less than a clock buffer, so their reach is shorter. Where four or more loads stay on a
+# net whose near loads are still over the aim, the driver is split like a wide leaf: copies of it (or of
+# the clock buffer, behind a gate or port) each take a group of loads along the net's longer side and sit
+# at the group's centre, fed from the driver's own input net.
+set tree_aim 56.0
+set repeat_reach 50.0
+set gate_reach 40.0
+set repeat_step 50.0
+set group_slew 48.0
+set tree_changes {}
+set tree_moved {}
+set tree_log [open $reports/eco_clock_tree.txt w]
+
+proc tree_nets {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "eco clock: no net on the $port port"
+  }
+  set pending [list [$bterm getNet]]
+  set seen {}
+  set found {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match ICG* [$master getName]]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      } elseif {[$master isBlock] || [$master isSequential]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_slew {iterm} {
+  set pin [get_pins -quiet [sta::get_full_name [sta::db_pin_to_sta_pin $iterm]]]
+  if {![llength $pin]} {
+    return 0.0
+  }
+  set slew [get_property $pin slew_max]
+  return [expr {[string is double -strict $slew] ? $slew : 0.0}]
+}
+
+proc new_clock_buffer {name master in_net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} {
+    fail "eco clock: cannot create $name"
+  }
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $in_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return [list $inst $net]
+}
+
+set clock_master [[ord::get_db] findMaster $clock_buffer]
+# every slew is read before the first edit, since the timer has no parasitics for the edited nets
+set tree_nets {}
+foreach port {clk_link scan_clk} {
+  foreach net [tree_nets $port] {
+    set slews {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set slews $iterm [pin_slew $iterm]
+      }
+    }
+    dict set tree_nets [$net getName] [list $net $slews]
+  }
+}
+set tree_index 0
+dict for {net_name entry} $tree_nets {
+  lassign $entry net slews
+  if {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms] != 1} continue
+      set box [[lindex $bterms 0] getBBox]
+      set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+      set copyable 0
+      set driver_name [[lindex $bterms 0] getName]
+    } else {
+      set dinst [$driver getInst]
+      lassign [$dinst getLocation] dx dy
+      set copyable [expr {[regexp {^(BUF|HB)} [[$dinst getMaster] getName]] && [$dinst findITerm A] ne "NULL"}]
+      set driver_name [$dinst getName]
+    }
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      # register and macro pins are the leaf split's
+      if {[$inst isBlock] || ([[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]])} {
+        set loads {}
+        break
+      }
+      lassign [$inst getLocation] x y
+      set slew [dict get $slews $iterm]
+      set worst [expr {max($worst, $slew)}]
+      lappend loads [list $iterm $x $y [microns [expr {abs($x - $dx) + abs($y - $dy)}]] $slew]
+    }
+    if {![llength $loads]} continue
+    set reach [expr {$copyable ? $repeat_reach : $gate_reach}]
+    set far [lsearch -all -inline -real -index 3 -gt $loads $reach]
+    if {![llength $far] && $worst <= $tree_aim} continue
+    set near {}
+    foreach load $loads {
+      if {[lindex $load 3] <= $reach} {
+        lappend near $load
+      }
+    }
+    # repeater chains to the far loads
+    foreach load $far {
+      lassign $load iterm x y distance
+      set count [expr {max(1, int(ceil($distance / $repeat_step)) - 1)}]
+      $iterm disconnect
+      set feed $net
+      for {set i 1} {$i <= $count} {incr i} {
+        set fx [expr {$dx + ($x - $dx) * $i / double($count + 1)}]
+        set fy [expr {$dy + ($y - $dy) * $i / double($count + 1)}]
+        lassign [new_clock_buffer clkbuf_tree_[incr tree_index] $clock_master $feed $fx $fy] inst feed
+        dict set tree_changes [$inst getName] $inst
+      }
+      $iterm connect $feed
+      puts $tree_log "$driver_name [$net getName]: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at [format %.1f $distance] um, [format %.1f [lindex $load 4]] ps, $count repeaters"
+    }
+    # groups of near loads
+    set near_worst [tcl::mathfunc::max 0.0 {*}[lmap load $near {lindex $load 4}]]
+    if {[llength $near] < 4 || $near_worst <= $tree_aim} continue
+    set groups [expr {min([llength $near] / 2, int(ceil($near_worst / $group_slew)))}]
+    set xs [lmap load $near {lindex $load 1}]
+    set ys [lmap load $near {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $near]
+    set size [expr {int(ceil([llength $sorted] / double($groups)))}]
+    for {set g 0} {$g < $groups} {incr g} {
+      set group [lrange $sorted [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+      if {![llength $group]} continue
+      set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group])}]
+      if {$g == 0 && $copyable} {
+        $dinst setLocation [expr {round($cx)}] [expr {round($cy)}]
+        $dinst setPlacementStatus PLACED
+        dict set tree_moved $driver_name $dinst
+        dict set tree_changes $driver_name $dinst
+        continue
+      }
+      if {$copyable} {
+        set master [$dinst getMaster]
+        set feed [[$dinst findITerm A] getNet]
+        set copy_name ${driver_name}_group$g
+      } else {
+        set master $clock_master
+        set feed $net
+        set copy_name clkbuf_tree_[incr tree_index]
+      }
+      lassign [new_clock_buffer $copy_name $master $feed $cx $cy] inst out_net
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $out_net
+      }
+      dict set tree_changes $copy_name $inst
+    }
+    puts $tree_log "$driver_name [$net getName]: [llength $near] near loads at up to [format %.1f $near_worst] ps in $groups groups"
+  }
+}
+close $tree_log
+puts "eco clock tree cells added or moved [dict size $tree_changes]"
+
 set before_cells {}
 foreach inst [$block getInsts] {
-  if {[dict exists $leaves [$inst getName]]} continue
+  if {[dict exists $leaves [$inst getName]] || [dict exists $tree_changes [$inst getName]]} continue
   dict set before_cells [$inst getName] [[$inst getMaster] getName]
 }
 
-set changed {}
+set changed $tree_changes
 set handle [open $reports/eco_clock_splits.txt w]
 dict for {name leaf} $leaves {
   set out_net [[$leaf findITerm Y] getNet]
@@ -88,7 +282,7 @@ dict for {name leaf} $leaves {
   puts $handle "$name [llength $sinks] sinks, [format %.1f [microns $width]] x [format %.1f [microns $height]] um, [llength $second] to $copy_name"
 }
 close $handle
-puts "eco clock leaves split [expr {[dict size $changed] / 2}]"
+puts "eco clock leaves split [expr {([dict size $changed] - [dict size $tree_changes]) / 2}]"
 
 if {[dict size $changed]} {
   lock_and_legalize $before_cells
