@@ -89,15 +89,6 @@ proc tree_nets {port} {
   return $found
 }
 
-proc pin_slew {iterm} {
-  set pin [get_pins -quiet [sta::get_full_name [sta::db_pin_to_sta_pin $iterm]]]
-  if {![llength $pin]} {
-    return 0.0
-  }
-  set slew [get_property $pin slew_max]
-  return [expr {[string is double -strict $slew] ? $slew : 0.0}]
-}
-
 proc new_clock_buffer {name master in_net x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
@@ -119,9 +110,13 @@ set tree_nets {}
 foreach port {clk_link scan_clk} {
   foreach net [tree_nets $port] {
     set slews {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        dict set slews $iterm [pin_slew $iterm]
+    set sta_net [get_nets -quiet [$net getName]]
+    if {[llength $sta_net]} {
+      foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set slew [get_property $pin slew_max]
+        dict set slews $iterm [expr {[string is double -strict $slew] ? $slew : 0.0}]
       }
     }
     dict set tree_nets [$net getName] [list $net $slews]
@@ -157,7 +152,7 @@ dict for {net_name entry} $tree_nets {
         break
       }
       lassign [$inst getLocation] x y
-      set slew [dict get $slews $iterm]
+      set slew [expr {[dict exists $slews $iterm] ? [dict get $slews $iterm] : 0.0}]
       set worst [expr {max($worst, $slew)}]
       lappend loads [list $iterm $x $y [microns [expr {abs($x - $dx) + abs($y - $dy)}]] $slew]
     }
