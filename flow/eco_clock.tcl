@@ -158,14 +158,16 @@ dict for {net_name entry} $tree_nets {
     }
     if {![llength $loads]} continue
     set reach [expr {$copyable ? $repeat_reach : $gate_reach}]
-    set far [lsearch -all -inline -real -index 3 -gt $loads $reach]
-    if {![llength $far] && $worst <= $tree_aim} continue
+    set far {}
     set near {}
     foreach load $loads {
-      if {[lindex $load 3] <= $reach} {
+      if {[lindex $load 3] > $reach} {
+        lappend far $load
+      } else {
         lappend near $load
       }
     }
+    if {![llength $far] && $worst <= $tree_aim} continue
     # repeater chains to the far loads
     foreach load $far {
       lassign $load iterm x y distance
