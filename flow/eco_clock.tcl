@@ -41,12 +41,12 @@ foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input
 # The tree builder's estimate of the clock wires was short of the routed ones, and run 23's final layout had
 # 60 tree pins above the leaves over the clock slew limit at the slow corner: 297 ps at the end of the
 # configuration root gate's 161 um net, 214 ps at the end of a 206 um macro branch feed, and up to 108 ps on
-# upper nets that fan out to many buffers. Two edits mend such a net, on the routed slews. A load far from
-# its driver gets a chain of repeaters along the line to it, one every repeat_step or less; the root gates
-# and ports drive less than a clock buffer, so their reach is shorter. Where four or more loads stay on a
-# net whose near loads are still over the aim, the driver is split like a wide leaf: copies of it (or of
-# the clock buffer, behind a gate or port) each take a group of loads along the net's longer side and sit
-# at the group's centre, fed from the driver's own input net.
+# upper nets that fan out to many buffers. Two edits mend a net with a pin over the aim, on the routed
+# slews. A load far from its driver gets a chain of repeaters along the line to it, one every repeat_step or
+# less; the root gates and ports drive less than a clock buffer, so their reach is shorter. Where four or
+# more loads stay on the net and its near loads are still over the aim, the driver is split like a wide
+# leaf: copies of it (or of the clock buffer, behind a gate or port) each take a group of loads along the
+# net's longer side and sit at the group's centre, fed from the driver's own input net.
 set tree_aim 56.0
 set repeat_reach 50.0
 set gate_reach 40.0
@@ -167,7 +167,13 @@ dict for {net_name entry} $tree_nets {
         lappend near $load
       }
     }
-    if {![llength $far] && $worst <= $tree_aim} continue
+    # A net with routed slews under the aim is left as it is. The scan clock's nets carry no clock in the
+    # functional constraints, so their reach alone decides.
+    if {![dict size $slews] || $worst == 0.0} {
+      if {![llength $far]} continue
+    } elseif {$worst <= $tree_aim} {
+      continue
+    }
     # repeater chains to the far loads
     foreach load $far {
       lassign $load iterm x y distance
