@@ -1,17 +1,11 @@
 source flow/corners.tcl
 set corners {slow SS}
-open_corners eco_clock_route
+open_corners eco_last_route
 set reports $build/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
-# threshold swaps of the ECO
-# The swap session's own database loses the wires of every net on a swapped cell, because the incremental
-# global router takes those nets as dirty (25 nets in run 9), so the swaps are made again here, on the
-# rerouted database, where a swap of flavour leaves every wire as it is: first those for setup, then those
-# for hold (flow/eco_hold_vt.tcl).
-apply_swaps $reports/eco_vt_swaps.txt
-apply_swaps $reports/eco_hold_vt_swaps.txt
+# The ECO's threshold swaps are made in the last hold round (flow/eco_hold_last.tcl), on the rerouted database.
 
 # fill
 # each threshold flavour needs its own fillers, SLVT too once setup repair has used it
@@ -58,7 +52,7 @@ if {$unplaced} {
 
 # router's last violations
 set drc_count 0
-foreach report {eco_clock_drc.rpt eco_slew_drc.rpt eco_drc.rpt route_drc.rpt} {
+foreach report {eco_last_drc.rpt eco_clock_drc.rpt eco_slew_drc.rpt eco_drc.rpt route_drc.rpt} {
   if {[file exists $reports/$report]} {
     set file [open $reports/$report]
     set drc_count [regexp -all -line {^violation type} [read $file]]

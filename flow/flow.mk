@@ -89,15 +89,20 @@ eco-clock: eco
 	  "$(FLOW_BUILD)/eco.stamp $(FLOW_BACK) flow/eco_clock.tcl flow/eco_detail.tcl flow/eco_detail.sh" \
 	  "rm -f $(FLOW_BUILD)/eco_clock_* && $(FLOW_OPENROAD) flow/eco_clock.tcl && if [ ! -f $(FLOW_BUILD)/eco_clock_no_reroute ]; then ECO_REROUTE=eco_clock flow/eco_detail.sh; fi"
 
-finish: eco-clock
+eco-hold: eco-clock
+	@$(FLOW_STAGE) eco-hold $(FLOW_BUILD)/eco_last_route.odb \
+	  "$(FLOW_BUILD)/eco-clock.stamp $(FLOW_BACK) constraints/func.sdc constraints/shift.sdc flow/eco_hold_last.tcl flow/eco_extract.tcl flow/eco_detail.tcl flow/eco_detail.sh" \
+	  "rm -f $(FLOW_BUILD)/eco_last_* && ECO_MODE=func $(FLOW_OPENROAD) flow/eco_hold_last.tcl && ECO_STAGE=eco_last_func $(FLOW_OPENROAD) flow/eco_extract.tcl && ECO_MODE=shift $(FLOW_OPENROAD) flow/eco_hold_last.tcl && ECO_REROUTE=eco_last flow/eco_detail.sh"
+
+finish: eco-hold
 	@$(FLOW_STAGE) finish $(FLOW_BUILD)/final.gds \
-	  "$(FLOW_BUILD)/eco-clock.stamp $(FLOW_BACK) flow/finish.tcl flow/stream.py" \
+	  "$(FLOW_BUILD)/eco-hold.stamp $(FLOW_BACK) flow/finish.tcl flow/stream.py" \
 	  "$(FLOW_OPENROAD) flow/finish.tcl && klayout -b -zz -r flow/stream.py -rd build=$(FLOW_BUILD) -rd platform=$(FLOW_HOME)/platforms/asap7"
 	@cat $(FLOW_BUILD)/reports/final_summary.txt
 
 final: finish
 
-.PHONY: flow-libs synth floorplan pdn scan place place-report early check-floorplan check-floorplan-fails check-flow-fails cts route eco eco-clock finish final
+.PHONY: flow-libs synth floorplan pdn scan place place-report early check-floorplan check-floorplan-fails check-flow-fails cts route eco eco-clock eco-hold finish final
 
 # hand-off views: netlist, abstract, DEF, GDS, parasitics and timing models by corner, constraints by mode
 views: finish
