@@ -41,19 +41,17 @@ foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input
 # The tree builder's estimate of the clock wires was short of the routed ones, and run 23's final layout had
 # 60 tree pins above the leaves over the clock slew limit at the slow corner: 297 ps at the end of the
 # configuration root gate's 161 um net, 214 ps at the end of a 206 um macro branch feed, and up to 108 ps on
-# upper nets that fan out to many buffers. Two edits mend a net with a pin over the aim, on the routed
-# slews. A load far from its driver gets a chain of repeaters along the line to it, one every repeat_step or
-# less; the root gates and ports drive less than a clock buffer, so their reach is shorter. Where four or
-# more loads stay on the net and its near loads are still over the aim, the driver is split like a wide
-# leaf: copies of it (or of the clock buffer, behind a gate or port) each take a group of loads along the
-# net's longer side and sit at the group's centre, fed from the driver's own input net.
+# upper nets that fan out to many buffers. A net with a pin over the aim, on the routed slews, is mended in
+# two ways. A load farther than repeat_reach from its driver gets a chain of repeaters along the line to
+# it, one every repeat_step or less. A clock buffer that still drives a pin over the aim is swapped in place
+# for the strongest clock buffer. Splitting such a driver into copies fed from its own input net (run 24's
+# first trial) loaded the clock gates ahead of four of them with 40 um more wire each, took their pins to
+# 177 ps and the latest clk_link register to 437 ps, so it is not done.
 set tree_aim 56.0
-set repeat_reach 50.0
-set gate_reach 40.0
-set repeat_step 50.0
-set group_slew 48.0
+set repeat_reach 75.0
+set repeat_step 60.0
+set strong_buffer BUFx24_ASAP7_75t_SL
 set tree_changes {}
-set tree_moved {}
 set tree_log [open $reports/eco_clock_tree.txt w]
 
 proc tree_nets {port} {
@@ -157,7 +155,7 @@ dict for {net_name entry} $tree_nets {
       lappend loads [list $iterm $x $y [microns [expr {abs($x - $dx) + abs($y - $dy)}]] $slew]
     }
     if {![llength $loads]} continue
-    set reach [expr {$copyable ? $repeat_reach : $gate_reach}]
+    set reach $repeat_reach
     set far {}
     set near {}
     foreach load $loads {
@@ -189,45 +187,13 @@ dict for {net_name entry} $tree_nets {
       $iterm connect $feed
       puts $tree_log "$driver_name [$net getName]: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at [format %.1f $distance] um, [format %.1f [lindex $load 4]] ps, $count repeaters"
     }
-    # groups of near loads
+    # a stronger driver for the near loads
     set near_worst [tcl::mathfunc::max 0.0 {*}[lmap load $near {lindex $load 4}]]
-    if {[llength $near] < 4 || $near_worst <= $tree_aim} continue
-    set groups [expr {min([llength $near] / 2, int(ceil($near_worst / $group_slew)))}]
-    set xs [lmap load $near {lindex $load 1}]
-    set ys [lmap load $near {lindex $load 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $near]
-    set size [expr {int(ceil([llength $sorted] / double($groups)))}]
-    for {set g 0} {$g < $groups} {incr g} {
-      set group [lrange $sorted [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
-      if {![llength $group]} continue
-      set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
-      set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group])}]
-      if {$g == 0 && $copyable} {
-        $dinst setLocation [expr {round($cx)}] [expr {round($cy)}]
-        $dinst setPlacementStatus PLACED
-        dict set tree_moved $driver_name $dinst
-        dict set tree_changes $driver_name $dinst
-        continue
-      }
-      if {$copyable} {
-        set master [$dinst getMaster]
-        set feed [[$dinst findITerm A] getNet]
-        set copy_name ${driver_name}_group$g
-      } else {
-        set master $clock_master
-        set feed $net
-        set copy_name clkbuf_tree_[incr tree_index]
-      }
-      lassign [new_clock_buffer $copy_name $master $feed $cx $cy] inst out_net
-      foreach load $group {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $out_net
-      }
-      dict set tree_changes $copy_name $inst
-    }
-    puts $tree_log "$driver_name [$net getName]: [llength $near] near loads at up to [format %.1f $near_worst] ps in $groups groups"
+    if {$near_worst <= $tree_aim || !$copyable || [[$dinst getMaster] getName] eq $strong_buffer} continue
+    set old_master [[$dinst getMaster] getName]
+    $dinst swapMaster [[ord::get_db] findMaster $strong_buffer]
+    dict set tree_changes $driver_name $dinst
+    puts $tree_log "$driver_name [$net getName]: [llength $near] near loads at up to [format %.1f $near_worst] ps, $old_master to $strong_buffer"
   }
 }
 close $tree_log
