@@ -42,14 +42,18 @@ foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input
 # 60 tree pins above the leaves over the clock slew limit at the slow corner: 297 ps at the end of the
 # configuration root gate's 161 um net, 214 ps at the end of a 206 um macro branch feed, and up to 108 ps on
 # upper nets that fan out to many buffers. A net with a pin over the aim, on the routed slews, is mended in
-# two ways. A load farther than repeat_reach from its driver gets a chain of repeaters along the line to
-# it, one every repeat_step or less. A clock buffer that still drives a pin over the aim is swapped in place
-# for the strongest clock buffer. Splitting such a driver into copies fed from its own input net (run 24's
-# first trial) loaded the clock gates ahead of four of them with 40 um more wire each, took their pins to
-# 177 ps and the latest clk_link register to 437 ps, so it is not done.
+# two ways. A load farther than the reach from its driver gets a chain of repeaters along the line to it,
+# one every repeat_step or less. A clock buffer that still drives a pin over the aim is swapped in place for
+# the strongest clock buffer. Each repeater adds about 28 ps at the slow corner, more than the wire it
+# shortens takes off below about 120 um, so a clock buffer's reach is that long; a root gate or port cannot
+# be swapped, and its reach is shorter. Run 24's trials: splitting a driver into copies fed from its own
+# input net loaded the clock gates ahead of four of them with 40 um more wire each and took the latest
+# clk_link register to 437 ps; chains from 75 um on, one repeater every 60 um, took the latest macro clock
+# pin from 374.6 to 405.5 ps and the latest clk_fab register from 363.6 to 391.1 ps.
 set tree_aim 56.0
-set repeat_reach 75.0
-set repeat_step 60.0
+set repeat_reach 120.0
+set gate_reach 75.0
+set repeat_step 80.0
 set strong_buffer BUFx24_ASAP7_75t_SL
 set tree_changes {}
 set tree_log [open $reports/eco_clock_tree.txt w]
@@ -155,7 +159,7 @@ dict for {net_name entry} $tree_nets {
       lappend loads [list $iterm $x $y [microns [expr {abs($x - $dx) + abs($y - $dy)}]] $slew]
     }
     if {![llength $loads]} continue
-    set reach $repeat_reach
+    set reach [expr {$copyable ? $repeat_reach : $gate_reach}]
     set far {}
     set near {}
     foreach load $loads {
