@@ -22,7 +22,12 @@ These changes are in the repository and are not yet released. Their layout, run 
   counted as RTL checks.
 - Flow: the hold repair at the clock tree can guard a port-driven net, the ECO's slew repair leaves clock
   pins to the tree, its shift-mode hold session keeps delay cells off paths from input ports to clock
-  gate enables, and a new stage splits a clock leaf whose registers spread too far.
+  gate enables, and a new stage (``eco-clock``) splits a clock leaf whose registers spread too far, puts
+  repeaters on clock nets that run far from their driver and swaps a clock buffer that drives a pin over
+  the slew aim for the strongest one. A last hold stage (``eco-hold``) judges hold in both modes on the
+  routed layout with the constraints' variation derates, which the ECO's hold sessions drop before their
+  closing report, repairs it, and puts a delay cell at each endpoint pin that the repair leaves under
+  its margin.
 
 Release 1.1
 -----------
