@@ -409,8 +409,19 @@ worst path, from the launching register on, become their regular-threshold twins
 endpoint gains and no pin of the cell falls under the margin (``flow/eco_hold_vt.tcl``, at the fast corner
 in each mode); a swap whose cell then has a pin under 12 ps of setup slack at the slow corner is taken
 back. On run 17's rerouted layout this made 19 swaps, all of them launching registers, and took hold at
-the fast corner from -2.5 to +8.0 ps in both modes with setup unchanged at +8.1 ps. Fill follows, and the database is written
-before the final extraction, which would drop the router's patch wires.
+the fast corner from -2.5 to +8.0 ps in both modes with setup unchanged at +8.1 ps.
+
+A clock stage then works on the ECO's routed and extracted layout at the slow corner. A leaf whose
+registers leave a clock pin over 60 ps of slew is split in two along its longer side. Above the leaves,
+a net with a pin over 56 ps gets a chain of repeaters, one every 80 um or less, to each load more than
+120 um from its driver (75 um behind a root gate or port, which cannot be made stronger), and a clock
+buffer that still drives a pin over that aim becomes a BUFx24. A repeater costs about 28 ps at the slow
+corner, more than the shorter wire saves below about 120 um, so shorter nets are left to the stronger
+driver (run 24). A last hold round follows at the fast corner, once in each mode, with the constraints'
+variation derates in place, and puts a delay cell at the pin of each endpoint that the repair leaves under
+the margin, so that no other load of its net is delayed. The touched nets are routed again as in the ECO.
+Fill follows, and the database is written before the final extraction, which would drop the router's
+patch wires.
 
 Timing risks
 ------------

@@ -4,8 +4,11 @@ Tetrahedrite-LLR Release Notes
 Changes since release 1.1
 -------------------------
 
-These changes are in the repository and are not yet released. Their layout, run 23, is not signed off
-(``runs/records/r23_release_1_2.rst``), so release 1.1 stays the current release.
+These changes are in the repository and are not yet released. Their layout, run 24
+(``runs/records/r24_release_1_2.rst``), ended its sign-off run in **SIGNOFF PASS** with 29 checks, but
+the project's clock report fails on it (clock slew at tree pins above the leaves, and skew across
+crossings from clk_fab registers to clk_link clock gate enables), so ``make signoff`` fails and release
+1.1 stays the current release.
 
 - RTL (commit ``d189a65``): a replay waits from its start until its first beat is transferred at
   ``mac_tx``, and meanwhile the replay timer is held and a NAK for the frame that the replay starts from

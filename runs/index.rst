@@ -230,3 +230,12 @@ runs 20, 21 and 22 (8, 8 and 6 threads) the same layout.
      - 164 (global route before repair)
      - 0 router
      - 56,084 cells synthesized; one wide clock leaf split after the ECO (register clock slew 57.5 ps slow); clock report on the final layout fails on tree pin slew (297.4 ps) and gate crossings (108.6 ps)
+   * - 24
+     - c9550fd, continuing run 23's build from its ECO database (``eco-clock``, ``eco-hold``, finish, views)
+     - ``make signoff``: SIGNOFF PASS (29 checks); the target fails on the project's clock report
+     - setup +8.7 (sign-off, SS)
+     - 0 setup (sign-off)
+     - +7.9 ps (FF, both modes), +4.2 ps (SS, shift), sign-off
+     - 164 (run 23's global route)
+     - 0 router, sign-off clean
+     - 56,084 cells synthesized, 68,446 placed; tree pins above the leaves up to 105.4 ps (32 over 63 ps) and clk_fab to clk_link gate crossings 120.2 ps in the clock report
