@@ -132,7 +132,8 @@ Runs 18, 19 and 20
   took setup to +12.5 ps at the slow corner; the hold swaps made 13 (func) and 3 (shift) swaps and took
   hold to +8.0 ps at the fast corner in both modes, with none taken back at the slow corner (setup
   +12.5 ps func, +45.3 ps shift). The finish stage read +12.5 ps of setup at the slow corner. The
-  project's own checks on the final layout all pass: the clock report at every corner (clk_link spread
+  project's own checks all pass, the divided-clock reset and the four-state simulation on the RTL and
+  the rest on the final layout: the clock report at every corner (clk_link spread
   67.3 / 63.4 / 64.0 ps slow / fast / typical, clk_fab 66.1 ps and clk_cfg 13.1 ps at the slow corner,
   worst clock slew 56.0 ps slow and 51.5 ps typical, crossings at most 50.2 ps), the divided-clock reset,
   scan shift through 16 chains, the four-state simulation, the floorplan check and the SLVT share (2.07% of

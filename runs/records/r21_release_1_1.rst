@@ -86,7 +86,9 @@ the ECO (``make hold-classes-shift``), all on input-port paths or scan links.
 Sign-off and own checks
 -----------------------
 
-The own checks on the final layout, in ``make signoff``:
+The own checks in ``make signoff``: the floorplan check, the clock report, scan shift and the SLVT share
+read the final layout; the divided-clock reset (the second ``CLOCKS PASS`` line) and the four-state
+simulation (``XPROP PASS``) read the RTL:
 
 .. code-block:: text
 
