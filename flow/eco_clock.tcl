@@ -124,6 +124,223 @@ foreach port {clk_link scan_clk} {
     dict set tree_nets [$net getName] [list $net $slews]
   }
 }
+# clock gates behind their crossings
+# A crossing that ends at a clock gate's enable is captured at the gate's clock pin, which lies a gate and
+# two buffer levels ahead of the registers that the gate feeds. In run 24 the link-clock gates of the
+# statistics counters took their clock at 249 to 281 ps at the slow corner, and the fabric registers that
+# launch their enables at up to 369 ps, 120 ps apart against the skew limit of 80 ps; those gates' registers
+# were the earliest of clk_link (311 to 341 ps, against a latest sink at 375 ps). A gate whose crossing
+# launches lie more than gate_aim after its clock pin gets delay cells in front of that pin, as many as bring
+# it to gate_aim before its latest launch. The delay also moves the gate's registers, so it stays within the
+# room that their latest arrival leaves below the latest clk_link sink, and within the setup slack of their
+# paths to registers outside the gate.
+set gate_aim 60.0
+set gate_slew_aim 50.0
+set gate_setup_floor 30.0
+set gate_delay_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
+  HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R}
+set gate_changes {}
+set gate_log [open $reports/eco_clock_gates.txt w]
+set sink_arrivals {}
+dict for {clock pins} [::clock_arrival::latencies {}] {
+  dict for {pin corner_times} $pins {
+    dict set sink_arrivals $clock [get_full_name $pin] [sta::time_sta_ui [dict get $corner_times slow]]
+  }
+}
+# A register file's write clock launches nothing, so the arrival finder leaves it out; every macro clock pin
+# is taken at its rising edge, as in the clock report.
+foreach master [::clock_arrival::macros] {
+  set cells [get_cells -quiet -filter "ref_name == $master" *]
+  if {![llength $cells]} continue
+  foreach pin [get_pins -quiet -of_objects $cells -filter "is_clock == 1"] {
+    set name [get_full_name $pin]
+    dict for {clock corner_times} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+      if {![dict exists $sink_arrivals $clock $name]} {
+        dict set sink_arrivals $clock $name [sta::time_sta_ui [dict get $corner_times slow]]
+      }
+    }
+  }
+}
+if {![dict exists $sink_arrivals clk_link]} {
+  fail "eco clock: no clk_link register arrival"
+}
+set link_latest [tcl::mathfunc::max {*}[dict values [dict get $sink_arrivals clk_link]]]
+
+proc gate_clock_arrival {pin} {
+  # the arrival walk reads the timer as it stands, so the timing is brought up to date first
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk_link slow]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times clk_link slow]]
+}
+
+# the registers behind a gate, through its buffers, as timer cells
+proc gate_registers {gate_name} {
+  set cells {}
+  set pending [get_nets -of_objects [get_pins $gate_name/GCLK]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend pending {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } elseif {[get_property $pin is_register_clock] || [get_property $pin is_clock]} {
+        lappend cells $cell
+      }
+    }
+  }
+  return $cells
+}
+
+set gate_index 0
+foreach net [tree_nets clk_link] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {[string match u_clocks.* [$inst getName]]} continue
+    set gate_name [$inst getName]
+    set clock_pin [get_pins $gate_name/CLK]
+    # the divided clocks' gates take no crossing from clk_link in run 24
+    set gate_time [gate_clock_arrival $clock_pin]
+    if {$gate_time eq ""} continue
+    set launches {}
+    foreach start [get_fanin -to [get_pins $gate_name/ENA] -startpoints_only -flat -trace_arcs enabled] {
+      set start_name [get_full_name $start]
+      foreach clock {clk_fab clk_cfg} {
+        if {[dict exists $sink_arrivals $clock $start_name]} {
+          lappend launches [dict get $sink_arrivals $clock $start_name]
+        }
+      }
+    }
+    if {![llength $launches]} continue
+    set latest_launch [tcl::mathfunc::max {*}$launches]
+    set earliest_launch [tcl::mathfunc::min {*}$launches]
+    set need [expr {$latest_launch - $gate_aim - $gate_time}]
+    if {$need <= 0} continue
+
+    # room: the registers' latest arrival below the latest clk_link sink, their setup slack outside the gate,
+    # and the earliest launch, which must stay within gate_aim after the moved clock pin
+    set registers [gate_registers $gate_name]
+    set own {}
+    set regs_latest 0.0
+    foreach cell $registers {
+      dict set own [get_full_name $cell] 1
+      foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+        set pin_name [get_full_name $pin]
+        if {[dict exists $sink_arrivals clk_link $pin_name]} {
+          set regs_latest [expr {max($regs_latest, [dict get $sink_arrivals clk_link $pin_name])}]
+        }
+      }
+    }
+    set slack_out 1e9
+    if {[llength $registers]} {
+      foreach path_end [find_timing_paths -from $registers -group_path_count 5000 \
+          -endpoint_path_count 1 -sort_by_slack -slack_max 500] {
+        set end_cell [get_full_name [get_cells -of_objects [$path_end pin]]]
+        if {[dict exists $own $end_cell] || $end_cell eq $gate_name} continue
+        set slack_out [expr {min($slack_out, [sta::time_sta_ui [$path_end slack]])}]
+      }
+    }
+    set room [expr {min($link_latest - 3.0 - $regs_latest, $slack_out - $gate_setup_floor, \
+      $earliest_launch + $gate_aim - $gate_time)}]
+    set target [expr {min($need, $room)}]
+    if {$target <= 2.0} {
+      puts $gate_log [format "%s clock %.1f ps, launches %.1f to %.1f ps: %.1f ps needed, no room (registers to %.1f ps, setup %.1f ps)" \
+        $gate_name $gate_time $earliest_launch $latest_launch $need $regs_latest $slack_out]
+      continue
+    }
+
+    # delay cells, the smallest that reaches the target first, one stage ahead of the other
+    set load_pin $clock_pin
+    set cells {}
+    set reached $gate_time
+    for {set stage 1} {$stage <= 3 && $reached < $gate_time + $target} {incr stage} {
+      lassign [$inst getLocation] x y
+      set prefix gatedelay_[incr gate_index]
+      insert_buffer -buffer_cell [lindex $gate_delay_cells 0] -load_pins $load_pin \
+        -location [list [microns $x] [microns $y]] -buffer_name $prefix -net_name ${prefix}_net
+      set load_iterm [sta::sta_to_db_pin $load_pin]
+      set driver [[$load_iterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match ${prefix}* [[$driver getInst] getName]]} {
+        fail "eco clock: no delay cell $prefix at $gate_name"
+      }
+      set delay_inst [$driver getInst]
+      set delay_name [$delay_inst getName]
+      set chosen ""
+      foreach cell $gate_delay_cells {
+        replace_cell [get_cells $delay_name] $cell
+        set now [gate_clock_arrival $clock_pin]
+        set slews [list [get_property $load_pin slew_max] [get_property [get_pins $delay_name/A] slew_max]]
+        if {[tcl::mathfunc::max {*}$slews] > $gate_slew_aim} break
+        set chosen $cell
+        set reached $now
+        if {$now >= $gate_time + $target} break
+      }
+      if {$chosen eq ""} {
+        fail "eco clock: no delay cell keeps the clock slew at $gate_name under $gate_slew_aim ps"
+      }
+      replace_cell [get_cells $delay_name] $chosen
+      dict set gate_changes $delay_name $delay_inst
+      lappend cells $chosen
+      set load_pin [get_pins $delay_name/A]
+    }
+    set reached [gate_clock_arrival $clock_pin]
+    puts $gate_log [format "%s clock %.1f to %.1f ps (%s), launches %.1f to %.1f ps, needed %.1f ps, room %.1f ps" \
+      $gate_name $gate_time $reached [join $cells " "] $earliest_launch $latest_launch $need $room]
+  }
+}
+close $gate_log
+puts "eco clock gate delay cells [dict size $gate_changes]"
+
+# A near load over the aim, at least near_reach away, gets one repeater where the registers below it
+# arrive early enough to take its delay; the strongest driver of a net with at least split_loads near
+# loads still over the aim, or over split_slew before the swap, which a swap alone left over in run 24, is
+# split where a buffer feeds it. Run 25's trial split three drivers fed by ICGx2 clock gates too, and the
+# gates' nets, 40 um longer, reached 164 to 184 ps at the copies and took the latest clk_link register to
+# 430 ps.
+set near_reach 45.0
+set repeat_cost 30.0
+set split_loads 4
+set split_slew 75.0
+
+# the latest register arrival below a tree load pin, at the slow corner, in ps; empty for none
+proc latest_below {iterm} {
+  set latest ""
+  set pending {}
+  set inst [$iterm getInst]
+  foreach out [$inst getITerms] {
+    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+      lappend pending [$out getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set cell [$load getInst]
+      set master [[$cell getMaster] getName]
+      set name "[string map {\\ {}} [$cell getName]]/[[$load getMTerm] getName]"
+      foreach clock {clk_link clk_fab clk_cfg} {
+        if {[dict exists $::sink_arrivals $clock $name]} {
+          set time [dict get $::sink_arrivals $clock $name]
+          set latest [expr {$latest eq "" ? $time : max($latest, $time)}]
+        }
+      }
+      if {[regexp {^(BUF|HB)} $master] || ([string match ICG* $master] && [[$load getMTerm] getName] eq "CLK")} {
+        foreach out [$cell getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $latest
+}
+
 set tree_index 0
 dict for {net_name entry} $tree_nets {
   lassign $entry net slews
@@ -191,9 +408,66 @@ dict for {net_name entry} $tree_nets {
       $iterm connect $feed
       puts $tree_log "$driver_name [$net getName]: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at [format %.1f $distance] um, [format %.1f [lindex $load 4]] ps, $count repeaters"
     }
+    # a repeater for a near load over the aim whose registers leave room for its delay
+    set kept {}
+    foreach load $near {
+      lassign $load iterm x y distance slew
+      set latest [latest_below $iterm]
+      if {$slew <= $tree_aim || $distance < $near_reach || $latest eq "" || $latest + $repeat_cost > $link_latest - 3.0} {
+        if {$slew > $tree_aim} {
+          puts $tree_log "$driver_name [$net getName]: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at [format %.1f $distance] um, [format %.1f $slew] ps, registers to [expr {$latest eq "" ? "none" : [format %.1f $latest]}] ps, kept"
+        }
+        lappend kept $load
+        continue
+      }
+      $iterm disconnect
+      lassign [new_clock_buffer clkbuf_tree_[incr tree_index] $clock_master $net \
+        [expr {($dx + $x) / 2.0}] [expr {($dy + $y) / 2.0}]] inst feed
+      dict set tree_changes [$inst getName] $inst
+      $iterm connect $feed
+      puts $tree_log "$driver_name [$net getName]: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at [format %.1f $distance] um, [format %.1f $slew] ps, registers to [format %.1f $latest] ps, 1 repeater"
+    }
+    set near $kept
     # a stronger driver for the near loads
     set near_worst [tcl::mathfunc::max 0.0 {*}[lmap load $near {lindex $load 4}]]
-    if {$near_worst <= $tree_aim || !$copyable || [[$dinst getMaster] getName] eq $strong_buffer} continue
+    if {$near_worst <= $tree_aim || !$copyable} continue
+    set feeder [[[$dinst findITerm A] getNet] getFirstOutput]
+    set fed_by_buffer [expr {$feeder ne "NULL" && [regexp {^(BUF|HB)} [[[$feeder getInst] getMaster] getName]]}]
+    if {$fed_by_buffer && [llength $near] >= $split_loads && \
+        ([[$dinst getMaster] getName] eq $strong_buffer || $near_worst > $split_slew)} {
+      # The strongest driver is split: it keeps the nearer half of its loads along the longer side, and a
+      # copy fed from its input net takes the other, each placed at the centre of its half.
+      set xs [lmap load $near {lindex $load 1}]
+      set ys [lmap load $near {lindex $load 2}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set sorted [lsort -integer -index $axis $near]
+      set half [expr {[llength $sorted] / 2}]
+      set first [lrange $sorted 0 [expr {$half - 1}]]
+      set second [lrange $sorted $half end]
+      set in_net [[$dinst findITerm A] getNet]
+      set copy_name ${driver_name}_split
+      $dinst swapMaster [[ord::get_db] findMaster $strong_buffer]
+      lassign [new_clock_buffer $copy_name [$dinst getMaster] $in_net 0 0] copy copy_net
+      foreach load $second {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      foreach {inst group} [list $dinst $first $copy $second] {
+        $inst setLocation [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}] \
+          [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+        $inst setPlacementStatus PLACED
+      }
+      dict set tree_changes $driver_name $dinst
+      dict set tree_changes $copy_name $copy
+      # the input net's buffer drives one more load
+      if {[[[$feeder getInst] getMaster] getName] ne $strong_buffer} {
+        [$feeder getInst] swapMaster [[ord::get_db] findMaster $strong_buffer]
+        dict set tree_changes [[$feeder getInst] getName] [$feeder getInst]
+      }
+      puts $tree_log "$driver_name [$net getName]: [llength $near] near loads at up to [format %.1f $near_worst] ps, [llength $second] to $copy_name"
+      continue
+    }
     set old_master [[$dinst getMaster] getName]
     $dinst swapMaster [[ord::get_db] findMaster $strong_buffer]
     dict set tree_changes $driver_name $dinst
@@ -203,13 +477,14 @@ dict for {net_name entry} $tree_nets {
 close $tree_log
 puts "eco clock tree cells added or moved [dict size $tree_changes]"
 
+
 set before_cells {}
 foreach inst [$block getInsts] {
-  if {[dict exists $leaves [$inst getName]] || [dict exists $tree_changes [$inst getName]]} continue
+  if {[dict exists $leaves [$inst getName]] || [dict exists $tree_changes [$inst getName]] || [dict exists $gate_changes [$inst getName]]} continue
   dict set before_cells [$inst getName] [[$inst getMaster] getName]
 }
 
-set changed $tree_changes
+set changed [dict merge $tree_changes $gate_changes]
 set handle [open $reports/eco_clock_splits.txt w]
 dict for {name leaf} $leaves {
   set out_net [[$leaf findITerm Y] getNet]
@@ -255,7 +530,7 @@ dict for {name leaf} $leaves {
   puts $handle "$name [llength $sinks] sinks, [format %.1f [microns $width]] x [format %.1f [microns $height]] um, [llength $second] to $copy_name"
 }
 close $handle
-puts "eco clock leaves split [expr {([dict size $changed] - [dict size $tree_changes]) / 2}]"
+puts "eco clock leaves split [expr {([dict size $changed] - [dict size $tree_changes] - [dict size $gate_changes]) / 2}]"
 
 if {[dict size $changed]} {
   lock_and_legalize $before_cells
