@@ -16,7 +16,7 @@ while {[llength $pending]} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set master [[[$iterm getInst] getMaster] getName]
-    if {[string match BUF* $master]} {
+    if {[regexp {^(BUF|HB)} $master]} {
       set output [[$iterm getInst] findITerm Y]
       if {[$output getNet] ne "NULL"} {
         lappend pending [$output getNet]
