@@ -417,7 +417,14 @@ a net with a pin over 56 ps gets a chain of repeaters, one every 80 um or less, 
 120 um from its driver (75 um behind a root gate or port, which cannot be made stronger), and a clock
 buffer that still drives a pin over that aim becomes a BUFx24. A repeater costs about 28 ps at the slow
 corner, more than the shorter wire saves below about 120 um, so shorter nets are left to the stronger
-driver (run 24). A last hold round follows at the fast corner, once in each mode, with the constraints'
+driver (run 24). A clock buffer that drives at least four loads and is already a BUFx24, or read over
+75 ps before its swap, is split in two along its longer side where a buffer feeds it (a split behind a
+clock gate loads the gate, run 25), and a near load over the aim gets one repeater where its registers
+arrive at least 33 ps before the latest clk_link sink. A link-clock gate whose enable is launched by
+clk_fab or clk_cfg registers more than 60 ps after its clock pin gets delay cells ahead of that pin, as
+far as its registers' latest arrival below the latest clk_link sink and their setup slack to registers
+outside the gate allow: a gate's clock pin lies a gate and two buffer levels ahead of its registers, so
+without them the crossings that end at its enable reached 120 ps of skew (run 24). A last hold round follows at the fast corner, once in each mode, with the constraints'
 variation derates in place, and puts a delay cell at the pin of each endpoint that the repair leaves under
 the margin, so that no other load of its net is delayed. The touched nets are routed again as in the ECO.
 Fill follows, and the database is written before the final extraction, which would drop the router's

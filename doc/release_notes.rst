@@ -8,7 +8,9 @@ These changes are in the repository and are not yet released. Their layout, run 
 (``runs/records/r24_release_1_2.rst``), ended its sign-off run in **SIGNOFF PASS** with 29 checks, but
 the project's clock report fails on it (clock slew at tree pins above the leaves, and skew across
 crossings from clk_fab registers to clk_link clock gate enables), so ``make signoff`` fails and release
-1.1 stays the current release.
+1.1 stays the current release. The flow at the current commit delays those gates; its layout, run 25
+(``runs/records/r25_gate_delays.rst``), passes every crossing but misses setup by 15.1 ps and has not
+been signed off.
 
 - RTL (commit ``d189a65``): a replay waits from its start until its first beat is transferred at
   ``mac_tx``, and meanwhile the replay timer is held and a NAK for the frame that the replay starts from
@@ -27,7 +29,8 @@ crossings from clk_fab registers to clk_link clock gate enables), so ``make sign
   pins to the tree, its shift-mode hold session keeps delay cells off paths from input ports to clock
   gate enables, and a new stage (``eco-clock``) splits a clock leaf whose registers spread too far, puts
   repeaters on clock nets that run far from their driver and swaps a clock buffer that drives a pin over
-  the slew aim for the strongest one. A last hold stage (``eco-hold``) judges hold in both modes on the
+  the slew aim for the strongest one, splits a heavy tree net's buffer-fed driver in two, and delays
+link-clock gates whose crossing launches arrive more than 60 ps after their clock pin. A last hold stage (``eco-hold``) judges hold in both modes on the
   routed layout with the constraints' variation derates, which the ECO's hold sessions drop before their
   closing report, repairs it, and puts a delay cell at each endpoint pin that the repair leaves under
   its margin.

@@ -239,3 +239,12 @@ runs 20, 21 and 22 (8, 8 and 6 threads) the same layout.
      - 164 (run 23's global route)
      - 0 router, sign-off clean
      - 56,084 cells synthesized, 68,446 placed; tree pins above the leaves up to 105.4 ps (32 over 63 ps) and clk_fab to clk_link gate crossings 120.2 ps in the clock report
+   * - 25
+     - 329ff6e, continuing run 24's build from the ECO database (``eco-clock`` in four trials, ``eco-hold``, finish); stopped in the views
+     - finish stage; no sign-off run
+     - setup -15.1 (flow's own timing, SS, ``u_stats.sequence_errors[4]`` to ``u_stats.read_data[4]``)
+     - not measured
+     - +8.1 ps (FF, func, flow's own timing after the reroute; shift +8.0 ps in its session)
+     - 164 (run 23's global route)
+     - 0 router
+     - 56,084 cells synthesized; delay cells ahead of 27 link-clock gates: every crossing passes in the clock report (clk_fab to clk_link gates 69.1 ps); tree pins above the leaves up to 104.0 ps (12 over 63 ps)
