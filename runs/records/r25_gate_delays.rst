@@ -83,8 +83,11 @@ The finish stage reads -15.1 ps of setup at the slow corner, on ``u_stats.sequen
 43.7 ps, and the last hold stage's functional session put a new HB4xp67 (``hold19996``, 111.6 ps at the
 slow corner) on its output net, between the register and ``rebuffer18792``, which run 24 drove from the
 register directly. The session judges setup at the fast corner with data delays scaled to the slow one, and after its repair the
-extracted slow corner already read -6.7 ps. Which hold endpoint the cell serves was not traced. The setup miss is open; a hold stage that checks setup at the slow corner before it keeps a cell on a path
-from a delayed gate's register is the next step.
+extracted slow corner already read -6.7 ps. The cell serves the hold check at the scan input of ``u_stats.replay_count[5]``
+(48.9 ps of hold slack at the fast corner through it on the final layout), a register behind a gate that
+was delayed more; ``rebuffer18792`` drives both that scan input and the read-data path, so the cell on the
+shared net delays both. The setup miss is open; a hold stage that puts such a cell at the scan input pin, or checks setup at the
+slow corner before it keeps a cell on a shared net, is the next step.
 
 The clock report on the final layout (``checks/clock_report.sh`` on ``final.odb`` and ``final.spef``):
 
