@@ -107,6 +107,48 @@ if {$mode eq "shift"} {
   puts "last shift hold round keeps [dict size $enable_nets] nets from held inputs to clock gate enables free of hold buffers"
 }
 
+# nets from the registers of delayed clock gates
+# The ECO clock stage puts delay cells (gatedelay_*) ahead of some link-clock gates. Those cells and the
+# gates grow more from the fast to the slow corner than the tree's SLVT buffers: in run 25 a delayed gate's
+# register clocked 21 ps before a read-data register at the fast corner and 85 ps after it at the slow one,
+# so a hold cell on its output net, which the repair judged against setup scaled from the fast corner, took
+# the read-data path that shares the net to -15.1 ps at the slow corner. Those output nets are kept free of
+# hold cells, and their loads' hold misses get delay cells at the endpoint pins below.
+set delayed_nets {}
+foreach inst [$block getInsts] {
+  if {![string match gatedelay_* [$inst getName]]} continue
+  set pending [list [[$inst findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set cell [$iterm getInst]
+      set master [$cell getMaster]
+      if {[string match ICG* [$master getName]]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend pending [[$cell findITerm GCLK] getNet]
+        }
+      } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
+        lappend pending [[$cell findITerm Y] getNet]
+      } elseif {[$master isSequential]} {
+        foreach out [$cell getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            set name [[$out getNet] getName]
+            set sta_net [get_nets -quiet $name]
+            if {![llength $sta_net]} {
+              fail "no timer net $name for a delayed gate's register"
+            }
+            dict set delayed_nets $name $sta_net
+          }
+        }
+      }
+    }
+  }
+}
+lappend enable_guard {*}[dict values $delayed_nets]
+puts "last $mode hold round keeps [dict size $delayed_nets] nets from delayed clock gates' registers free of hold cells"
+
 proc hold_worst {} {
   set worst inf
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] {
