@@ -426,7 +426,9 @@ far as its registers' latest arrival below the latest clk_link sink and their se
 outside the gate allow: a gate's clock pin lies a gate and two buffer levels ahead of its registers, so
 without them the crossings that end at its enable reached 120 ps of skew (run 24). A last hold round follows at the fast corner, once in each mode, with the constraints'
 variation derates in place, and puts a delay cell at the pin of each endpoint that the repair leaves under
-the margin, so that no other load of its net is delayed. The touched nets are routed again as in the ECO.
+the margin, so that no other load of its net is delayed. It keeps hold cells off the output nets of the
+registers behind delayed gates, whose clock paths grow more from the fast to the slow corner than the
+rest of the tree, so that their loads' hold misses get those endpoint delay cells instead (run 26). The touched nets are routed again as in the ECO.
 Fill follows, and the database is written before the final extraction, which would drop the router's
 patch wires.
 

@@ -9,8 +9,9 @@ These changes are in the repository and are not yet released. Their layout, run 
 the project's clock report fails on it (clock slew at tree pins above the leaves, and skew across
 crossings from clk_fab registers to clk_link clock gate enables), so ``make signoff`` fails and release
 1.1 stays the current release. The flow at the current commit delays those gates; its layout, run 25
-(``runs/records/r25_gate_delays.rst``), passes every crossing but misses setup by 15.1 ps and has not
-been signed off.
+(``runs/records/r25_gate_delays.rst``), passes every crossing but misses setup by 15.1 ps; run 26
+(``runs/records/r26_delayed_gate_nets.rst``) keeps the last hold stage's cells off the delayed gates'
+register nets and reads +6.5 ps after the finish stage. Neither has been signed off.
 
 - RTL (commit ``d189a65``): a replay waits from its start until its first beat is transferred at
   ``mac_tx``, and meanwhile the replay timer is held and a NAK for the frame that the replay starts from
@@ -33,7 +34,7 @@ been signed off.
 link-clock gates whose crossing launches arrive more than 60 ps after their clock pin. A last hold stage (``eco-hold``) judges hold in both modes on the
   routed layout with the constraints' variation derates, which the ECO's hold sessions drop before their
   closing report, repairs it, and puts a delay cell at each endpoint pin that the repair leaves under
-  its margin.
+  its margin; it keeps its cells off the output nets of registers behind delayed clock gates.
 
 Release 1.1
 -----------
