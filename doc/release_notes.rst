@@ -11,7 +11,8 @@ crossings from clk_fab registers to clk_link clock gate enables), so ``make sign
 1.1 stays the current release. The flow at the current commit delays those gates; its layout, run 25
 (``runs/records/r25_gate_delays.rst``), passes every crossing but misses setup by 15.1 ps; run 26
 (``runs/records/r26_delayed_gate_nets.rst``) keeps the last hold stage's cells off the delayed gates'
-register nets and reads +6.5 ps after the finish stage. Neither has been signed off.
+register nets; its sign-off run fails on signal slew at two pins behind one hold cell (337.5 ps
+against 320 ps), and the clock report still fails at tree pins above the leaves.
 
 - RTL (commit ``d189a65``): a replay waits from its start until its first beat is transferred at
   ``mac_tx``, and meanwhile the replay timer is held and a NAK for the frame that the replay starts from

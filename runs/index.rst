@@ -249,11 +249,11 @@ runs 20, 21 and 22 (8, 8 and 6 threads) the same layout.
      - 0 router
      - 56,084 cells synthesized; delay cells ahead of 27 link-clock gates: every crossing passes in the clock report (clk_fab to clk_link gates 69.1 ps); tree pins above the leaves up to 104.0 ps (12 over 63 ps)
    * - 26
-     - 96d278d, continuing run 25's build from the ECO clock stage's database (``eco-hold``, finish, views)
-     - views; own checks and sign-off not recorded
-     - setup +6.5 (flow's own timing, SS)
-     - not measured
-     - +8.1 ps (FF, func, flow's own timing after the reroute; shift +8.0 ps in its session)
+     - 96d278d, continuing run 25's build from the ECO clock stage's database (``eco-hold``, finish, views, own checks, sign-off)
+     - ``make signoff``: SIGNOFF FAIL (28 passed, electrical failed at 2 pins); the clock report fails on tree pins
+     - setup +6.5 (sign-off, SS)
+     - 0 setup (sign-off)
+     - +8.1 ps (FF, both modes), +4.7 ps (SS, shift), sign-off
      - 164 (run 23's global route)
-     - 0 router
-     - run 25's clock tree and gate delays; no hold cell on the delayed gates' register nets (776 nets), 22 delay cells at endpoint pins
+     - 0 router, sign-off DRC clean
+     - 56,084 cells synthesized, 68,393 placed; run 25's clock tree and gate delays; no hold cell on the delayed gates' register nets (776 nets); signal slew 337.5 ps at 2 pins behind a hold cell (limit 320 ps)
