@@ -165,6 +165,38 @@ foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [[$inst getMaster] getName]
 }
 
+# slew of the new cells, scaled from the slow corner
+# The sessions work at the fast corner, whose cells allow the same 320 ps as the slow corner's, so the
+# repair's own slew check passes a hold cell whose net is over the limit at the slow corner: run 26's shift
+# session left hold20033, an HB4xp67_ASAP7_75t_R driving 14.1 fF, at 334.8 ps there (the kit's limit 320).
+# The kit's tables for that cell give a slow-to-fast ratio of output slew of 2.37 at 11.5 fF and 2.39 at
+# 23 fF (256.2 against 108.1 ps, 497.6 against 208.5 ps), taken up to 2.4. The limit is scaled by it, with
+# the slew repair's margin, for the repair; a new cell whose net is still over it afterwards is removed, and
+# the endpoints that it served get delay cells at their own pins below.
+set slow_fast_slew_ratio 2.4
+set hold_slew_limit [expr {$slew_limit * (1 - $repair_slew_margin / 100.0) / $slow_fast_slew_ratio}]
+set_max_transition $hold_slew_limit [current_design]
+
+# the worst slew on the net that a cell's output drives, in ps
+proc output_net_slew {name} {
+  set worst 0.0
+  set inst [[ord::get_db_block] findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [get_nets -quiet [[$iterm getNet] getName]]
+    if {![llength $net]} {
+      fail "no timer net [[$iterm getNet] getName] at $name"
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+  }
+  return $worst
+}
+
 # hold repair that keeps the slow corner's setup, as in the ECO's hold sessions
 derate_setup_to_slow
 global_route -start_incremental -allow_congestion
@@ -175,6 +207,25 @@ repair_hold_keep_setup $eco_hold_margin [expr {$eco_hold_setup_margin + ($mode e
 if {[llength $enable_guard]} {
   unset_dont_touch $enable_guard
 }
+
+set slew_log [open $reports/${output}_slew.txt w]
+puts $slew_log [format "fast-corner slew limit of new cells %.1f ps" $hold_slew_limit]
+set over_slew {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name]} continue
+  set slew [output_net_slew $name]
+  if {$slew <= $hold_slew_limit} continue
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    fail "$output: the hold repair added $name ([[$inst getMaster] getName]), which is no buffer, at [format %.1f $slew] ps"
+  }
+  lappend over_slew $name
+  puts $slew_log [format "%s %s %.1f ps, removed" $name [[$inst getMaster] getName] $slew]
+}
+if {[llength $over_slew]} {
+  remove_buffers {*}$over_slew
+}
+puts "$output hold cells over the scaled slew limit removed [llength $over_slew]"
 
 # delay cells at the pins that the repair left under the margin
 # Each such endpoint gets the smallest of the kit's delay cells that lifts its hold slack to the margin and
@@ -256,6 +307,22 @@ foreach name $ports {
 close $handle
 puts "$output delay cells at endpoint pins $index, endpoints left under the hold margin [llength $left], output ports under it [llength $ports]"
 constraint_derates
+
+# The endpoint delay cells drive one pin each and stay under the scaled limit; any new cell over it is listed.
+set still_over 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name]} continue
+  set slew [output_net_slew $name]
+  if {$slew > $hold_slew_limit} {
+    incr still_over
+    puts $slew_log [format "%s %s %.1f ps, over the scaled limit after the endpoint cells" $name [[$inst getMaster] getName] $slew]
+  }
+}
+puts $slew_log "new cells over the scaled limit after the endpoint cells: $still_over"
+close $slew_log
+puts "$output new cells over the scaled slew limit $still_over"
+set_max_transition $slew_limit [current_design]
 
 lock_and_legalize $before_cells
 puts "$output hold cells added or resized [write_changed $before_cells $build/${output}_changes.txt]"
