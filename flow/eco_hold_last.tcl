@@ -173,9 +173,34 @@ foreach inst [$block getInsts] {
 # 23 fF (256.2 against 108.1 ps, 497.6 against 208.5 ps), taken up to 2.4. The limit is scaled by it, with
 # the slew repair's margin, for the repair; a new cell whose net is still over it afterwards is removed, and
 # the endpoints that it served get delay cells at their own pins below.
+# The sessions' new nets carry placement estimates, and in a trial of this screen on run 26's build the
+# same hold20033, placed beside its driver 71 um from its one load, passed it; its routed net is 14.1 fF.
+# So a new cell whose farthest load lies beyond hold_cell_reach is removed too: at that net's 0.19 fF/um,
+# 40 um of routed wire is about 7.5 fF.
 set slow_fast_slew_ratio 2.4
 set hold_slew_limit [expr {$slew_limit * (1 - $repair_slew_margin / 100.0) / $slow_fast_slew_ratio}]
+set hold_cell_reach 40.0
 set_max_transition $hold_slew_limit [current_design]
+
+# the Manhattan distance from a cell to its farthest load, in um
+proc farthest_load {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  lassign [$inst getLocation] x0 y0
+  set far 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [[$load getInst] getLocation] x y
+      set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+    }
+    foreach bterm [[$iterm getNet] getBTerms] {
+      set box [$bterm getBBox]
+      set far [expr {max($far, abs([$box xMin] - $x0) + abs([$box yMin] - $y0))}]
+    }
+  }
+  return [microns $far]
+}
 
 # the worst slew on the net that a cell's output drives, in ps
 proc output_net_slew {name} {
@@ -215,17 +240,18 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before_cells $name]} continue
   set slew [output_net_slew $name]
-  if {$slew <= $hold_slew_limit} continue
+  set far [farthest_load $name]
+  if {$slew <= $hold_slew_limit && $far <= $hold_cell_reach} continue
   if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-    fail "$output: the hold repair added $name ([[$inst getMaster] getName]), which is no buffer, at [format %.1f $slew] ps"
+    fail "$output: the hold repair added $name ([[$inst getMaster] getName]), which is no buffer, at [format %.1f $slew] ps and [format %.1f $far] um"
   }
   lappend over_slew $name
-  puts $slew_log [format "%s %s %.1f ps, removed" $name [[$inst getMaster] getName] $slew]
+  puts $slew_log [format "%s %s %.1f ps, farthest load %.1f um, removed" $name [[$inst getMaster] getName] $slew $far]
 }
 if {[llength $over_slew]} {
   remove_buffers {*}$over_slew
 }
-puts "$output hold cells over the scaled slew limit removed [llength $over_slew]"
+puts "$output hold cells over the scaled slew limit or the reach removed [llength $over_slew]"
 
 # delay cells at the pins that the repair left under the margin
 # Each such endpoint gets the smallest of the kit's delay cells that lifts its hold slack to the margin and
@@ -314,14 +340,15 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before_cells $name]} continue
   set slew [output_net_slew $name]
-  if {$slew > $hold_slew_limit} {
+  set far [farthest_load $name]
+  if {$slew > $hold_slew_limit || $far > $hold_cell_reach} {
     incr still_over
-    puts $slew_log [format "%s %s %.1f ps, over the scaled limit after the endpoint cells" $name [[$inst getMaster] getName] $slew]
+    puts $slew_log [format "%s %s %.1f ps, farthest load %.1f um, over the scaled limit or the reach after the endpoint cells" $name [[$inst getMaster] getName] $slew $far]
   }
 }
-puts $slew_log "new cells over the scaled limit after the endpoint cells: $still_over"
+puts $slew_log "new cells over the scaled limit or the reach after the endpoint cells: $still_over"
 close $slew_log
-puts "$output new cells over the scaled slew limit $still_over"
+puts "$output new cells over the scaled slew limit or the reach $still_over"
 set_max_transition $slew_limit [current_design]
 
 lock_and_legalize $before_cells

@@ -11,10 +11,10 @@ source flow/corners.tcl
 #   - a buffer load beyond the pull reach, or beyond pull_share of the farthest load's distance, moves
 #     towards the driver, as far as its own output net allows;
 #   - a driver smaller than the strongest clock buffer is swapped for it.
-# Each move is judged on the placement estimate of the nets that it changes, scaled net by net by the ratio of
-# routed to estimated slew before any move, and kept only where the worst of those nets falls and none that
-# was under the aim goes over it. The moved cells are legalized with every other cell locked, and their nets
-# are routed again.
+# Each move is judged on the placement estimate of the nets that it changes, scaled net by net by the ratio
+# of routed to estimated slew before any move, and kept only where the worst of those nets falls, none that
+# was under the aim goes over it, and no clock's earliest or latest sink moves out by more than
+# arrival_room. The moved cells are legalized with every other cell locked, and their nets are routed again.
 set corners {slow SS}
 open_corners eco_clock_route
 set_parasitics
@@ -37,6 +37,10 @@ set_propagated_clock [all_clocks]
 set tree_aim 59.0
 set pull_reach 45.0
 set pull_share 0.7
+# A move is declined where it takes a clock's earliest or latest sink more than this beyond its place before
+# the moves: in a trial without this guard, the moves took the latest clk_link sink from 381.7 to 396.5 ps
+# on the estimate.
+set arrival_room 2.0
 set strong_buffer BUFx24_ASAP7_75t_SL
 set step_fraction 0.1
 
@@ -148,18 +152,40 @@ proc by_distance {x y a b} {
   return [expr {([distance $bx $by $x $y] > [distance $ax $ay $x $y]) - ([distance $bx $by $x $y] < [distance $ax $ay $x $y])}]
 }
 
-# earliest, mean and latest sink arrival of each clock at the slow corner, in ps
-proc arrival_summary {} {
-  set lines {}
+# earliest, mean and latest sink arrival of each clock at the slow corner, in ps, as a dict of lists
+proc arrival_bounds {} {
+  sta::worst_slack_cmd max
+  set bounds {}
   dict for {clock pins} [::clock_arrival::latencies {}] {
     set times {}
     dict for {pin corner_times} $pins {
       lappend times [sta::time_sta_ui [dict get $corner_times slow]]
     }
-    lappend lines [format "%-9s %6d sinks, earliest %6.1f, mean %6.1f, latest %6.1f ps" $clock [llength $times] \
-      [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+    dict set bounds $clock [list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+      [tcl::mathfunc::max {*}$times] [llength $times]]
+  }
+  return $bounds
+}
+
+proc arrival_summary {bounds} {
+  set lines {}
+  dict for {clock entry} $bounds {
+    lassign $entry earliest mean latest count
+    lappend lines [format "%-9s %6d sinks, earliest %6.1f, mean %6.1f, latest %6.1f ps" $clock $count $earliest $mean $latest]
   }
   return $lines
+}
+
+# whether every clock's sinks still lie within arrival_room of the earliest and latest before the moves
+proc arrivals_kept {bounds} {
+  dict for {clock entry} $bounds {
+    lassign $entry earliest mean latest
+    lassign [dict get $::arrivals_before $clock] earliest0 mean0 latest0
+    if {$latest > $latest0 + $::arrival_room || $earliest < $earliest0 - $::arrival_room} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Tries a change made by the script 'apply' and undone by 'undo' on the nets 'names': kept if the worst
@@ -190,6 +216,13 @@ proc try_change {names apply undo label} {
     puts $::tree_log "$label: declined ($summary)"
     return 0
   }
+  set bounds [arrival_bounds]
+  if {![arrivals_kept $bounds]} {
+    uplevel #0 $undo
+    estimate_parasitics -placement
+    puts $::tree_log "$label: declined for the sink arrivals ($summary; [join [arrival_summary $bounds] {; }])"
+    return 0
+  }
   dict for {name slew} $after {
     dict set ::current $name $slew
   }
@@ -200,8 +233,7 @@ proc try_change {names apply undo label} {
 set current $routed
 set changes {}
 set tree_log [open $reports/eco_tree.txt w]
-sta::worst_slack_cmd max
-set arrivals_before [arrival_summary]
+set arrivals_before [arrival_bounds]
 set strong_master [[ord::get_db] findMaster $strong_buffer]
 
 # nets over the aim, worst first
@@ -306,11 +338,10 @@ dict for {name slew} $current {
   }
 }
 puts $tree_log "cells moved or swapped [dict size $changes], nets predicted over the aim [expr {$left}]"
-sta::worst_slack_cmd max
 puts $tree_log "sink arrivals on the placement estimate before the moves"
-puts $tree_log [join $arrivals_before \n]
+puts $tree_log [join [arrival_summary $arrivals_before] \n]
 puts $tree_log "sink arrivals on the placement estimate after the moves"
-puts $tree_log [join [arrival_summary] \n]
+puts $tree_log [join [arrival_summary [arrival_bounds]] \n]
 close $tree_log
 puts "eco tree cells moved or swapped [dict size $changes], nets predicted over the aim $left"
 
