@@ -428,7 +428,10 @@ without them the crossings that end at its enable reached 120 ps of skew (run 24
 variation derates in place, and puts a delay cell at the pin of each endpoint that the repair leaves under
 the margin, so that no other load of its net is delayed. It keeps hold cells off the output nets of the
 registers behind delayed gates, whose clock paths grow more from the fast to the slow corner than the
-rest of the tree, so that their loads' hold misses get those endpoint delay cells instead (run 26). The touched nets are routed again as in the ECO.
+rest of the tree, so that their loads' hold misses get those endpoint delay cells instead (run 26). A new
+cell whose net is over the slow corner's signal slew limit scaled to the fast corner (113 ps), or whose
+farthest load lies more than 40 um away, is taken out again and its endpoints get those delay cells too,
+since the stage's new nets carry no routed wire (run 27). The touched nets are routed again as in the ECO.
 Fill follows, and the database is written before the final extraction, which would drop the router's
 patch wires.
 

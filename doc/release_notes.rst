@@ -35,7 +35,9 @@ against 320 ps), and the clock report still fails at tree pins above the leaves.
 link-clock gates whose crossing launches arrive more than 60 ps after their clock pin. A last hold stage (``eco-hold``) judges hold in both modes on the
   routed layout with the constraints' variation derates, which the ECO's hold sessions drop before their
   closing report, repairs it, and puts a delay cell at each endpoint pin that the repair leaves under
-  its margin; it keeps its cells off the output nets of registers behind delayed clock gates.
+  its margin; it keeps its cells off the output nets of registers behind delayed clock gates, and takes
+  out a new cell whose net is over the slow corner's slew limit scaled to the fast corner or whose
+  farthest load lies more than 40 um away, so that its endpoints get delay cells at their pins.
 
 Release 1.1
 -----------
