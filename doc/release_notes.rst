@@ -4,7 +4,7 @@ Tetrahedrite-LLR Release Notes
 Changes since release 1.1
 -------------------------
 
-These changes are in the repository and are not yet released. Their layout, run 24
+These changes are in the repository and are not yet released. Their first layout, run 24
 (``runs/records/r24_release_1_2.rst``), ended its sign-off run in **SIGNOFF PASS** with 29 checks, but
 the project's clock report fails on it (clock slew at tree pins above the leaves, and skew across
 crossings from clk_fab registers to clk_link clock gate enables), so ``make signoff`` fails and release
@@ -12,7 +12,10 @@ crossings from clk_fab registers to clk_link clock gate enables), so ``make sign
 (``runs/records/r25_gate_delays.rst``), passes every crossing but misses setup by 15.1 ps; run 26
 (``runs/records/r26_delayed_gate_nets.rst``) keeps the last hold stage's cells off the delayed gates'
 register nets; its sign-off run fails on signal slew at two pins behind one hold cell (337.5 ps
-against 320 ps), and the clock report still fails at tree pins above the leaves.
+against 320 ps). Run 27 (``runs/records/r27_hold_cell_reach.rst``), the layout of the flow at the
+current commit, keeps that stage's cells within reach of their loads; its sign-off run ends in
+**SIGNOFF PASS** with 29 checks, but the clock report still fails at 12 tree pins above the leaves
+(104.0 ps at the slow corner), so ``make signoff`` fails and nothing is released.
 
 - RTL (commit ``d189a65``): a replay waits from its start until its first beat is transferred at
   ``mac_tx``, and meanwhile the replay timer is held and a NAK for the frame that the replay starts from

@@ -257,3 +257,12 @@ runs 20, 21 and 22 (8, 8 and 6 threads) the same layout.
      - 164 (run 23's global route)
      - 0 router, sign-off DRC clean
      - 56,084 cells synthesized, 68,393 placed; run 25's clock tree and gate delays; no hold cell on the delayed gates' register nets (776 nets); signal slew 337.5 ps at 2 pins behind a hold cell (limit 320 ps)
+   * - 27
+     - 08bb186's flow, continuing run 26's build from the ECO clock stage's database (``eco-hold``, finish, views, own checks, sign-off at 4a921e9)
+     - ``signoff run``: SIGNOFF PASS (29 checks); ``make signoff`` fails on the clock report's tree pins
+     - setup +7.5 (sign-off, SS)
+     - 0 setup (sign-off)
+     - +8.1 ps (FF, both modes), +4.5 ps (SS, shift), sign-off
+     - 164 (run 23's global route)
+     - 0 router, sign-off DRC clean
+     - 56,084 cells synthesized, 68,393 placed; run 25's clock tree and gate delays; the last hold stage's cells within 40 um of their loads; signal slew 277.9 ps worst (SS); a tree touch-up trial after routing came out worse (137.7 ps) and was taken out
