@@ -75,9 +75,10 @@ stage's database (slow and typical corners, functional mode) read worse than run
 
 The net ``clknet_1_0_0_link_clock_regs``, whose driver was pulled 17.8 um towards its own driver, had
 run 0.9 um on M2 and 0.6 um on M3 and the rest on M4 to M7 (139.5 um); rerouted, it ran 23.6 um on M2 and
-44.8 um on M3 of 155.5 um, and the stage's global route guides for it already held 55.9 um on M2 and
-55.3 um on M3, so that global route did not keep the net to the clock layers (M4 to M7) that the session
-sets. The scale taken from the old wires does not hold for such a reroute. The trial stopped at the last
+44.8 um on M3 of 155.5 um. The stage's global route guides for it already held about 56 um of M2 boxes and
+about 55 um of M3 boxes (lengths summed along the boxes), so that global route did not keep the net to
+the clock layers (M4 to M7) that the session sets. The scale taken from the old wires does not hold for
+such a reroute. The trial stopped at the last
 hold stage; the stage was taken out, and the tree pins stay open.
 
 Own checks and sign-off
