@@ -78,8 +78,25 @@ run 0.9 um on M2 and 0.6 um on M3 and the rest on M4 to M7 (139.5 um); rerouted,
 44.8 um on M3 of 155.5 um. The stage's global route guides for it already held about 56 um of M2 boxes and
 about 55 um of M3 boxes (lengths summed along the boxes), so that global route did not keep the net to
 the clock layers (M4 to M7) that the session sets. The scale taken from the old wires does not hold for
-such a reroute. The trial stopped at the last
-hold stage; the stage was taken out, and the tree pins stay open.
+such a reroute. The trial stopped at the last hold stage, and the stage was taken out.
+
+A session on the clock stage's database that removed the wires of that net and of
+``clknet_0_link_clock_regs`` and ran the same global route gave the same M2 and M3 guides with and without
+the functional constraints loaded (the router found 1,151 clock nets with them), and with
+``-critical_nets_percentage 1``; with ``-resistance_aware`` both nets' guides lay on M6 and M7 apart from
+their pin stacks. A second trial of the stage, with its global route resistance-aware and nothing else
+changed, moved the same 19 buffers, and the clock report on its rerouted database (functional mode) reads:
+
+.. code-block:: text
+
+   corner    worst clock slew                          clk_link sinks, earliest to latest
+   slow      60.9 ps at clkbuf_0__50976_/A, none over   298.0 to 383.5 ps, spread 85.5 ps: FAIL (80 ps)
+   typical   54.7 ps, none over 60 ps                   passes
+
+Every crossing passed at the slow corner (clk_fab to clk_link gates 57.8 ps). The rerouted upper nets now
+run on M6 and M7 and are faster than before: the earliest clk_link sink moved from 314.4 to 298.0 ps while
+the latest stayed (382.6 to 383.5 ps), which the placement estimate that judged the moves did not show.
+That trial was not signed off, and the stage is not in the flow; the tree pins stay open.
 
 Own checks and sign-off
 -----------------------
