@@ -81,8 +81,8 @@ the clock layers (M4 to M7) that the session sets. The scale taken from the old 
 such a reroute. The trial stopped at the last hold stage, and the stage was taken out.
 
 A session on the clock stage's database that removed the wires of that net and of
-``clknet_0_link_clock_regs`` and ran the same global route gave the same M2 and M3 guides with and without
-the functional constraints loaded (the router found 1,151 clock nets with them), and with
+``clknet_0_link_clock_regs`` and ran the same global route gave the first net about 14 um of M2 and 53 um
+of M3 guide boxes, the same with and without the functional constraints loaded (the router found 1,151 clock nets with them), and with
 ``-critical_nets_percentage 1``; with ``-resistance_aware`` both nets' guides lay on M6 and M7 apart from
 their pin stacks. A second trial of the stage, with its global route resistance-aware and nothing else
 changed, moved the same 19 buffers, and the clock report on its rerouted database (functional mode) reads:
@@ -93,8 +93,9 @@ changed, moved the same 19 buffers, and the clock report on its rerouted databas
    slow      60.9 ps at clkbuf_0__50976_/A, none over   298.0 to 383.5 ps, spread 85.5 ps: FAIL (80 ps)
    typical   54.7 ps, none over 60 ps                   passes
 
-Every crossing passed at the slow corner (clk_fab to clk_link gates 57.8 ps). The rerouted upper nets now
-run on M6 and M7 and are faster than before: the earliest clk_link sink moved from 314.4 to 298.0 ps while
+Every crossing passed at the slow corner (clk_fab to clk_link gates 57.8 ps). The rerouted nets run mostly
+on M6 and M7 (``clknet_1_0_0_link_clock_regs`` 107.3 of 125.3 um, ``delaynet_2_clk_link`` 55.7 of 65.0 um)
+and are faster than before: the earliest clk_link sink moved from 314.4 to 298.0 ps while
 the latest stayed (382.6 to 383.5 ps), which the placement estimate that judged the moves did not show.
 That trial was not signed off, and the stage is not in the flow; the tree pins stay open.
 
