@@ -97,7 +97,20 @@ Every crossing passed at the slow corner (clk_fab to clk_link gates 57.8 ps). Th
 on M6 and M7 (``clknet_1_0_0_link_clock_regs`` 107.3 of 125.3 um, ``delaynet_2_clk_link`` 55.7 of 65.0 um)
 and are faster than before: the earliest clk_link sink moved from 314.4 to 298.0 ps while
 the latest stayed (382.6 to 383.5 ps), which the placement estimate that judged the moves did not show.
-That trial was not signed off, and the stage is not in the flow; the tree pins stay open.
+A third trial raised the aim to 61.5 ps at the slow corner, so that nets already under both corners' bars
+(the slow corner's tree slews run 1.8 to 5.0% above the typical corner's on run 26's layout) are left as
+they are; it moved 14 buffers. Its clock report (functional mode) reads:
+
+.. code-block:: text
+
+   corner    worst clock slew                                   clk_link spread
+   slow      64.9 ps at clkbuf_0__50976_/A, 1 pin over 63 ps    308.6 to 383.9 ps, 75.3 ps: passes
+   typical   57.0 ps, none over 60 ps                           62.7 ps: passes
+   fast      57.2 ps, none over 63 ps                           56.5 ps: passes
+
+The one pin left is on the ICGx2 gate's net ``_50976_``, which the move of its buffer lengthened: the
+estimate gave it 49.8 ps, and it was routed at 60.9 ps in the second trial and 64.9 ps in the third.
+None of these trials was signed off, and the stage is not in the flow; the tree pins stay open.
 
 Own checks and sign-off
 -----------------------
