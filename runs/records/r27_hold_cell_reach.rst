@@ -110,7 +110,19 @@ they are; it moved 14 buffers. Its clock report (functional mode) reads:
 
 The one pin left is on the ICGx2 gate's net ``_50976_``, which the move of its buffer lengthened: the
 estimate gave it 49.8 ps, and it was routed at 60.9 ps in the second trial and 64.9 ps in the third.
-None of these trials was signed off, and the stage is not in the flow; the tree pins stay open.
+A fourth trial also requires a net that a move lengthens to stay 12 ps under the aim on the estimate; it
+moved 14 buffers (that gate's buffer 23.0 um instead of 28.8 um). Its clock report passes in functional
+mode at every corner:
+
+.. code-block:: text
+
+   corner    worst clock slew                                   clk_link spread
+   slow      61.1 ps at clkbuf_1_0_0_link_clock_regs/A          308.8 to 383.7 ps, 74.9 ps
+   typical   57.1 ps                                            54.5 ps
+   fast      57.2 ps                                            48.3 ps
+
+Its shift mode was not reported, and its layout had not been through the last hold stage or sign-off when
+this record was written. None of these trials is in the flow, and the tree pins stay open.
 
 Own checks and sign-off
 -----------------------
