@@ -1,5 +1,5 @@
 source flow/corners.tcl
-# Last hold round, on the routed database after the clock stage, at the fast corner alone, once for
+# Last hold round, on the routed database after the clock tree touch-up, at the fast corner alone, once for
 # each mode: the functional session first, then the shift session on the functional session's database and
 # its extraction. The shift session also prepares the reroute of both sessions' changes.
 #
@@ -12,7 +12,7 @@ source flow/corners.tcl
 set corners {fast FF}
 set mode $::env(ECO_MODE)
 set stages {
-  func {eco_clock_route eco_clock_route.spef eco_last_func}
+  func {eco_tree_route eco_tree_route.spef eco_last_func}
   shift {eco_last_func eco_last_func_extracted.spef eco_last_shift}
 }
 if {![dict exists $stages $mode]} {

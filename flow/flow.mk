@@ -89,9 +89,15 @@ eco-clock: eco
 	  "$(FLOW_BUILD)/eco.stamp $(FLOW_BACK) flow/eco_clock.tcl flow/eco_detail.tcl flow/eco_detail.sh" \
 	  "rm -f $(FLOW_BUILD)/eco_clock_* && $(FLOW_OPENROAD) flow/eco_clock.tcl && if [ ! -f $(FLOW_BUILD)/eco_clock_no_reroute ]; then ECO_REROUTE=eco_clock flow/eco_detail.sh; fi"
 
-eco-hold: eco-clock
+# tree nets still over the clock slew aim after the clock stage: their cells moved and their nets rerouted
+eco-tree: eco-clock
+	@$(FLOW_STAGE) eco-tree $(FLOW_BUILD)/eco_tree_route.odb \
+	  "$(FLOW_BUILD)/eco-clock.stamp $(FLOW_BACK) flow/eco_tree.tcl flow/eco_detail.tcl flow/eco_detail.sh" \
+	  "rm -f $(FLOW_BUILD)/eco_tree_* && $(FLOW_OPENROAD) flow/eco_tree.tcl && if [ ! -f $(FLOW_BUILD)/eco_tree_no_reroute ]; then ECO_REROUTE=eco_tree flow/eco_detail.sh; fi"
+
+eco-hold: eco-tree
 	@$(FLOW_STAGE) eco-hold $(FLOW_BUILD)/eco_last_route.odb \
-	  "$(FLOW_BUILD)/eco-clock.stamp $(FLOW_BACK) constraints/func.sdc constraints/shift.sdc flow/eco_hold_last.tcl flow/eco_extract.tcl flow/eco_detail.tcl flow/eco_detail.sh" \
+	  "$(FLOW_BUILD)/eco-tree.stamp $(FLOW_BACK) constraints/func.sdc constraints/shift.sdc flow/eco_hold_last.tcl flow/eco_extract.tcl flow/eco_detail.tcl flow/eco_detail.sh" \
 	  "rm -f $(FLOW_BUILD)/eco_last_* && ECO_MODE=func $(FLOW_OPENROAD) flow/eco_hold_last.tcl && ECO_STAGE=eco_last_func $(FLOW_OPENROAD) flow/eco_extract.tcl && ECO_MODE=shift $(FLOW_OPENROAD) flow/eco_hold_last.tcl && ECO_REROUTE=eco_last flow/eco_detail.sh"
 
 finish: eco-hold
@@ -102,7 +108,7 @@ finish: eco-hold
 
 final: finish
 
-.PHONY: flow-libs synth floorplan pdn scan place place-report early check-floorplan check-floorplan-fails check-flow-fails cts route eco eco-clock eco-hold finish final
+.PHONY: flow-libs synth floorplan pdn scan place place-report early check-floorplan check-floorplan-fails check-flow-fails cts route eco eco-clock eco-tree eco-hold finish final
 
 # hand-off views: netlist, abstract, DEF, GDS, parasitics and timing models by corner, constraints by mode
 views: finish
