@@ -432,6 +432,12 @@ rest of the tree, so that their loads' hold misses get those endpoint delay cell
 cell whose net is over the slow corner's signal slew limit scaled to the fast corner (113 ps), or whose
 farthest load lies more than 40 um away, is taken out again and its endpoints get those delay cells too,
 since the stage's new nets carry no routed wire (run 27). The touched nets are routed again as in the ECO.
+Between the two, a tree touch-up judges every tree net on the routed slews of the clock stage's result: a
+net over 61.5 ps at the slow corner gets its driver moved towards its loads or its far buffer loads pulled
+in, each move kept only where the placement estimate, scaled to the routed slews, shows the worst of the
+nets it changes falling, a net it lengthens staying 12 ps under the aim and every clock's earliest and
+latest sink within 2 ps; the moved nets are routed again resistance-aware, which keeps them on M6 and M7
+(run 28).
 Fill follows, and the database is written before the final extraction, which would drop the router's
 patch wires.
 

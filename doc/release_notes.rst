@@ -12,10 +12,11 @@ crossings from clk_fab registers to clk_link clock gate enables), so ``make sign
 (``runs/records/r25_gate_delays.rst``), passes every crossing but misses setup by 15.1 ps; run 26
 (``runs/records/r26_delayed_gate_nets.rst``) keeps the last hold stage's cells off the delayed gates'
 register nets; its sign-off run fails on signal slew at two pins behind one hold cell (337.5 ps
-against 320 ps). Run 27 (``runs/records/r27_hold_cell_reach.rst``), the layout of the flow at the
-current commit, keeps that stage's cells within reach of their loads; its sign-off run ends in
+against 320 ps). Run 27 (``runs/records/r27_hold_cell_reach.rst``) keeps that stage's cells within reach of their loads; its sign-off run ends in
 **SIGNOFF PASS** with 29 checks, but the clock report still fails at 12 tree pins above the leaves
-(104.0 ps at the slow corner), so ``make signoff`` fails and nothing is released.
+(104.0 ps at the slow corner), so ``make signoff`` fails and nothing is released. Run 28
+(``runs/records/r28_tree_touch_up.rst``), the layout of the flow at the current commit, adds a clock tree
+touch-up stage, and every own check passes on it; its sign-off run had not ended when this was written.
 
 - RTL (commit ``d189a65``): a replay waits from its start until its first beat is transferred at
   ``mac_tx``, and meanwhile the replay timer is held and a NAK for the frame that the replay starts from
@@ -40,7 +41,9 @@ link-clock gates whose crossing launches arrive more than 60 ps after their cloc
   closing report, repairs it, and puts a delay cell at each endpoint pin that the repair leaves under
   its margin; it keeps its cells off the output nets of registers behind delayed clock gates, and takes
   out a new cell whose net is over the slow corner's slew limit scaled to the fast corner or whose
-  farthest load lies more than 40 um away, so that its endpoints get delay cells at their pins.
+  farthest load lies more than 40 um away, so that its endpoints get delay cells at their pins. A clock
+  tree touch-up stage (``eco-tree``) between the two moves the buffers of tree nets still over the slew
+  aim and reroutes their nets resistance-aware.
 
 Release 1.1
 -----------
