@@ -56,6 +56,10 @@ Every own check passed in ``make signoff``:
 Sign-off
 --------
 
-``signoff run signoff/llr.toml`` was still running inside ``make signoff`` when this record was written,
-and its result is not recorded here. The run was not built in one piece from a clean checkout, and
+``signoff run signoff/llr.toml`` was still running inside ``make signoff`` when this record was written:
+26 checks had passed (lock, design, placement, size, bench, structure, grid, coverage, macros, crossings,
+equiv, parasitics, electrical, slack, corners, mutants, LVS, power, gate-level simulation, IR drop,
+routing, DRC, clocks, exceptions, constraints and SDC) and none had failed; the RTL match check, which
+took about 65 minutes in run 27, and the goals and record checks had not ended, so the run has no result
+here. The run was not built in one piece from a clean checkout, and
 ``signoff run --release`` was not run.
