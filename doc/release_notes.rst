@@ -16,7 +16,8 @@ against 320 ps). Run 27 (``runs/records/r27_hold_cell_reach.rst``) keeps that st
 **SIGNOFF PASS** with 29 checks, but the clock report still fails at 12 tree pins above the leaves
 (104.0 ps at the slow corner), so ``make signoff`` fails and nothing is released. Run 28
 (``runs/records/r28_tree_touch_up.rst``), the layout of the flow at the current commit, adds a clock tree
-touch-up stage, and every own check passes on it; its sign-off run had not ended when this was written.
+touch-up stage; every own check passes on it and its sign-off run ends in **SIGNOFF PASS** with 29
+checks, but it was not built in one piece from a clean checkout, so release 1.1 stays the current release.
 
 - RTL (commit ``d189a65``): a replay waits from its start until its first beat is transferred at
   ``mac_tx``, and meanwhile the replay timer is held and a NAK for the frame that the replay starts from

@@ -267,11 +267,11 @@ runs 20, 21 and 22 (8, 8 and 6 threads) the same layout.
      - 0 router, sign-off DRC clean
      - 56,084 cells synthesized, 68,393 placed; run 25's clock tree and gate delays; the last hold stage's cells within 40 um of their loads; signal slew 277.9 ps worst (SS); a tree touch-up trial after routing came out worse (137.7 ps) and was taken out
    * - 28
-     - c3e71f4's flow, continuing run 26's build from the ECO clock stage's database (``eco-tree``, ``eco-hold``, finish, views, own checks; sign-off not ended when recorded)
-     - own checks all pass, the clock report in both modes at every corner among them; sign-off run not ended
-     - setup +5.9 (finish stage, SS)
-     - not measured
-     - +8.0 ps (FF, both modes, the last hold stage's sessions)
+     - c3e71f4's flow, continuing run 26's build from the ECO clock stage's database (``eco-tree``, ``eco-hold``, finish, views, own checks; sign-off again at 018f329 in a run of its own)
+     - own checks all pass, the clock report in both modes at every corner among them; ``signoff run``: SIGNOFF PASS (29 checks)
+     - setup +5.9 (sign-off, SS)
+     - 0 setup (sign-off)
+     - +7.5 ps (FF, both modes), +4.5 ps (SS, shift), sign-off
      - 164 (run 23's global route)
-     - 0 router
+     - 0 router, sign-off DRC clean
      - 56,084 cells synthesized, 68,462 placed; clock tree touch-up: 14 buffers moved, worst tree pin 61.1 ps (SS), clk_link spread 74.9 ps

@@ -56,10 +56,19 @@ Every own check passed in ``make signoff``:
 Sign-off
 --------
 
-``signoff run signoff/llr.toml`` was still running inside ``make signoff`` when this record was written:
-26 checks had passed (lock, design, placement, size, bench, structure, grid, coverage, macros, crossings,
-equiv, parasitics, electrical, slack, corners, mutants, LVS, power, gate-level simulation, IR drop,
-routing, DRC, clocks, exceptions, constraints and SDC) and none had failed; the RTL match check, which
-took about 65 minutes in run 27, and the goals and record checks had not ended, so the run has no result
-here. The run was not built in one piece from a clean checkout, and
-``signoff run --release`` was not run.
+``signoff run signoff/llr.toml`` inside ``make signoff`` was stopped in the RTL match check before it
+ended: 26 checks had passed by then and none had failed. The same command was then
+run again on the run's build at commit ``018f329``, whose flow files equal ``c3e71f4``'s, in a run of its
+own (``--out build/signoff_r28``). It ended in **SIGNOFF PASS** with 29 checks passed (the RTL match
+check took 3,234 s), the record check among them against release 1.1's record:
+
+.. code-block:: text
+
+   setup   +5.9 ps SS func, +28.9 ps SS shift, +115.6 ps TT, +172.1 ps FF
+   hold    +7.5 ps FF both modes, +4.5 ps SS shift, +24.1 ps SS func
+   cells   56,084 synthesized, 68,462 placed, utilization 60.7% (sign-off's count)
+   clocks  port skew 42.1 ps, clock slew at the sinks 51.7 ps (TT), mean clk_link arrival 338.9 ps (SS)
+   power   192.3 mW at the workload, IR drop 1.29%
+   DRC, LVS and routing clean; wire length 942,641 um, 862,468 vias
+
+The run was not built in one piece from a clean checkout.
