@@ -71,4 +71,6 @@ check took 3,234 s), the record check among them against release 1.1's record:
    power   192.3 mW at the workload, IR drop 1.29%
    DRC, LVS and routing clean; wire length 942,641 um, 862,468 vias
 
-The run was not built in one piece from a clean checkout.
+``signoff run signoff/llr.toml --release`` then ran on the same build in a run of its own, at
+``018f329`` with the pending list of ``76589aa`` (no row), and ended in **SIGNOFF PASS** with the same 29
+checks and the same figures. The run was not built in one piece from a clean checkout.
