@@ -3,9 +3,9 @@ Tetrahedrite-LLR Integration Notes
 
 Tetrahedrite-LLR is delivered as one hard port tile, and the training accelerator places 18 of them side by side along the SerDes row. Each tile abuts the SerDes row on its south edge, has the next port to its east beyond a routing channel, and connects to its MAC and to the fabric router through pins on its north edge. The chip provides the link clock, a divider alignment pulse, three resets and the configuration bus, and its neighbours must follow the rules below. Port names, timing budgets and protocol behaviour are given in the interface specification.
 
-Run 21 is the run of record of release 1.1. It was built by ``make signoff`` on 8 threads from a clean checkout at commit 65b0cac, and its sign-off run ended in SIGNOFF PASS with 28 checks passed. The tables and figures below are from its final database, its views and its sign-off run. The make targets named with them rebuild them for another layout, given its final database, parasitics and sign-off run in ``CHECKS_FINAL_DB``, ``CHECKS_FINAL_SPEF`` and ``CHECKS_POWER_RUN`` (``CHECKS_CLOCK_DB`` and ``CHECKS_CLOCK_SPEF`` for the clock report). ``make integration-figures`` runs all of them but the clock report.
+Run 30 is the run of record of release 1.2. It was built by ``make signoff`` on 8 threads from a clean checkout at commit 018f329, and its sign-off run ended in SIGNOFF PASS with 28 checks passed, and the release run on the same build (``signoff run --release``) with 29. The tables and figures below are from its final database, its views and its sign-off runs (the power by clock from the release run, whose per-instance power equals the first run's). The make targets named with them rebuild them for another layout, given its final database, parasitics and sign-off run in ``CHECKS_FINAL_DB``, ``CHECKS_FINAL_SPEF`` and ``CHECKS_POWER_RUN`` (``CHECKS_CLOCK_DB`` and ``CHECKS_CLOCK_SPEF`` for the clock report). ``make integration-figures`` runs all of them but the clock report.
 
-The outline, the pins by edge and layer and the supply grid of release 1.1 are those of release 1.0, while its clock arrivals, port margins, scan chains, IR drop and power differ. The figures of release 1.0 (run 11, commit 588ac49) remain in the history of this file, in its version of commit ed4eaad.
+The outline, the pins by edge and layer and the supply grid of release 1.2 are those of releases 1.0 and 1.1, while its clock arrivals, port margins, scan chains, IR drop and power differ. The figures of release 1.1 (run 21, commit 65b0cac) remain in the history of this file, in its version of commit 76589aa, and those of release 1.0 (run 11, commit 588ac49) in its version of commit ed4eaad.
 
 Tiling
 ------
@@ -46,7 +46,7 @@ The phase of both divided clocks is set by ``div_sync``. The chip must drive it 
 
 The chip balances ``clk_link`` at each port against the insertion delay below. The port budgets are counted from the mean arrival at the tile's registers, so the MAC and router registers of a port must see ``clk_link`` with that mean delay added. The Liberty models carry the spread as their minimum and maximum clock tree paths.
 
-.. list-table:: clk_link insertion delay in ps, run 21
+.. list-table:: clk_link insertion delay in ps, run 30
    :header-rows: 1
    :widths: 16 14 14 14 21 21
 
@@ -57,29 +57,29 @@ The chip balances ``clk_link`` at each port against the insertion delay below. T
      - Liberty minimum (rise)
      - Liberty maximum (rise)
    * - slow
-     - 336.0
-     - 304.8
-     - 372.2
-     - 294.9
-     - 376.1
+     - 338.9
+     - 309.0
+     - 384.0
+     - 299.5
+     - 390.6
    * - typical
-     - 257.9
-     - 230.2
-     - 294.2
-     - 223.7
-     - 297.3
+     - 260.0
+     - 234.8
+     - 289.3
+     - 229.5
+     - 293.7
    * - fast
-     - 215.3
-     - 189.1
-     - 252.5
-     - 184.4
-     - 255.4
+     - 217.2
+     - 194.4
+     - 242.7
+     - 190.9
+     - 246.0
 
-The rows are from the clock report (``checks/clock_report.sh``, run by ``make check-clocks``) over the 10,328 clk_link sinks, and the Liberty columns from the models of ``make views``. Run 21 meets the specification's insertion target of 350 ps at the slow corner with its mean arrival. Its latest clk_link sink arrives 36.2 ps after the mean at the slow corner, and at every corner the Liberty minimum and maximum enclose the earliest and the latest arrival of the clock report.
+The rows are from the clock report (``checks/clock_report.sh``, run by ``make check-clocks``) over the 10,341 clk_link sinks, and the Liberty columns from the models of ``make views``. Run 30 meets the specification's insertion target of 350 ps at the slow corner with its mean arrival. Its latest clk_link sink arrives 45.1 ps after the mean at the slow corner, and at every corner the Liberty minimum and maximum enclose the earliest and the latest arrival of the clock report.
 
-``div_sync`` is checked against its window of 0 to 376 ps after the ``clk_link`` edge at each port's boundary. The margins that run 21 leaves inside the window are the port budget figures of the ``div_sync`` group: 199.5 ps late and 96.9 ps early at the slow corner, 368.2 ps late and 40.7 ps early at the fast corner. The chip's distribution must bring the one pulse to all 18 ports and the router within the window, in the same link cycle.
+``div_sync`` is checked against its window of 0 to 376 ps after the ``clk_link`` edge at each port's boundary. The margins that run 30 leaves inside the window are the port budget figures of the ``div_sync`` group: 191.0 ps late and 101.4 ps early at the slow corner, 362.9 ps late and 43.2 ps early at the fast corner. The chip's distribution must bring the one pulse to all 18 ports and the router within the window, in the same link cycle.
 
-The tile must leave at least 5 ps of hold margin at every port at the fast corner, because the same paths timed flat in the chip's netlist read a few ps worse than in the tile's own run. Run 21 leaves at least 26.5 ps at every port group at the fast corner (the ``fab_`` inputs) and 28.6 ps or more at the others (see Port budgets).
+The tile must leave at least 5 ps of hold margin at every port at the fast corner, because the same paths timed flat in the chip's netlist read a few ps worse than in the tile's own run. Run 30 leaves at least 26.9 ps at every port group at the fast corner (the ``os_`` inputs) and 27.1 ps or more at the others (see Port budgets).
 
 Reset sequencing
 ----------------
@@ -119,7 +119,7 @@ Port budgets
 
 Every port is timed against the budget of the interface specification, written as input and output delays in the functional SDC against the mean clock arrival. The table gives the worst slack left in each port group at each corner, from ``make port-budgets`` on the final database with its extracted parasitics, one corner per session. A positive figure is margin that the chip may use. The ``fab_`` group is the router, ``cfg_`` the AXI4-Lite bus, and ``div_sync`` has no outputs.
 
-.. list-table:: Worst slack at the ports in ps, run 21
+.. list-table:: Worst slack at the ports in ps, run 30
    :header-rows: 1
    :widths: 16 16 17 17 17 17
 
@@ -131,96 +131,96 @@ Every port is timed against the budget of the interface specification, written a
      - Output hold
    * - ``mac_``
      - slow
-     - 53.6
-     - 38.5
-     - 120.5
-     - 82.4
+     - 6.4
+     - 36.3
+     - 91.4
+     - 107.8
    * - ``mac_``
      - typical
-     - 172.3
-     - 34.0
-     - 249.7
-     - 56.5
+     - 115.6
+     - 37.0
+     - 234.5
+     - 73.9
    * - ``mac_``
      - fast
-     - 239.4
-     - 28.6
-     - 314.9
-     - 40.3
+     - 172.1
+     - 27.1
+     - 320.0
+     - 55.1
    * - ``os_``
      - slow
-     - 28.5
-     - 66.5
-     - 308.4
-     - 85.1
+     - 13.0
+     - 27.1
+     - 224.6
+     - 78.8
    * - ``os_``
      - typical
-     - 191.2
-     - 44.9
-     - 388.7
-     - 52.3
+     - 134.9
+     - 30.2
+     - 332.0
+     - 48.4
    * - ``os_``
      - fast
-     - 268.8
-     - 30.6
-     - 433.6
+     - 200.4
+     - 26.9
+     - 393.3
      - 31.0
    * - ``fab_``
      - slow
-     - 46.5
-     - 68.1
-     - 441.8
-     - 74.3
+     - 71.3
+     - 81.9
+     - 470.4
+     - 103.6
    * - ``fab_``
      - typical
-     - 308.9
-     - 42.6
-     - 570.3
-     - 51.5
+     - 319.5
+     - 53.7
+     - 605.9
+     - 71.1
    * - ``fab_``
      - fast
-     - 455.5
-     - 26.5
-     - 643.6
-     - 38.9
+     - 459.5
+     - 35.3
+     - 678.8
+     - 52.5
    * - ``cfg_``
      - slow
-     - 797.7
-     - 89.3
-     - 1257.4
-     - 122.6
+     - 869.1
+     - 114.2
+     - 1049.2
+     - 88.1
    * - ``cfg_``
      - typical
-     - 1075.7
-     - 56.4
-     - 1372.7
-     - 80.7
+     - 1122.2
+     - 72.3
+     - 1235.6
+     - 56.1
    * - ``cfg_``
      - fast
-     - 1224.1
-     - 37.4
-     - 1435.6
-     - 57.5
+     - 1258.3
+     - 48.4
+     - 1338.9
+     - 37.1
    * - ``div_sync``
      - slow
-     - 199.5
-     - 96.9
+     - 191.0
+     - 101.4
      -
      -
    * - ``div_sync``
      - typical
-     - 307.5
-     - 60.2
+     - 304.2
+     - 64.4
      -
      -
    * - ``div_sync``
      - fast
-     - 368.2
-     - 40.7
+     - 362.9
+     - 43.2
      -
      -
 
-Run 21 meets every port budget at every corner. The least margins are 26.5 ps of hold at the ``fab_`` inputs at the fast corner and 28.5 ps of setup at the ``os_`` inputs at the slow corner.
+Run 30 meets every port budget at every corner. The least margins are 26.9 ps of hold at the ``os_`` inputs at the fast corner and 6.4 ps of setup at the ``mac_`` inputs at the slow corner.
 
 Pins
 ----
@@ -266,7 +266,7 @@ The north edge carries the MAC, ordered-set and router buses, with pins on M5 an
 
 Every bus is in ascending bit order, bit 0 to the west. The pin counts are for NUM_VC = 8. The MAC and ordered-set groups lie in the west half and the router groups in the east half. The west edge carries the AXI4-Lite bus, the three resets and the scan ports (144 pins), on M4 and M6 at most on every other track. The south and east edges carry no pins. Exact pin positions are given by the LEF abstract.
 
-.. list-table:: Pins by edge and layer, run 21
+.. list-table:: Pins by edge and layer, run 30
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -293,7 +293,7 @@ Every bus is in ascending bit order, bit 0 to the west. The pin counts are for N
 
 The supply pins are 36 VDD and 36 VSS straps on M9 (see Power). On the north edge a pin may stand on every other track of M5 and M7, which gives 5,400 places over the 296.19 um edge.
 
-.. list-table:: North edge fill, run 21
+.. list-table:: North edge fill, run 30
    :header-rows: 1
    :widths: 22 16 16 14 16 16
 
@@ -327,11 +327,11 @@ The pins are spread evenly over each half, so they reach from 4.04 um to 292.11 
 Scan
 ----
 
-The tile has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, each within one clock domain. For shift, ``scan_mode`` and ``scan_en`` are held high and ``scan_clk`` runs at up to 100 MHz. ``scan_mode`` then selects ``scan_clk`` at the clock root, and ``scan_en`` holds every clock gate open, the three root gates included, and selects the scan input of every register. The dividers are therefore bypassed and all flip-flops shift on ``scan_clk``. In functional mode both are held low, and the functional SDC holds ``scan_clk`` and ``scan_in`` at 0. In shift mode ``scan_in`` and ``scan_out`` have 2 ns of the 10 ns period outside the tile, and the tester holds ``clk_link`` low and the functional inputs still. The shift-mode SDC of release 1.1 gives the held ``fab_`` and ``cfg_`` inputs latest arrivals computed at twice the clk_fab and clk_cfg periods, which leaves them about 1.9 ns and 3.8 ns more room than their functional budgets. The constraints in the repository now use the periods themselves, and views built from them carry the corrected arrivals.
+The tile has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, each within one clock domain. For shift, ``scan_mode`` and ``scan_en`` are held high and ``scan_clk`` runs at up to 100 MHz. ``scan_mode`` then selects ``scan_clk`` at the clock root, and ``scan_en`` holds every clock gate open, the three root gates included, and selects the scan input of every register. The dividers are therefore bypassed and all flip-flops shift on ``scan_clk``. In functional mode both are held low, and the functional SDC holds ``scan_clk`` and ``scan_in`` at 0. In shift mode ``scan_in`` and ``scan_out`` have 2 ns of the 10 ns period outside the tile, and the tester holds ``clk_link`` low and the functional inputs still. The shift-mode SDC gives the held ``fab_`` and ``cfg_`` inputs the latest arrivals of their functional budgets at the clk_fab and clk_cfg periods. Release 1.1's shift-mode view computed them at twice those periods, and must not be used with release 1.2.
 
-Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains hold 13,596 registers, 10,308 on clk_link, 3,151 on clk_fab and 137 on clk_cfg, and the longest chain takes 938 shift cycles, 9.38 us at 100 MHz. The table is printed by ``make scan-table``, which traces each chain in the final database from ``scan_out`` back to ``scan_in`` and finds each register's clock at its root gate. Each clock has as many registers in the chains as in release 1.0, but the chains hold other registers, and nine chains carry another clock than in release 1.0, so scan patterns made for release 1.0 do not apply to release 1.1.
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains hold 13,609 registers, 10,321 on clk_link, 3,151 on clk_fab and 137 on clk_cfg, and the longest chain takes 939 shift cycles, 9.39 us at 100 MHz. The table is printed by ``make scan-table``, which traces each chain in the final database from ``scan_out`` back to ``scan_in`` and finds each register's clock at its root gate. The RTL of release 1.2 has 13 more clk_link registers than release 1.1's, and the chains hold other registers in another order, so scan patterns made for an earlier release do not apply to release 1.2.
 
-.. list-table:: Scan chains, run 21
+.. list-table:: Scan chains, run 30
    :header-rows: 1
    :widths: 8 12 10 35 35
 
@@ -342,91 +342,91 @@ Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains hold 13,596 regi
      - Last register (before ``scan_out``)
    * - 0
      - clk_link
-     - 937
-     - ``u_tx_egress.out_data[39]``
-     - ``u_tx_egress.skid_data[2][13]``
+     - 938
+     - ``u_tx_egress.out_data[10]``
+     - ``u_tx_egress.skid_data[4][16]``
    * - 1
      - clk_fab
      - 788
-     - ``u_tx_ingress.frame_data[1][11]``
-     - ``u_tx_ingress.frame_data[1][63]``
+     - ``u_tx_ingress.frame_data[0][6]``
+     - ``u_tx_ingress.frame_data[1][44]``
    * - 2
      - clk_link
-     - 937
-     - ``u_tx_egress.out_data[35]``
-     - ``u_tx_egress.skid_data[1][31]``
+     - 939
+     - ``u_tx_egress.skid_data[3][68]``
+     - ``u_tx_egress.skid_data[2][27]``
    * - 3
+     - clk_link
+     - 938
+     - ``u_tx_egress.skid_data[2][85]``
+     - ``u_tx_egress.s3_data[30]``
+   * - 4
      - clk_fab
      - 788
-     - ``u_tx_ingress.frame_data[0][14]``
-     - ``u_tx_ingress.frame_data[1][43]``
-   * - 4
-     - clk_link
-     - 937
-     - ``u_tx_egress.skid_data[4][35]``
-     - ``u_tx_egress.s3_data[27]``
+     - ``u_tx_ingress.frame_data[1][20]``
+     - ``u_tx_ingress.frame_data[0][32]``
    * - 5
      - clk_link
-     - 937
-     - ``u_tx_egress.skid_data[3][53]``
-     - ``u_tx_egress.skid_data[3][91]``
+     - 938
+     - ``u_tx_egress.skid_data[0][24]``
+     - ``u_tx_egress.skid_data[3][51]``
    * - 6
+     - clk_link
+     - 938
+     - ``u_tx_egress.skid_data[4][40]``
+     - ``u_tx_egress.s2_data[123]``
+   * - 7
      - clk_fab
      - 787
-     - ``u_tx_ingress.frame_data[1][76]``
-     - ``u_tx_ingress.frame_data[0][96]``
-   * - 7
-     - clk_link
-     - 937
-     - ``u_tx_launch.quiet_count[2]``
-     - ``u_tx_egress.s3_data[62]``
+     - ``u_tx_ingress.frame_data[1][0]``
+     - ``u_tx_ingress.frame_data[1][105]``
    * - 8
      - clk_cfg
      - 137
      - ``u_regs.write_address[4]``
-     - ``u_regs.read_address[0]``
+     - ``u_regs.read_address[5]``
    * - 9
      - clk_link
-     - 938
-     - ``u_tx_egress.skid_data[3][64]``
-     - ``u_tx_egress.s2_data[102]``
+     - 939
+     - ``u_tx_egress.skid_data[3][36]``
+     - ``u_tx_egress.skid_data[5][254]``
    * - 10
      - clk_link
-     - 937
-     - ``u_tx_egress.skid_data[1][141]``
-     - ``u_tx_egress.s1_data[88]``
+     - 938
+     - ``u_tx_egress.skid_data[3][254]``
+     - ``u_tx_egress.s1_data[105]``
    * - 11
      - clk_link
-     - 937
-     - ``u_tx_egress.s2_data[181]``
-     - ``u_tx_egress.s1_data[85]``
+     - 938
+     - ``u_tx_egress.s1_data[79]``
+     - ``u_tx_egress.s1_data[69]``
    * - 12
      - clk_link
-     - 937
-     - ``u_tx_egress.s1_data[82]``
-     - ``u_tx_egress.s1_data[45]``
+     - 938
+     - ``u_tx_egress.s1_data[73]``
+     - ``u_tx_egress.s1_data[46]``
    * - 13
+     - clk_link
+     - 939
+     - ``u_tx_egress.s1_data[37]``
+     - ``u_tx_egress.s1_data[24]``
+   * - 14
      - clk_fab
      - 788
      - ``u_clocks.u_sync_fabric.sync_stage1``
-     - ``u_rx_egress.fab_rx_data[57]``
-   * - 14
-     - clk_link
-     - 937
-     - ``u_tx_egress.s1_data[38]``
-     - ``u_tx_egress.s1_data[34]``
+     - ``u_rx_egress.fab_rx_data[44]``
    * - 15
      - clk_link
-     - 937
-     - ``u_tx_egress.s1_data[18]``
-     - ``u_tx_egress.s1_data[16]``
+     - 938
+     - ``u_tx_egress.s1_data[22]``
+     - ``u_tx_egress.s1_data[136]``
 
 Power
 -----
 
 The power grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9 whose M9 straps are the tile's supply pins, 36 for VDD and 36 for VSS. The figures below are printed by ``make grid-edges`` from the final database.
 
-.. list-table:: Supply grid, run 21
+.. list-table:: Supply grid, run 30
    :header-rows: 1
    :widths: 10 14 12 22 10 10 22
 
@@ -489,7 +489,7 @@ The power grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8
 
 No rail or strap reaches the outline. Every one stops inside the core, which ends 2.16 um from each edge, so two copies never share a supply wire and each copy is fed through its own M9 straps. The horizontal layers lie at the same heights in every copy. The vertical straps repeat every 8.1 um, and 296.19 um is 36.57 pitches, so with abutted copies the pattern moves 4.59 um from one copy to the next and the same-net M9 straps on either side of a joint stand 12.69 um apart. At the copy pitch of 307.8 um named under Tiling the joint becomes 24.3 um, three pitches, and the M9 straps of all 18 copies fall on one 8.1 um grid that the chip's grid above them can follow.
 
-.. list-table:: Vertical straps at the west and east edges, run 21
+.. list-table:: Vertical straps at the west and east edges, run 30
    :header-rows: 1
    :widths: 12 12 38 38
 
@@ -524,7 +524,7 @@ No rail or strap reaches the outline. Every one stops inside the core, which end
 
 The chip must feed every M9 strap of both nets over its whole length, from y = 2.151 um to 121.239 um. The IR analysis assumed this feed, because the sign-off feeds a net over all its block pins on their highest layer and the configuration names no other source points. Fewer or shorter connections give a larger drop than the figures below.
 
-.. list-table:: Static IR drop at the typical corner (0.70 V), run 21
+.. list-table:: Static IR drop at the typical corner (0.70 V), run 30
    :header-rows: 1
    :widths: 12 22 66
 
@@ -532,17 +532,17 @@ The chip must feed every M9 strap of both nets over its whole length, from y = 2
      - Drop
      - Worst place
    * - VDD
-     - 1.53% (10.7 mV)
-     - ``place7254`` at (224.478, 51.03) um
+     - 1.28% (8.99 mV)
+     - ``place9184`` at (197.775, 50.49) um
    * - VSS
-     - 1.46% (10.2 mV)
-     - ``place8857`` at (225.18, 50.76) um
+     - 1.29% (9.04 mV)
+     - ``clkbuf_macro_21`` at (251.478, 34.02) um
 
-The figures are from the ``ir`` check of the sign-off run of run 21 (its logs and voltage maps in ``ir/``), at the workload power of 192.3 mW with 6 mW for each replay macro and 2.5 mW for each queue macro added to the macros' own power. They rest on typical-only macro models, so they are estimates. The chip's drop down to the pins adds to the tile's own, and the specification's limit of 3% per rail is shared between the two levels. Run 21 uses 1.53% of it on VDD, which leaves 1.47% (10.3 mV) for the chip's grid down to the M9 straps.
+The figures are from the ``ir`` check of the sign-off run of run 30 (its logs and voltage maps in ``ir/``), at the workload power of 192.3 mW with 6 mW for each replay macro and 2.5 mW for each queue macro added to the macros' own power. They rest on typical-only macro models, so they are estimates. The chip's drop down to the pins adds to the tile's own, and the specification's limit of 3% per rail is shared between the two levels. Run 30 uses at most 1.29% of it (VSS), which leaves 1.71% (12.0 mV) for the chip's grid down to the M9 straps.
 
-The power at the workload comes from the same sign-off run. Its ``power`` check ran the bench's sustained workload (``test=workload``, 5,278 ns) on the final database with the parasitics that it extracted, in the functional mode at the typical corner, with the activity of all 229,778 pins, and wrote the power of every instance to ``power/instances.tsv``. ``make power-domains`` reads that file and sorts each instance by clock in the final database. A cell on a clock tree counts with the clock that it carries, and any other cell with the clocks that launch the data at its outputs. The workload makes only a few AXI4-Lite accesses, so the configuration domain shows little more than its clock tree. Leakage is 2.69 mW in all, 2.58 mW of it in the macros.
+The power at the workload comes from the same sign-off run. Its ``power`` check ran the bench's sustained workload (``test=workload``, 5,278 ns) on the final database with the parasitics that it extracted, in the functional mode at the typical corner, with the activity of all 232,092 pins, and wrote the power of every instance to ``power/instances.tsv``. ``make power-domains`` reads that file and sorts each instance by clock in the final database. A cell on a clock tree counts with the clock that it carries, and any other cell with the clocks that launch the data at its outputs. The workload makes only a few AXI4-Lite accesses, so the configuration domain shows little more than its clock tree. Leakage is 2.69 mW in all, 2.58 mW of it in the macros.
 
-.. list-table:: Power at the workload by clock, run 21
+.. list-table:: Power at the workload by clock, run 30
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -552,59 +552,59 @@ The power at the workload comes from the same sign-off run. Its ``power`` check 
      - Switching (mW)
      - Total (mW)
    * - clk_link logic and registers
-     - 48,982
-     - 16.48
-     - 13.81
-     - 30.33
+     - 49,606
+     - 16.56
+     - 13.53
+     - 30.13
    * - clk_link tree
-     - 844
-     - 3.99
-     - 3.74
-     - 7.78
+     - 891
+     - 4.16
+     - 3.77
+     - 7.98
    * - clk_fab logic and registers
-     - 8,744
-     - 2.53
-     - 1.58
-     - 4.13
+     - 8,891
+     - 2.54
+     - 1.62
+     - 4.18
    * - clk_fab tree
-     - 218
-     - 0.62
-     - 0.60
-     - 1.23
+     - 212
+     - 0.58
+     - 0.59
+     - 1.18
    * - logic between clk_fab and clk_link
-     - 5,096
-     - 0.35
-     - 0.93
-     - 1.28
+     - 5,214
+     - 0.39
+     - 0.94
+     - 1.33
    * - clk_cfg logic and registers
-     - 629
+     - 691
      - below 0.01
      - below 0.01
      - below 0.01
    * - clk_cfg tree
-     - 43
+     - 47
+     - 0.03
      - 0.02
-     - 0.01
-     - 0.04
+     - 0.05
    * - logic between clk_cfg and the other clocks
-     - 1,246
+     - 1,271
      - below 0.01
      - below 0.01
      - below 0.01
    * - replay and queue macros
      - 20
      - 80.10
-     - 0.82
-     - 83.50
+     - 0.75
+     - 83.43
    * - fill, taps and ties
-     - 98,316
+     - 98,611
      -
      -
      - below 0.01
    * - standard cells and macros by Liberty
      -
-     - 104.11
-     - 21.50
+     - 104.37
+     - 21.23
      - 128.29
    * - fixed macro power added
      -
@@ -617,7 +617,7 @@ The power at the workload comes from the same sign-off run. Its ``power`` check 
      -
      - 192.29
 
-.. list-table:: Macro power at the workload, run 21
+.. list-table:: Macro power at the workload, run 30
    :header-rows: 1
    :widths: 34 10 18 18 20
 
@@ -628,14 +628,14 @@ The power at the workload comes from the same sign-off run. Its ``power`` check 
      - Total (mW)
    * - fakeram_256x128 (replay)
      - 4
-     - 12.40
+     - 12.42
      - 24.00
-     - 36.40
+     - 36.42
    * - fakeregfile_128x64 (queue)
      - 16
-     - 71.10
+     - 71.01
      - 40.00
-     - 111.10
+     - 111.01
 
 The fixed macro power is the specification's figure for the analysis, which the sign-off adds to each macro's Liberty power. Both rest on typical-only models, so the macro rows are estimates.
 
@@ -655,7 +655,7 @@ Hand-off views
    * - Netlist
      - ``llr.v``
      - scan-inserted Verilog netlist of the routed tile, without fill, taps and decaps
-     - ``make check-slvt`` on the file for run 21 (67,436 cells, 1,394 of them SLVT, 2.07%)
+     - ``make check-slvt`` on the file for run 30 (68,462 cells, 1,511 of them SLVT, 2.21%)
    * - LEF
      - ``llr.lef``
      - abstract with the outline, every signal pin as placed, blockages over the whole outline on M1 to M7 and over the straps on M8, and the supply pins on the M9 straps
@@ -667,11 +667,11 @@ Hand-off views
    * - SPEF
      - ``llr_slow.spef``, ``llr_typical.spef``, ``llr_fast.spef``
      - parasitics extracted at each corner. The kit's rule file has one RC model, so the three files carry the same parasitics.
-     - compared by hand for run 8 with the sign-off's own extraction, which they equal apart from the date line
+     - compared once, for run 8, with the sign-off's own extraction, which they equal apart from the date line
    * - SDC
      - ``llr_func.sdc``, ``llr_shift.sdc``
      - constraints of the two modes as signed off, resolved against the built tree, port driving cells and loads included
-     - read back by hand for run 8 with the final database and SPEF in place of the source constraints, which gives the same worst setup and hold slack at the slow corner (-62.4 and 12.3 ps in ``func``, 220.8 and 17.5 ps in ``shift``)
+     - read back once, for run 8, with the final database and SPEF in place of the source constraints, which gives the same worst setup and hold slack at the slow corner (-62.4 and 12.3 ps in ``func``, 220.8 and 17.5 ps in ``shift``)
    * - DEF
      - ``llr.def``
      - routed layout, written before extraction, as the finish stage leaves it
@@ -679,6 +679,6 @@ Hand-off views
    * - GDS
      - ``llr.gds``
      - layout of the tile
-     - DRC and LVS of the sign-off run of run 21 on ``final.gds``, which ``cmp`` finds equal to the view byte for byte. The DRC deck ran on 78 of the 390 windows of the die.
+     - DRC and LVS of the sign-off run of run 30 on ``final.gds``, which ``cmp`` finds equal to the view byte for byte. The DRC deck ran on 78 of the 390 windows of the die.
 
-The SPEF comparison and the SDC read-back were last done on run 8 and were not repeated for run 21. The check of the abstract and the timing models in ``flow/views_check.tcl`` is part of ``make views`` and so runs in every build, run 21 included.
+The SPEF comparison and the SDC read-back were last done on run 8 and were not repeated for runs 21 or 30. The check of the abstract and the timing models in ``flow/views_check.tcl`` is part of ``make views`` and so runs in every build, run 30 included.

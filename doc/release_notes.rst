@@ -1,23 +1,24 @@
 Tetrahedrite-LLR Release Notes
 ==============================
 
-Changes since release 1.1
--------------------------
+Release 1.2
+-----------
 
-These changes are in the repository and are not yet released. Their first layout, run 24
-(``runs/records/r24_release_1_2.rst``), ended its sign-off run in **SIGNOFF PASS** with 29 checks, but
-the project's clock report fails on it (clock slew at tree pins above the leaves, and skew across
-crossings from clk_fab registers to clk_link clock gate enables), so ``make signoff`` fails and release
-1.1 stays the current release. The flow at the current commit delays those gates; its layout, run 25
-(``runs/records/r25_gate_delays.rst``), passes every crossing but misses setup by 15.1 ps; run 26
-(``runs/records/r26_delayed_gate_nets.rst``) keeps the last hold stage's cells off the delayed gates'
-register nets; its sign-off run fails on signal slew at two pins behind one hold cell (337.5 ps
-against 320 ps). Run 27 (``runs/records/r27_hold_cell_reach.rst``) keeps that stage's cells within reach of their loads; its sign-off run ends in
-**SIGNOFF PASS** with 29 checks, but the clock report still fails at 12 tree pins above the leaves
-(104.0 ps at the slow corner), so ``make signoff`` fails and nothing is released. Run 28
-(``runs/records/r28_tree_touch_up.rst``), the layout of the flow at the current commit, adds a clock tree
-touch-up stage; every own check passes on it and its sign-off run ends in **SIGNOFF PASS** with 29
-checks, but it was not built in one piece from a clean checkout, so release 1.1 stays the current release.
+Release 1.2 is the port tile of run 30. It was built from a clean checkout at commit ``018f329`` with
+``make signoff THREADS=8 SIGNOFF_ARGS=--record``, which ran the flow from the RTL to the GDS and the
+hand-off views, the project's own checks and ``signoff run signoff/llr.toml --record`` in one piece. Its
+``signoff/pending`` held one row of the project's own, for the clock report, which sign-off does not
+judge and which the same ``make signoff``'s own checks closed; the row was removed afterwards. The
+sign-off run ended in **SIGNOFF PASS** with 28 checks passed (the record check not applicable in a run
+that writes the record), and every
+own check passed, the clock report in both modes at the slow, fast and typical corners among them. Its
+record is ``runs/signoff.csv``. ``signoff run signoff/llr.toml --release`` ran on the same build in a run
+of its own, from a clean checkout at commit ``58e5e6a`` (records, README, release notes and the emptied
+pending list only since ``018f329``) beside the record run, and ended in **SIGNOFF PASS** with 29
+checks, the record check among them against release 1.1's record. The release commit is the one that carries these notes
+with the run's record. Release 1.2 replaces release 1.1.
+
+The changes, each for a fault found in release 1.1 or in the runs that led to release 1.2:
 
 - RTL (commit ``d189a65``): a replay waits from its start until its first beat is transferred at
   ``mac_tx``, and meanwhile the replay timer is held and a NAK for the frame that the replay starts from
@@ -29,16 +30,17 @@ checks, but it was not built in one piece from a clean checkout, so release 1.1 
 - Constraints: the shift-mode SDC gives the held ``fab_`` and ``cfg_`` inputs latest arrivals at the
   clk_fab and clk_cfg periods. Release 1.1's shift SDC, its hand-off view included, used twice those
   periods.
-- Own checks: the clock report covers both modes, every pin of the clock tree and the crossings that end
-  at a clock gate enable. The four-state and divided-clock reset simulations read the RTL and are
-  counted as RTL checks.
+- Own checks: the clock report covers both modes (in shift mode the tree from ``scan_clk`` through the
+  root mux and the three root gates), every pin of the clock tree and the crossings that end at a clock
+  gate enable. The four-state and divided-clock reset simulations read the RTL and are counted as RTL
+  checks.
 - Flow: the hold repair at the clock tree can guard a port-driven net, the ECO's slew repair leaves clock
   pins to the tree, its shift-mode hold session keeps delay cells off paths from input ports to clock
   gate enables, and a new stage (``eco-clock``) splits a clock leaf whose registers spread too far, puts
   repeaters on clock nets that run far from their driver and swaps a clock buffer that drives a pin over
   the slew aim for the strongest one, splits a heavy tree net's buffer-fed driver in two, and delays
-link-clock gates whose crossing launches arrive more than 60 ps after their clock pin. A last hold stage (``eco-hold``) judges hold in both modes on the
-  routed layout with the constraints' variation derates, which the ECO's hold sessions drop before their
+  link-clock gates whose crossing launches arrive more than 60 ps after their clock pin. A last hold
+  stage (``eco-hold``) judges hold in both modes on the routed layout with the constraints' variation derates, which the ECO's hold sessions drop before their
   closing report, repairs it, and puts a delay cell at each endpoint pin that the repair leaves under
   its margin; it keeps its cells off the output nets of registers behind delayed clock gates, and takes
   out a new cell whose net is over the slow corner's slew limit scaled to the fast corner or whose
@@ -151,79 +153,82 @@ Figures
    :header-rows: 1
 
    * - Figure
+     - Release 1.2, run 30
      - Release 1.1, run 21
-     - Release 1.0, run 11
    * - cells, routed (without taps, decaps and fill)
+     - 68,462, of which 13,609 registers, 1,085 clock-tree cells, 2,892 hold buffers, 1,031 ties
      - 67,436, of which 13,596 registers, 1,041 clock-tree cells, 2,730 hold buffers, 1,031 ties
-     - 65,437, of which 13,596 registers, 1,031 clock-tree cells, 2,756 hold buffers, 1,031 ties
    * - utilization, final
+     - 60.3% of a 34,753.0 um2 core; die 36,546.9 um2
      - 60.0% of a 34,753.0 um2 core; die 36,546.9 um2
-     - 59.4% of a 34,753.0 um2 core; die 36,546.9 um2
    * - setup, slow corner
+     - +5.9 ps, in sign-off and in the flow's own timing
      - +12.5 ps, in sign-off and in the flow's own timing
-     - +6.5 ps, in sign-off and in the flow's own timing
    * - hold, functional mode
+     - +7.5 ps at the fast corner, +15.7 ps typical, +24.1 ps slow
      - +8.0 ps at the fast corner, +15.7 ps typical, +28.5 ps slow
-     - passes at every corner; +7.3 ps at the fast corner
    * - hold, shift mode
+     - +7.5 ps at the fast corner, +9.9 ps typical, +4.5 ps slow
      - +8.0 ps at the fast corner, +12.7 ps typical, +11.2 ps slow
-     - passes at every corner; +3.8 ps at the slow corner, +7.3 ps at the fast corner
    * - clk_link insertion delay, slow / typical / fast
+     - 338.9 / 260.0 / 217.2 ps
      - 336.0 / 257.9 / 215.3 ps
-     - 342.6 / 261.4 / 217.5 ps
    * - skew within a domain, slow corner (clk_link / clk_fab / clk_cfg)
+     - 74.9 / 55.1 / 32.6 ps
      - 67.3 / 66.1 / 13.1 ps
-     - 111.3 / 76.5 / 85.9 ps
    * - worst crossing, slow corner
-     - 50.2 ps (clk_fab to clk_link)
-     - 96.8 ps (clk_cfg to clk_link)
+     - 61.1 ps between registers (clk_cfg to clk_link), 59.3 ps at clock gate enables (clk_fab to clk_link)
+     - 50.2 ps between registers (clk_fab to clk_link); gate enables not measured
    * - signal slew, slow corner
+     - none over 320 ps, worst 277.8 ps
      - none over 320 ps, worst 275.1 ps
-     - 16 pins over 320 ps, worst 563.3 ps
    * - clock slew, typical corner
-     - none over 60 ps, worst 51.5 ps
-     - 10 sinks over 60 ps, worst 61.4 ps
+     - none over 60 ps at any pin of the tree, worst 57.1 ps (51.7 ps at the sinks)
+     - none over 60 ps at the sinks, worst 51.5 ps; other tree pins not measured
+   * - clock slew, slow and fast corners
+     - none over 63 ps at any pin of the tree, worst 61.1 and 57.2 ps
+     - 56.0 ps at the sinks at the slow corner; other tree pins and the fast corner not measured
    * - port skew, clk_link, slow corner
+     - 39.5 ps (limit 47.1 ps)
      - 36.1 ps (limit 47.1 ps)
-     - passes
    * - IR drop
+     - 1.28% VDD, 1.29% VSS
      - 1.53% VDD, 1.46% VSS
-     - 1.56% VDD, 1.75% VSS
    * - power at the workload
      - 192.3 mW
-     - 190.8 mW
+     - 192.3 mW
    * - SLVT share
+     - 2.21%
      - 2.07%
-     - 2.10%
    * - DRC, LVS, routing
      - no violation
      - no violation
    * - sign-off
+     - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 28 checks
-     - SIGNOFF OPEN, 26 checks passed
 
-The figures come from each run's sign-off report, the flow's own timing of the final database, ``make
-check-clocks`` and ``make release-figures``. The integration notes give run 21's port, pin, scan, grid,
-IR and power figures. Power and IR drop are estimates, because the macros have typical-only models.
+The figures come from each run's sign-off report, ``make check-clocks`` and ``make release-figures``;
+release 1.1's clock report read only the functional mode at the register and macro clock pins. The
+integration notes give run 30's port, pin, scan, grid, IR and power figures, and release 1.1's remain in
+their history. Power and IR drop are estimates, because the macros have typical-only models. Release
+1.0's figures are in the history of this file.
 
 Open items
 ----------
 
-Release 1.1 leaves no check of sign-off or of the project's own open. These limits remain:
+Release 1.2 leaves no check of sign-off or of the project's own open. These limits remain:
 
-- The clock trunk has no rule of double width and spacing (see above).
-- Three mutants survive sign-off's mutant check. The design review names the outputs that they cannot
-  change and the bench checks behind them.
+- The clock trunk has no rule of double width and spacing (see Release 1.1).
+- Two mutants survive sign-off's mutant check, and the check finds a third equivalent. The design review
+  names the outputs that the two cannot change and the bench checks behind them.
 - The macros' timing and power views are typical only, so paths through the macros, power and IR drop
   are estimates.
+- The ECO clock stage's reroute is not resistance-aware and can put the clock nets that it changes on M2
+  and M3; the clock report passes on run 30's layout.
 
-Runs 20 and 21 at 8 threads and run 22 at 6 threads built the same flow and gave the same netlist, DEF,
-views and GDS, so a rebuild of the release commit repeats run 21. Run 22's build was not signed off on its
-own.
-
-Release 1.0's open items (signal slew at 16 pins, clock slew at 10 sinks, the clk_link and clk_cfg spreads
-and the clk_cfg to clk_link crossing) are closed in release 1.1. The run records under ``runs/records/``
-give the cause and fix of each.
+Run 30, built in one piece from the release commit's flow, gave the same stage logs, DEF, views and GDS
+as run 28, which had continued earlier builds stage by stage, so a rebuild of the release commit at 8
+threads repeats run 30.
 
 Rebuilding
 ----------

@@ -7,7 +7,7 @@ it is the final layout with extracted parasitics and propagated clocks, hold at 
 Overflow is from the global route of that run. The records under ``records/`` give the causes and fixes.
 Until run 13 the flow ran at 8 threads whatever ``THREADS`` said; from run 14 it runs at ``THREADS``, and
 runs 14 and 15 (8 and 6 threads) gave the same layout, runs 17 and 18 the same logs as far as run 18 went, and
-runs 20, 21 and 22 (8, 8 and 6 threads) the same layout.
+runs 20, 21 and 22 (8, 8 and 6 threads) the same layout, and run 30, built in one piece, the layout of run 28.
 
 .. list-table::
    :header-rows: 1
@@ -275,3 +275,12 @@ runs 20, 21 and 22 (8, 8 and 6 threads) the same layout.
      - 164 (run 23's global route)
      - 0 router, sign-off DRC clean
      - 56,084 cells synthesized, 68,462 placed; clock tree touch-up: 14 buffers moved, worst tree pin 61.1 ps (SS), clk_link spread 74.9 ps
+   * - 30
+     - 018f329 (flow of c3e71f4), in one piece at 8 threads; ``--release`` at 58e5e6a on the same build
+     - GDS, views, own checks and sign-off with ``--record`` by ``make signoff``; ``signoff run --release`` in a run of its own
+     - setup +5.9 (sign-off, SS)
+     - 0 setup (sign-off)
+     - +7.5 ps (FF, both modes), +4.5 ps (SS, shift), sign-off
+     - 164 (global route before repair)
+     - 0 router, sign-off DRC clean
+     - 56,084 cells synthesized, 68,462 placed, SLVT 2.21%; the layout of run 28 byte for byte (GDS and SPEF apart from time stamps); clock report passes in both modes at every corner (worst tree pin 61.1 ps SS, clk_link spread 74.9 ps); SIGNOFF PASS, 28 checks (record written), and with ``--release`` SIGNOFF PASS, 29 checks; release 1.2
