@@ -11,7 +11,7 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 help:
-	@echo "targets: lint bench model test-model signoff-fast early check-floorplan ci signoff"
+	@echo "targets: lint bench bench-four model test-model signoff-fast early check-floorplan ci signoff"
 
 lint:
 	verilator --lint-only -Wall --top-module llr rtl/lint.vlt $(RTL_FILES) $(MACRO_MODELS)
@@ -54,7 +54,7 @@ ci:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which the record check compares every later run with.
 SIGNOFF_ARGS ?=
 SIGNOFF_LAYOUT_CHECKS := check-floorplan check-clocks check-scan-shift check-slvt
-SIGNOFF_RTL_CHECKS := check-reset-clocks check-xprop
+SIGNOFF_RTL_CHECKS := check-reset-clocks check-xprop bench-four
 signoff: views
 	@status=0; \
 	for check in $(SIGNOFF_LAYOUT_CHECKS); do \

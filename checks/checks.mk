@@ -21,6 +21,13 @@ check-reset-clocks:
 check-reset-clocks-fails:
 	@$(call checks_expect_fail,checks/rtl_check.sh checks/llr_reset_clocks_tb.sv tests/cases/checks/clocks_phase_reset.patch,CLOCKS FAIL)
 
+# the bench with four VCs, which the sign-off bench, run at the design's eight, cannot reach
+bench-four:
+	checks/bench_four.sh
+
+bench-four-fails:
+	@$(call checks_expect_fail,checks/bench_four.sh tests/cases/checks/os_tx_group_four.patch,carries group 1 with 4 VCs)
+
 check-slvt:
 	tclsh checks/slvt_share.tcl $(CHECKS_NETLIST)
 
@@ -33,11 +40,11 @@ check-scan-shift:
 check-scan-shift-fails:
 	@$(call checks_expect_fail,checks/scan_shift.sh $(CHECKS_SCAN_DB) tests/cases/checks/scan_chain_cut.tcl,SCAN FAIL: chain 3)
 
-checks: check-xprop check-reset-clocks check-slvt check-scan-shift check-clocks
+checks: bench-four check-xprop check-reset-clocks check-slvt check-scan-shift check-clocks
 
-checks-fails: check-xprop-fails check-reset-clocks-fails check-slvt-fails check-scan-shift-fails check-clocks-fails
+checks-fails: bench-four-fails check-xprop-fails check-reset-clocks-fails check-slvt-fails check-scan-shift-fails check-clocks-fails
 
-.PHONY: check-xprop check-xprop-fails check-reset-clocks check-reset-clocks-fails check-slvt check-slvt-fails
+.PHONY: bench-four bench-four-fails check-xprop check-xprop-fails check-reset-clocks check-reset-clocks-fails check-slvt check-slvt-fails
 .PHONY: check-scan-shift check-scan-shift-fails checks checks-fails
 
 CHECKS_CLOCK_DB ?= build/flow/final.odb

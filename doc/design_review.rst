@@ -155,3 +155,21 @@ The sign-off mutant check draws 30 mutants over all modules and 20 in control lo
      - ``llr_tx_egress``: the VC tag written on beat 1 of a launch as well as on beat 0
      - Cannot change an output. Both beats take the VC from the same gearbox entry, which admission cannot overwrite during the launch because the gearbox room counts the frame in flight. A flush between the beats moves the read pointer only after beat 1 has taken its VC. Beat 1 therefore writes the value that beat 0 wrote to the same slot a cycle earlier, and the slot is read only by a replay of that frame. The monitor at ``mac_tx`` checks in every run that both beats carry the same sequence number and VC, and that every frame, replays included, carries the VC of the router frame that its payload belongs to.
      - every run (mac_tx monitor)
+
+Faults at four VCs
+------------------
+
+The sign-off bench and its mutant check run the design as built, with NUM_VC of 8. The plan accepts 4 to 8, and a fault that shows only with fewer VCs is outside their reach. ``make bench-four`` builds the same bench with four VCs and runs seven of its twelve runs. The partner's ordered-set monitor checks in every run that, with four VCs or fewer, no ACK or NAK from the block names credit group 1, as the interface specification's section "Ordered sets" requires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Change
+     - Outcome
+     - Covered by
+   * - ``llr_os_tx``: the group choice enabled for one group as well as two (``GROUPS > 0`` for ``GROUPS > 1``)
+     - No effect with eight VCs, where the term is true either way. With four VCs an ACK that carries no new count names group 1 every other time, which the partner ignores, so no frame or credit goes wrong. The monitor's group check fails in six of the seven runs (all but starved_idle). ``make bench-four-fails`` applies the change to a copy of the RTL and expects that failure.
+     - bench-four: workload, loop300, nak_sweep, reinit, backpressure, registers
+
+Runs bypass, resets, ordered_sets, queue_full and bad_frames name VCs 4 to 7 or replay the vectors made for eight VCs, and run with eight VCs only. NUM_VC of 5 to 7 is not simulated.

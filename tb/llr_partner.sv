@@ -763,6 +763,9 @@ module llr_partner
       if (word[20:8] != '0) begin
         bench_error($sformatf("monitor: ACK or NAK %016h carries INIT fields", word));
       end
+      if (NUM_VC <= 4 && word[49]) begin
+        bench_error($sformatf("monitor: ACK or NAK %016h carries group 1 with %0d VCs", word, NUM_VC));
+      end
     end
   endfunction
 

@@ -60,7 +60,12 @@ module llr_tb;
   logic                cfg_rvalid;
   logic                cfg_rready = 0;
 
+  // the sign-off bench runs the design as built, and only the four-VC build sets the parameter
+`ifdef BENCH_NUM_VC
+  llr #(.NUM_VC(NUM_VC)) dut (
+`else
   llr dut (
+`endif
     .clk_link       (clk_link),
     .div_sync       (div_sync),
     .rst_link_n     (rst_link_n),

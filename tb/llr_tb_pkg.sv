@@ -2,7 +2,11 @@
 
 package llr_tb_pkg;
 
+`ifdef BENCH_NUM_VC
+  localparam int NUM_VC = `BENCH_NUM_VC;
+`else
   localparam int NUM_VC = 8;
+`endif
   localparam int SHARED = 128 - NUM_VC;
   localparam int WINDOW = 128;
   localparam int QUEUE_SLOTS = 128;
